@@ -1,0 +1,436 @@
+.. ------------------------------------------------------------------------------
+.. specification.rst    Specification of the cdm crater engine
+.. ------------------------------------------------------------------------------
+
+==============================
+Spittal-CDM: cdm specification
+==============================
+
+1 Design
+========
+
+Spittal-CDM is the crater detection and matching engine of the lunar lander navigation processor. Once per
+frame it receives a propagated pose and a catalog tile of up to 128 craters, projects each crater into the
+image, correlates a ternary rim template over a 16 x 16-position search window around each prediction, fits
+a subpixel peak and matches the detections against the predictions. It is one flat block, ``cdm``, in
+sky130hd at 75 MHz, with ten SRAM macros. Ports, formats, registers and resets are given in the
+*cdm interface* document. This document defines the function bit-exactly, the memories and schedule, and
+the floorplan and clocking with the budgets behind them.
+
+Table 1 gives the fixed names.
+
+===========================  ==========================================
+Item                         Name
+===========================  ==========================================
+Top module                   ``cdm``
+Core clock, 13.333 ns        ``clk``
+Ring clock, 40 ns            ``ring_clk``, asynchronous to ``clk``
+Modes                        ``func``, ``shift`` (25 MHz on both clocks)
+Resets                       ``rst_n``, ``ring_rst_n``, active low
+===========================  ==========================================
+
+2 Operation
+===========
+
+A frame runs in four phases, held in ``cdm_frame_ctrl``.
+
+===  ===========  ===============================================================================
+No.  Phase        Activity
+===  ===========  ===============================================================================
+0    Idle         Commands are received (A). Pixel beats without ``pix_tuser`` are dropped.
+1    Projection   (B) At a frame's first beat, with a valid command, the projector lists windows.
+2    Correlation  (C) Pixels stream into the strip while windows are correlated in y0 order.
+3    Matching     (D) The matcher reads the window list and sends the records.
+===  ===========  ===============================================================================
+
+A frame's first beat waits at the pixel port until the block is idle and no command is open. With a valid
+command the block enters B. The newest configuration that has reached the core is applied, the pose and
+catalog are consumed, and the command becomes invalid. When B ends, C starts and the waiting beat is taken
+as beat 0 of row 0. C ends when the frame has ended (*cdm interface*, section 2.1) and every listed window is
+finished, by running or by retirement. D then sends the records and returns to idle when the end-of-frame
+record is taken. A stale frame goes from idle to C with no windows, drops its pixels, and sends only the
+end-of-frame record.
+
+3 Number formats
+================
+
+Image coordinates are in units of 1/16 pixel (written *q4*) with pixel centres at integer pixel positions, so
+pixel *x* has centre 16 *x* q4. All arithmetic is on two's complement integers. ``>>`` on a signed value is an
+arithmetic shift (rounding toward minus infinity), and ``/`` is the integer quotient of non-negative operands,
+rounded down. *sat(v, lo, hi)* limits *v* to [lo, hi].
+
+4 Function
+==========
+
+4.1 Frame constants
+-------------------
+
+At the start of B the projector computes from the rotation:
+
+::
+
+    A8  = 256 - ((R12 * R12) >> 36)
+    B8  = (R02 * R12) >> 36
+    C8  = 256 - ((R02 * R02) >> 36)
+    NZ2 = (R22 * R22) >> 36
+
+A8, C8 and NZ2 lie in [0, 256] and B8 in [-256, 256]. They describe the rim ellipse of a crater on the tile's
+horizontal plane, whose normal in camera coordinates is (R02, R12, R22). They hold for the whole frame.
+
+4.2 Projection and listing
+--------------------------
+
+For each crater *k* = 0 to *N* - 1, in catalog order, the projector computes:
+
+::
+
+    dX = X - tx,   dY = Y - ty,   dZ = Z - tz                 (reject if any is outside [-2^23, 2^23 - 1])
+    xc = (R00*dX + R01*dY + R02*dZ) >> 22                     (likewise yc, zc with rows 1 and 2)
+                                                              (reject if xc, yc or zc is outside 24 bits)
+    reject if zc < 256
+    g  = min((focal << 20) / zc, 2^23 - 1)
+    u  = cx + ((g * xc) >> 20)                                (q4)
+    v  = cy + ((g * yc) >> 20)
+    a  = min((g * r) >> 24, 2^16 - 1)                          (rim radius, q4)
+    reject unless 32 <= a <= 124
+    xw = sat((u - 208) >> 6, 0, 120)                           (window origin x0 = 4 * xw)
+    y0 = sat((v - 232) >> 4, 0, 481)
+    reject unless 64*xw + 120 <= u <= 64*xw + 360  and  16*y0 + 120 <= v <= 16*y0 + 360
+    reject (list full) if 64 windows are already listed
+
+The origin rounds u - 15 px to the nearest column word (ties up) and v - 15 px to the nearest row (ties up).
+The last test lists a crater only where its prediction lies among the centres that its window tests. A crater
+that is not listed is counted in ``unlisted`` (and in ``list_full`` for the last reason). A listed crater gets
+the next window index *w*, from 0.
+
+The prediction covariance and its inverse are then:
+
+::
+
+    s    = (a * a) >> 4                                        (1/16 px^2)
+    Cxx  = Sxx + s,   Cyy = Syy + s,   Cxy = Sxy
+    det  = Cxx*Cyy - Cxy*Cxy                                   (reject if det <= 0, before listing)
+    inv  = min(2^35 / det, 2^23 - 1)
+    Wxx  = sat((Cyy * inv) >> 15, 0, 65535)                    (1/65536 per px^2)
+    Wyy  = sat((Cxx * inv) >> 15, 0, 65535)
+    Wxy  = sat((-Cxy * inv) >> 15, -32768, 32767)
+
+The ``det`` test belongs to the rejection list above, ahead of the list-full test.
+
+4.3 Window list
+---------------
+
+Each listed window occupies four words of the window-list macro at addresses 4 *w* to 4 *w* + 3. Table 2
+gives their layout as written in B.
+
+======  =====================================================================
+Word    Fields
+======  =====================================================================
+0       [6:0] xw, [15:7] y0, [22:16] a (q4, 32 to 124), [31:23] 0
+1       [15:0] Wxy, [22:16] crater index *k*, [31:23] 0
+2       [12:0] u, [25:13] v, [31:26] 0
+3       [15:0] Wxx, [31:16] Wyy
+======  =====================================================================
+
+In C the correlator replaces word 0 with the detection in Table 3, once for every window.
+
+======  =====================================================================
+Bits    Field
+======  =====================================================================
+1:0     status: 0 detected, 1 no detection, 2 rows missing
+10:2    xr, detected centre minus 64 * xw, q4 (0 for status 2)
+19:11   yr, detected centre minus 16 * y0, q4 (0 for status 2)
+31:20   score12 = sat(best >> 4, 0, 4095) (0 for status 2)
+======  =====================================================================
+
+4.4 Template
+------------
+
+A window's template *T* (*i*, *j*), with column *i* and row *j* from 0 to 15, is ternary. With
+dx = 2 *i* - 15, dy = 2 *j* - 15:
+
+::
+
+    K  = (a * a * NZ2) >> 6
+    Q  = A8*dx*dx + 2*B8*dx*dy + C8*dy*dy
+    T  = 0                          if Q < K - (K >> 1) or Q > K + (K >> 1)
+    T  = +1                         else if sun_x*dx + sun_y*dy >= 0
+    T  = -1                         otherwise
+
+K is the value of Q on the rim, so the annulus spans radii from about 0.71 to 1.22 of the rim radius.
+
+4.5 Scores
+----------
+
+For position (*px*, *py*), each from 0 to 15, with image pixel *I* (*x*, *y*):
+
+::
+
+    S(px, py) = sum over i, j of T(i, j) * I(4*xw + px + i, y0 + py + j)
+
+The position's centre is (64 *xw* + 16 *px* + 120, 16 *y0* + 16 *py* + 120) q4. Scores lie in [-65280, 65280]
+and are carried in 18 bits.
+
+4.6 Peak
+--------
+
+*best* is the largest score, the first in raster order (*py*, then *px*) among equal ones, at (*bx*, *by*).
+A position is a local maximum when its score is greater than every 3 x 3 neighbour that comes before it in
+raster order and not less than every neighbour after it, counting only neighbours inside the 16 x 16 grid.
+*second* is the largest score of the local maxima other than *best*, and does not exist when there are none.
+
+The window is *detected* when best >= ``min_score`` and, if second exists, 16 * second <= ``peak_ratio`` *
+best. Otherwise its status is 1, and xr, yr are still written.
+
+The subpixel offset in x uses the scores left and right of *best* (likewise in y, above and below):
+
+::
+
+    dx16 = 0                                   if bx = 0 or bx = 15
+    p    = S(bx+1, by) - S(bx-1, by)
+    q    = 2*best - S(bx-1, by) - S(bx+1, by)
+    dx16 = 0                                   if q = 0
+    dx16 = sign(p) * ((8 * |p|) / q)           otherwise, in [-8, 8]
+    xr   = 16*bx + 120 + dx16
+    yr   = 16*by + 120 + dy16
+
+The detected centre is x = 64 *xw* + xr and y = 16 *y0* + yr, in q4.
+
+4.7 Matching
+------------
+
+The candidates are the windows with status 0. For each candidate *j* and each listed window *i* (all of them,
+whatever their status), with coordinates in q4:
+
+::
+
+    ex  = sat(x_j - u_i, -2047, 2047),   ey = sat(y_j - v_i, -2047, 2047)
+    D2  = sat((Wxx_i*ex*ex + 2*Wxy_i*ex*ey + Wyy_i*ey*ey) >> 16, 0, 2^20 - 1)
+
+The nearest prediction *n* (*j*) has the least D2, the lowest *i* among equal ones, and D2b is its distance.
+D2s is the least D2 over the other windows, and does not exist when only one window is listed. Candidate *j* is
+*tentative* when D2b <= ``gate`` and, if D2s exists, 16 * D2b <= ``nn_ratio`` * D2s.
+
+For two tentative candidates *j* and *m*, with coordinates taken as q4 >> 2:
+
+::
+
+    dd = (xj - xm)^2 + (yj - ym)^2                    (detections)
+    dp = (u_n(j) - u_n(m))^2 + (v_n(j) - v_n(m))^2    (their nearest predictions)
+    consistent when |dd - dp| <= dp >> tol_shift
+
+support (*j*) counts the tentative *m* other than *j* that are consistent with *j*. With *T* tentative
+candidates, *j* is *matched* when support (*j*) >= min(``min_support``, *T* - 1).
+
+4.8 Records
+-----------
+
+Window *i*'s record has result 3 if its status is 2, result 2 if its status is 1, result 0 if it is matched,
+and result 1 otherwise. The matched field is the crater index of *n* (*i*) for results 0 and 1. x, y and
+score come from Table 3, support is given for tentative candidates. The end-of-frame record follows (*cdm
+interface*, Table 5).
+
+5 Units
+=======
+
+Table 4 lists the units, one module per file, with their planned size from the plan and the first
+synthesis (recorded in runs/).
+
+=====================  ===========================================================================
+Unit                   Function
+=====================  ===========================================================================
+``cdm``                Top: units, macros, clock gates, memory port multiplexers
+``cdm_cmd_rx``         Command skid buffer, parser, pose registers, catalog writes
+``cdm_projector``      Frame constants, projection, listing and covariance of each crater
+``cdm_mult``           Shared signed 24 x 24 multiplier, three stages
+``cdm_matcher``        Nearest neighbour, ratio and consistency tests, records
+``cdm_pix_rx``         Pixel skid buffer, row and frame rules, strip writes
+``cdm_strip``          Eight strip macros, read address fan-out, read capture
+``cdm_sched``          Window spans in y0 order, row residency and release
+``cdm_template``       Double-buffered ternary template builder
+``cdm_corr``           Window sequencing, strip reads, operand buffer, passes
+``cdm_lane``           Ternary products of one 4 x 8 tile, adder tree, two accumulators
+``cdm_peak``           Score rows, best and second peak, subpixel fit, write-back
+``cdm_ring``           Ring shift register, configuration, status copy, crossings
+``cdm_frame_ctrl``     Phases, per-frame configuration, clock enables, counters
+``cdm_sram_512x32``    Wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
+``cdm_sram_256x32``    Wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
+``cdm_clock_gate``     Wrapper of sky130_fd_sc_hd__sdlclkp_4
+``cdm_sync``           Two-stage synchronizer
+``cdm_reset_sync``     Reset synchronizer, asynchronous assertion
+=====================  ===========================================================================
+
+5.1 Unit boundaries
+-------------------
+
+The signals below cross between the four groups of units. All are on ``clk``, active high, and driven from
+flip-flops unless noted. A *pulse* is high for one cycle.
+
+Frame control to the other units (from ``cdm_frame_ctrl``):
+
+======================  =====  ======================================================================
+Signal                  Width  Meaning
+======================  =====  ======================================================================
+``phase``               2      0 idle, 1 B, 2 C, 3 D (Table in section 2)
+``proj_start``          pulse  start B; the projector reads the stored command
+``frame_start``         pulse  start C; ``frame_stale`` says whether pixels are dropped
+``frame_stale``         1      the frame has no command (held through C and D)
+``match_start``         pulse  start D
+``cfg_*``               -      per-frame configuration (interface Table 6), stable from B to D
+======================  =====  ======================================================================
+
+Other signals between groups:
+
+===========================  =====  ==========  =======================================================
+Signal                       Width  From        Meaning
+===========================  =====  ==========  =======================================================
+``cmd_open``                 1      cmd_rx      a command is being received
+``cmd_valid``                1      cmd_rx      a valid unused command is stored
+``cmd_take``                 pulse  frame_ctrl  marks the stored command used (with ``proj_start``)
+``cmd_*_inc``                pulse  cmd_rx      accepted, discarded, overwritten counts
+``pose_*``                   -      cmd_rx      pose registers (R, t, S), stable while B runs
+``proj_done``                pulse  projector   B finished; ``list_count`` is final
+``list_count``               7      projector   windows listed, 0 to 64
+``unlisted_count``           8      projector   craters not listed this frame
+``list_full_count``          8      projector   craters not listed because the list was full
+``win_insert``               pulse  projector   window listed: ``win_index``, ``win_xw``, ``win_y0``
+``frame_a8`` ... ``nz2``     9      projector   frame constants (section 4.1)
+``sof_waiting``              1      pix_rx      a beat with ``pix_tuser`` waits at the port
+``frame_ended``              1      pix_rx      the frame in C has ended (held until the next start)
+``frame_short``              1      pix_rx      the frame was short (valid with ``frame_ended``)
+``rows_done``                10     pix_rx      rows received whole, 0 to 512
+``rows_free_below``          10     sched       rows below this number are released
+``win_valid``/``win_ready``  1      sched/X     next window in y0 order: ``win_index``, ``win_xw``, ``win_y0``
+``win_finished``             pulse  peak        a window's word 0 has been written
+``all_finished``             1      sched       every listed window is finished
+``strip_rd_*``               -      corr        strip read: valid, start row, column word
+``strip_rd_data``            256    strip       eight words, macro m in bits 32m+31:32m
+``match_done``               pulse  matcher     end-of-frame record taken
+===========================  =====  ==========  =======================================================
+
+The catalog macro's single port is the command receiver's outside B and the projector's in B. Port 0 of the
+window-list macro is the projector's in B and the correlator's in C. Port 1 is the correlator's in C and the
+matcher's in D. The top selects them by ``phase``.
+
+5.2 Window handling in C
+------------------------
+
+``cdm_sched`` holds the listed windows' spans sorted by y0, later insertions after earlier ones of the same
+y0, and offers them in that order on ``win_valid``. The correlator group takes one at a time into its spare
+template buffer, reading word 0 for a. It starts a prepared window once y0 + 31 <= ``rows_done``. When the
+frame has ended and y0 + 31 > ``rows_done``, it retires the window instead, writing status 2. Either way it
+pulses ``win_finished``. Row *y* is released once every window with y0 <= *y* is finished, and the pixel
+receiver writes row *y* + 32 only after that.
+
+5.3 Strip addressing
+--------------------
+
+Row *r* of the frame is held in strip macro *r* mod 8 at word 128 ((*r* div 8) mod 4) + *c* for column word
+*c*. A strip read names a start row *s* and a column word *c*. Macro *m* then reads row *s* + ((*m* - *s*) mod 8)
+of the eight rows from *s*, and the correlator rotates its template tile rows to match instead of rotating the
+256 pixel bits. A read presented by the correlator's flip-flops in cycle *t* is registered per macro at the end
+of *t*, taken by the macros at the end of *t* + 1 and captured at the end of *t* + 2, so ``strip_rd_data`` holds
+it in cycle *t* + 3. This is the read lag of three cycles in Table 6. A beat is written to its macro in the cycle after it is taken, and its row counts in
+``rows_done`` one cycle later.
+
+6 Memories
+==========
+
+Table 5 gives the ten macros. Port 0 is read-write and port 1 read-only. Each macro registers its inputs on
+the rising edge and gives read data after the falling edge.
+
+=============================  ====================================  ======================================
+Instance                       Macro                                 Contents
+=============================  ====================================  ======================================
+``u_strip.g_bank[m].u_ram``    sky130_sram_2kbyte_1rw1r_32x512_8     Rows r with r mod 8 = m, four slots
+``u_catalog``                  sky130_sram_2kbyte_1rw1r_32x512_8     Catalog, word 4k + n is crater word n
+``u_windows``                  sky130_sram_1kbyte_1rw1r_32x256_8     Window list, Table 2
+=============================  ====================================  ======================================
+
+7 Correlator schedule
+=====================
+
+A window is 16 rows of positions (*py*) by two template bands (*jb*), each band eight rows from
+y0 + *py* + 8 *jb*. For each band the correlator reads column words *xw* to *xw* + 7 into a six-word operand
+buffer, one a cycle with no gap between bands, and runs eight passes in the order (*h*, *ib*) = (0,0), (0,1),
+(0,2), (0,3), (1,0), (1,1), (1,2), (1,3). Pass (*h*, *ib*) selects words 2 *h* + *ib* to 2 *h* + *ib* + 2 as an
+11-column window, and lane *l* takes columns *l* to *l* + 3 of it against template tile (*ib*, *jb*), which is
+template columns 4 *ib* to 4 *ib* + 3 and rows 8 *jb* to 8 *jb* + 7. Lane *l* accumulates position
+(8 *h* + *l*, *py*) in accumulator *h*. Pass *k* of a band runs two cycles after word *k* of that band is
+usable. The pass controls travel with the data, and one stall holds reads and passes together.
+
+Table 6 derives the window time.
+
+=========================================  ======
+Step                                       Cycles
+=========================================  ======
+Strip reads and passes (32 bands x 8)      256
+Lead of passes over reads                  2
+Read lag (address flop, macro, capture)    3
+Adder tree                                 2
+Accumulate                                 1
+Peak, subpixel fit and write-back          about 10
+Start                                      1
+Total, first read to write-back            about 275
+=========================================  ======
+
+An assertion in ``cdm_corr`` holds every window to 280 cycles from its first strip read to its write-back.
+The window time does not depend on pixel data.
+
+8 Budgets
+=========
+
+Table 7 gives the timing budgets at the slow corner (ss, 1.60 V, 100 C). Scan flip-flops
+(``sdfxtp_1``: clock to output 0.7 ns, setup up to 0.45 ns), 0.7 ns of skew, 0.4 ns setup uncertainty and a 5%
+late derate are included.
+
+===============  =========================================================================  ==========
+Budget           Derivation                                                                 Result
+===============  =========================================================================  ==========
+Logic stage      (13.333 - 0.4 - 0.7 - 0.45 - 0.7) / 1.05                                   10.5 ns
+Strip read       6.667 - 0.4 - 0.58 (macro, typical x 1.1) - 0.45 - 0.35 skew               4.9 ns
+Port paths       13.333 - budget - 0.4 - 0.7                                                pix 6.9,
+                                                                                            cmd 5.5,
+                                                                                            match 6.2 ns
+Ring ports       40 - 16 - 0.4 - 0.7                                                        22.9 ns
+Clock insertion  3.8 mm trunk at 0.47 ns/mm, gate 0.6 ns, two leaf levels 0.9 ns            3.3 ns
+===============  =========================================================================  ==========
+
+The strip read is met by placing the capture flip-flop, or a buffer, within 100 um of each ``dout1`` pin, so
+the pin's 27.6 fF load limit holds. The scheduler's pick is the head of a list kept sorted on insertion, so it
+needs one 9-bit compare per entry and no 64-way search.
+
+9 Floorplan
+===========
+
+The die is a 3:2 rectangle sized from the synthesized netlist for a starting utilization of 45%, standard
+cells plus macros over the core. From south to north the core holds an 80 um write channel, the south strip
+row (R0), a 300 um central channel, the north strip row (MX), an 80 um write channel, the logic band, the
+catalog and window-list macros, and an 80 um channel along the north edge. Each strip row is four macros with
+60 um gaps. Both rows' read faces face the central channel, which holds the strip capture flip-flops, the
+operand buffer, the lanes and the peak unit. The pixel pins are on the west edge at the height of the central
+channel, the command pins on the north edge, the match pins on the east edge beside the matcher, and the
+ring, scan, clock and reset pins on the south edge. Signals route on met1 to met4. The power grid uses met4
+and met5.
+
+10 Clocks, power and test
+=========================
+
+``clk`` enters on the south edge below the clock hub in the central channel. A trunk of ``clkbuf_16`` stages
+runs from the pin to the hub, where six clock gates (``cdm_clock_gate``) drive the units of Table 8. Port
+front ends, phase control and synchronizers are ungated.
+
+==================  =====================================  ===============================
+Gate                Units                                  Enabled
+==================  =====================================  ===============================
+``u_cg_intake``     pix_rx frame logic, strip writes       in C
+``u_cg_corr``       template, corr, lanes, peak            in C
+``u_cg_sched``      sched                                  in B and C
+``u_cg_proj``       projector, multiplier                  in B and D
+``u_cg_match``      matcher                                in D
+``u_cg_cmd``        command parser and pose registers      while a word waits or a command is open
+==================  =====================================  ===============================
+
+Every flip-flop is scan-replaced and stitched into eight chains, 0 to 6 on ``clk`` and 7 on ``ring_clk``.
+In ``test_mode`` the clock gates are forced open by ``scan_en`` or ``test_mode`` and the internal resets
+follow their pins.
