@@ -100,7 +100,7 @@ Bits       Field
 =========  =============================================================
 
 Table 3 gives the words after the header. Pose and catalog values are two's complement in bits 23:0, and
-bits 30:24 are ignored. *k* counts craters from 0.
+bits 30:24 are ignored. The covariance and radius words use bits 15:0 only. *k* counts craters from 0.
 
 ============  ==========================  ==========================================
 Word          Field                       Format
@@ -123,8 +123,9 @@ at most 128. The rules below cover every other case.
   *overwritten* counter counts it.
 - A header that arrives while a command is open discards the open command (counted as *discarded*) and
   opens a new one.
-- ``cmd_tlast`` on the wrong word, a word after the last one without ``cmd_tlast``, or *N* above 128
-  discards the command. Words are then dropped up to the next header.
+- ``cmd_tlast`` on any word but the last (the header included) discards the command, and so does the last
+  word without ``cmd_tlast``. A header with *N* above 128 invalidates the stored command and is discarded at
+  once. Words are then dropped up to the next header.
 - Words with bit 31 clear are dropped while no command is open, for example after a core reset.
 - A complete command becomes the stored command and is counted as *accepted*. It is valid until a frame
   uses it or the next header arrives.
@@ -190,7 +191,8 @@ Reserved configuration bits are stored and read back in the configuration regist
 3.1 Configuration register
 --------------------------
 
-The configuration register holds the values in Table 6. The core applies the newest configuration that
+The configuration register holds the values in Table 6. All fields are unsigned except ``sun_x`` and
+``sun_y``, which are signed. The core applies the newest configuration that
 has reached it at each frame's start.
 
 =======  ==================  =========  ============================================

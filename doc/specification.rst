@@ -74,7 +74,8 @@ At the start of B the projector computes from the rotation:
     C8  = 256 - ((R02 * R02) >> 36)
     NZ2 = (R22 * R22) >> 36
 
-A8, C8 and NZ2 lie in [0, 256] and B8 in [-256, 256]. They describe the rim ellipse of a crater on the tile's
+R must be a rotation. A8, C8 and NZ2 then lie in [0, 256] and B8 in [-128, 128], and other inputs give
+unspecified results. They describe the rim ellipse of a crater on the tile's
 horizontal plane, whose normal in camera coordinates is (R02, R12, R22). They hold for the whole frame.
 
 4.2 Projection and listing
@@ -89,7 +90,7 @@ For each crater *k* = 0 to *N* - 1, in catalog order, the projector computes:
                                                               (reject if xc, yc or zc is outside 24 bits)
     reject if zc < 256
     g  = min((focal << 20) / zc, 2^23 - 1)
-    u  = cx + ((g * xc) >> 20)                                (q4)
+    u  = cx + ((g * xc) >> 20)                                (q4, 28 bits signed)
     v  = cy + ((g * yc) >> 20)
     a  = min((g * r) >> 24, 2^16 - 1)                          (rim radius, q4)
     reject unless 32 <= a <= 124
@@ -208,7 +209,8 @@ whatever their status), with coordinates in q4:
     D2  = sat((Wxx_i*ex*ex + 2*Wxy_i*ex*ey + Wyy_i*ey*ey) >> 16, 0, 2^20 - 1)
 
 The nearest prediction *n* (*j*) has the least D2, the lowest *i* among equal ones, and D2b is its distance.
-D2s is the least D2 over the other windows, and does not exist when only one window is listed. Candidate *j* is
+D2s is the least D2 over the windows other than *n* (*j*), and does not exist when only one window is
+listed. Candidate *j* is
 *tentative* when D2b <= ``gate`` and, if D2s exists, 16 * D2b <= ``nn_ratio`` * D2s.
 
 For two tentative candidates *j* and *m*, with coordinates taken as q4 >> 2:
@@ -226,8 +228,9 @@ candidates, *j* is *matched* when support (*j*) >= min(``min_support``, *T* - 1)
 -----------
 
 Window *i*'s record has result 3 if its status is 2, result 2 if its status is 1, result 0 if it is matched,
-and result 1 otherwise. The matched field is the crater index of *n* (*i*) for results 0 and 1. x, y and
-score come from Table 3, support is given for tentative candidates. The end-of-frame record follows (*cdm
+and result 1 otherwise. The matched field is the crater index of *n* (*i*) for results 0 and 1. x and y are the
+detected centre for results 0 and 1, score comes from Table 3 for results 0 to 2, and support is given for
+tentative candidates. The end-of-frame record follows (*cdm
 interface*, Table 5).
 
 5 Units
