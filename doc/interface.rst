@@ -77,9 +77,11 @@ The rules below decide where frames and rows end.
   (which is not taken: it stays at the port as the first beat of the next frame).
 - After a bad row, beats are taken and dropped up to the next beat with ``pix_tuser``.
 - Outside a frame, beats without ``pix_tuser`` are taken and dropped.
-- A beat with ``pix_tuser`` waits at the port (``pix_tready`` low) while a frame is being finished, a
-  command is still arriving (section 2.2), or the previous frame's records are being sent.
-- Within a frame, a beat waits while the strip slot of its row is still needed by a window.
+- A beat with ``pix_tuser`` is taken into the port's two-beat input buffer and waits there, with at most one
+  beat after it, while a frame is being finished, a command is still arriving (section 2.2), or the previous
+  frame's records are being sent.
+- Within a frame, a beat waits at the port (``pix_tready`` low) while the strip slot of its row is still
+  needed by a window.
 
 A frame is *short* when any of its rows is missing or bad. Row *r* counts as received only if every row
 before it was received whole.

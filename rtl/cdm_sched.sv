@@ -1,0 +1,193 @@
+// ------------------------------------------------------------------------------
+// cdm_sched.sv         Window list in y0 order, row release
+// ------------------------------------------------------------------------------
+
+module cdm_sched (
+    input  logic       clk,
+    input  logic       rst_n,
+
+    input  logic [1:0] phase,
+    input  logic       proj_start,
+    input  logic       frame_start,
+    input  logic       frame_stale,
+
+    input  logic       win_insert,
+    input  logic [6:0] win_insert_xw,
+    input  logic [8:0] win_insert_y0,
+
+    output logic       win_valid,
+    input  logic       win_ready,
+    output logic [5:0] win_index,
+    output logic [6:0] win_xw,
+    output logic [8:0] win_y0,
+
+    input  logic       win_finished,
+    output logic       all_finished,
+    output logic [9:0] rows_free_below
+);
+
+    localparam int        ENTRIES   = 64;
+    localparam logic [1:0] PHASE_C  = 2'd2;
+    localparam logic [9:0] ALL_FREE = 10'd512;
+
+    // ------------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------------
+
+    // A stale frame skips projection, so its frame start clears the list too.
+    logic       clear;
+    logic [6:0] count_q;
+    logic [6:0] offered_q;
+    logic [6:0] finished_q;
+    logic [6:0] count_next;
+    logic [6:0] finished_next;
+    logic       offer_load;
+
+    assign clear         = proj_start || (frame_start && frame_stale);
+    assign count_next    = clear ? 7'd0 : count_q + 7'(win_insert);
+    assign finished_next = clear ? 7'd0 : finished_q + 7'(win_finished);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_q    <= 7'd0;
+            offered_q  <= 7'd0;
+            finished_q <= 7'd0;
+        end else begin
+            count_q    <= count_next;
+            finished_q <= finished_next;
+            if (clear) begin
+                offered_q <= 7'd0;
+            end else if (offer_load) begin
+                offered_q <= offered_q + 7'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------------
+    // Sorted entries
+    // ------------------------------------------------------------------------------
+
+    // Entry i takes the new window where the new y0 is below its own (or it is
+    // past the end) and entry i-1 is not, and shifts up from i-1 above that
+    // point. Equal y0 values keep their insertion order. xw does not take part
+    // in the order, so it stays at its window index and is not shifted.
+    logic [5:0] entry_index_q [ENTRIES];
+    logic [8:0] entry_y0_q    [ENTRIES];
+    logic [6:0] xw_q          [ENTRIES];
+    logic [ENTRIES-1:0] at_or_after;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+
+        assign at_or_after[i] = (7'(i) >= count_q) || (win_insert_y0 < entry_y0_q[i]);
+
+        if (i == 0) begin : g_head
+            always_ff @(posedge clk) begin
+                if (win_insert && at_or_after[i]) begin
+                    entry_index_q[i] <= count_q[5:0];
+                    entry_y0_q[i]    <= win_insert_y0;
+                end
+            end
+        end else begin : g_rest
+            always_ff @(posedge clk) begin
+                if (win_insert && at_or_after[i]) begin
+                    if (at_or_after[i-1]) begin
+                        entry_index_q[i] <= entry_index_q[i-1];
+                        entry_y0_q[i]    <= entry_y0_q[i-1];
+                    end else begin
+                        entry_index_q[i] <= count_q[5:0];
+                        entry_y0_q[i]    <= win_insert_y0;
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (win_insert && (count_q[5:0] == 6'(i))) begin
+                xw_q[i] <= win_insert_xw;
+            end
+        end
+
+    end
+
+    // ------------------------------------------------------------------------------
+    // Offer in y0 order
+    // ------------------------------------------------------------------------------
+
+    logic       win_valid_q;
+    logic [5:0] win_index_q;
+    logic [6:0] win_xw_q;
+    logic [8:0] win_y0_q;
+
+    assign offer_load = (phase == PHASE_C) && (offered_q != count_q) && (!win_valid_q || win_ready);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_valid_q <= 1'b0;
+        end else if (offer_load) begin
+            win_valid_q <= 1'b1;
+        end else if (win_ready) begin
+            win_valid_q <= 1'b0;
+        end
+    end
+
+    logic [5:0] head_index;
+
+    assign head_index = entry_index_q[offered_q[5:0]];
+
+    always_ff @(posedge clk) begin
+        if (offer_load) begin
+            win_index_q <= head_index;
+            win_xw_q    <= xw_q[head_index];
+            win_y0_q    <= entry_y0_q[offered_q[5:0]];
+        end
+    end
+
+    assign win_valid = win_valid_q;
+    assign win_index = win_index_q;
+    assign win_xw    = win_xw_q;
+    assign win_y0    = win_y0_q;
+
+    // ------------------------------------------------------------------------------
+    // Completion and row release
+    // ------------------------------------------------------------------------------
+
+    // Windows finish in the order they were offered, so the oldest unfinished
+    // window is entry finished_q. A retirement can overtake a running window
+    // only after the frame has ended, when no row is written any more.
+    logic       all_finished_q;
+    logic [9:0] rows_free_below_q;
+    logic       none_left;
+
+    assign none_left = (finished_next == count_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            all_finished_q    <= 1'b1;
+            rows_free_below_q <= ALL_FREE;
+        end else begin
+            all_finished_q <= none_left;
+            if (none_left) begin
+                rows_free_below_q <= ALL_FREE;
+            end else begin
+                rows_free_below_q <= {1'b0, entry_y0_q[finished_next[5:0]]};
+            end
+        end
+    end
+
+    assign all_finished    = all_finished_q;
+    assign rows_free_below = rows_free_below_q;
+
+    // ------------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------------
+
+    // disable iff is asynchronous, so the reset is not used as a data input
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !win_insert || (count_q != 7'(ENTRIES)));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !win_finished || (finished_q != count_q));
+    /* verilator lint_on SYNCASYNCNET */
+
+endmodule
