@@ -188,7 +188,8 @@ Control            Action
 
 ``ring_out`` is ``ring_sr[0]``, so the bit at position 0 leaves first and the first bit shifted in ends at
 position 0 after 128 shifts. ``ring_update`` takes effect only when neither of the other two is high.
-Reserved configuration bits are stored and read back in the configuration register but have no effect.
+Reserved configuration bits are not stored. The ring controls are ignored in reset and in the first two
+``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 3.1 Configuration register
 --------------------------
@@ -241,8 +242,8 @@ Bits     Field                Meaning
 4 Resets
 ========
 
-The two resets are asynchronous and active low. Each is released to its own clock through a reset
-synchronizer. Table 8 gives each reset's effect and minimum length.
+The two resets are asynchronous and active low. Each is released to its own clock through a two-stage reset
+synchronizer, so the logic behind it leaves reset two cycles of that clock after the pin rises. Table 8 gives each reset's effect and minimum length.
 
 ==============  ==============================  ==============================================
 Reset           Minimum assertion               Effect
@@ -286,6 +287,7 @@ The ring side sends the configuration register to the core continuously. A holdi
 the four-phase request and acknowledge handshake is idle, then the request rises. The core captures the
 holding register when it sees the request, raises the acknowledge, and the ring lowers the request when it
 sees the acknowledge. Status moves from the core to the ring the same way. Each synchronizer has two stages.
-A transfer takes at most 3 ``ring_clk`` cycles plus 3 ``clk`` cycles, and one full handshake at most 6
-``ring_clk`` cycles. The first transfer after a core reset sets ``config_landed``, which opens the pixel and
+Once the request rises, the core captures the data within 3 ``clk`` cycles, and one full handshake takes
+at most 6 ``ring_clk`` cycles. A ``ring_update`` therefore reaches the core within about 7 ``ring_clk``
+cycles plus 3 ``clk`` cycles, and each synchronizer that resolves late adds one cycle of its own clock. The first transfer after a core reset sets ``config_landed``, which opens the pixel and
 command ports.

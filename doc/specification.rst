@@ -313,7 +313,7 @@ Signal                       Width  From        Meaning
 
 The catalog macro's single port is the command receiver's outside B and the projector's in B. Port 0 of the
 window-list macro is the projector's in B and the correlator's in C. Port 1 is the correlator's in C and the
-matcher's in D. The top selects them by ``phase``.
+matcher's in D, and the matcher may also read through port 0 in D. The top selects them by ``phase``.
 
 5.2 Window handling in C
 ------------------------
