@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# place.tcl            Scan, timing-driven placement and repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set_thread_count $threads
+
+read_physical
+read_timing $flow_corners
+read_db $build/2_floorplan.odb
+set_wire_estimates
+read_constraints $func_sdc
+apply_dont_use
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Scan replacement
+# ------------------------------------------------------------------------------
+
+scan_replace
+connect_supplies
+log_stage scan
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# The standard cells fill a small part of the free core, so a moderate density keeps units together
+# without crowding the channels. The pins already stand in their regions, so one timing-driven pass
+# places the cells and the pins are then ordered within their regions.
+set place_density 0.50
+
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+source [file join [file dirname [info script]] pins.tcl]
+log_stage global
+write_db $build/3_1_global.odb
+
+# Synthesis leaves one tie cell for all constants; each load gets its own beside it.
+repair_tie_fanout -separation 2 [lindex $tie_cell 0]/[lindex $tie_cell 1]
+repair_tie_fanout -separation 2 [lindex $tie_cell 0]/[lindex $tie_cell 2]
+
+# ------------------------------------------------------------------------------
+# Scan stitching
+# ------------------------------------------------------------------------------
+
+scan_stitch
+log_stage stitched
+
+# ------------------------------------------------------------------------------
+# Repair at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+log_stage repaired
+write_db $build/3_2_repaired.odb
+
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+log_stage timing
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+log_stage detailed
+
+estimate_parasitics -placement
+write_db $build/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Reports and stage checks
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] report.tcl]
+report_stage place
+check_stage
