@@ -24,26 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "ring_clk", "period_ns": 40.0,   "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cdm_tb",
-    "files": ["tb/cdm_tb.sv"],
+    "files": [
+      "tb/cdm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core +midreset",
+      "+test=reset_ring +midreset",
+      "+test=reset_both +sweep=36",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=edges +gaps=20",
+      "+test=order"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdm_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cdm_func.sdc", "constraints/cdm_shift.sdc"]},
-  "goal": {"figure": "bench_window_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cdm_func.sdc",
+      "constraints/cdm_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -495,6 +495,7 @@ task automatic load_image(string name);
     if (fd == 0) begin
         fail($sformatf("image %s/%s.img is missing", case_dir, name));
         finish_run();
+        return;
     end
     $fclose(fd);
     $readmemh({case_dir, "/", name, ".img"}, image);
