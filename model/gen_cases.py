@@ -11,8 +11,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from cdm_model import (DEFAULT_CONFIG, FRAME_ROWS, Command, Engine, Pose,   # noqa: E402
-                       MISSING, command_words, project, template)
+from cdm_model import (DEFAULT_CONFIG, DETECTED, FRAME_ROWS, MISSING,             # noqa: E402
+                       Command, Engine, Pose, command_words, local_maxima, product, project,
+                       scores, template)
 from scene import Scene, make_pose, rejected_craters                       # noqa: E402
 
 ROOT      = Path(__file__).resolve().parent.parent
@@ -30,6 +31,8 @@ WEST   = replace(DEFAULT_CONFIG, sun_x=-1, min_score=384)
 LOOSE  = replace(WORK_A, min_support=3, gate=6144)
 ORDER  = replace(DEFAULT_CONFIG, sun_x=1, sun_y=-1, peak_ratio=13, gate=3072, nn_ratio=10,
                  min_support=3)
+LIMITS = replace(DEFAULT_CONFIG, sun_x=1, sun_y=1, peak_ratio=11, gate=384, tol_shift=0,
+                 min_support=1)
 
 POSITION = (1234567, -2345678, 20000)
 
@@ -153,6 +156,133 @@ def edge_scene():
     return scene, kinds
 
 
+def limits_scene():
+    """Ratio test and fit at their limits, near ties, errors along and across a correlated covariance."""
+    pose = make_pose(6, -10, 15, POSITION, sxx=600, sxy=500, syy=600)
+    scene = Scene("limits", pose, (1, 1), 71, LIMITS)
+    kinds = {}
+
+    # Undrawn crater close to the camera on the left window limit
+    kinds[scene.add_exact(near_crater(scene, 200, 64), drawn=False)] = "near"
+
+    # Main rim and a weaker rim 7 px away, whose peak is tuned below
+    for x in (60, 105, 150, 195):
+        kinds[scene.add(x, 17, 64, shift=(-3.0, -3.0), contrast=70.0)] = "ratio"
+        scene.add_rim(x + 4.0, 21.0, 64, contrast=50.0)
+
+    # Two predictions 1/16 px apart, the later one nearer to the rim
+    for x in (245, 295, 345):
+        proj = project(scene.place(16 * x, 16 * 17, 64), scene.pose, scene.config)
+        kinds[scene.add_exact(exact_crater(scene, proj.u, proj.v, 64), shift=(2.0, 1.5))] = "tie"
+        kinds[scene.add_exact(exact_crater(scene, proj.u + 1, proj.v, 64), drawn=False)] = "tie_near"
+
+    # Rims displaced along and across the correlated covariance
+    for x, shift in ((60, (5.0, 5.0)), (140, (5.0, -5.0)), (340, (5.0, 5.0)), (440, (5.0, -5.0))):
+        kinds[scene.add(x, 48, 64, shift=shift)] = "along" if shift[0] == shift[1] else "across"
+
+    # Rim for the subpixel fit
+    fit = scene.add(240, 48, 64, shift=(0.3, 0.2))
+    kinds[fit] = "fit"
+
+    # Last passing and first failing second peak, each with best >> 4 odd and even
+    image = scene.render().astype(np.int64)
+    ratio_sites = [index for index, kind in kinds.items() if kind == "ratio"]
+    for site, (failing, bit) in zip(ratio_sites, ((0, 0), (0, 1), (1, 0), (1, 1))):
+        tune_second_peak(scene, image, site, failing, bit)
+
+    # Scores right of and below best equal to it, so the fit gives +8 on both axes
+    tune_fit(scene, image, fit)
+    return scene, kinds
+
+
+def window_grid(scene, image, site):
+    proj = scene.sites[site]
+    xw, y0 = (proj.u - 208) >> 6, (proj.v - 232) >> 4
+    taps = template(proj.a, scene.constants, scene.config.sun_x, scene.config.sun_y)
+    return 4 * xw, y0, taps, scores(image, xw, y0, taps)
+
+
+def peaks_of(grid):
+    first = int(np.argmax(grid))
+    best_at = (first % 16, first // 16)
+    others = [(int(grid[py, px]), (px, py)) for px, py in local_maxima(grid) if (px, py) != best_at]
+    return int(grid[best_at[1], best_at[0]]), best_at, *max(others)
+
+
+def nudge(scene, image, site, rng, moved, amount, kept):
+    """Changes one pixel so that the score at moved changes by amount and those at kept do not."""
+    x0, y0, taps, _ = window_grid(scene, image, site)
+
+    def tap(x, y, at):
+        i, j = x - x0 - at[0], y - y0 - at[1]
+        return int(taps[j, i]) if 0 <= i < 16 and 0 <= j < 16 else 0
+
+    pixels = [(x, y) for y in range(y0, y0 + 31) for x in range(x0, x0 + 31)
+              if tap(x, y, moved) != 0 and all(tap(x, y, at) == 0 for at in kept)]
+    x, y = pixels[rng.integers(len(pixels))]
+    image[y, x] = np.clip(image[y, x] + tap(x, y, moved) * amount, 0, 255)
+    scene.set_pixel(x, y, int(image[y, x]))
+
+
+def tune_second_peak(scene, image, site, failing, bit):
+    """Moves pixels until 16 second is just within (or just beyond) peak_ratio x best."""
+    rng = np.random.default_rng(site)
+    for _ in range(200):
+        best, best_at, second, second_at = peaks_of(window_grid(scene, image, site)[3])
+        target = (scene.config.peak_ratio * best) // 16 + failing
+        if (best >> 4) & 1 != bit:
+            nudge(scene, image, site, rng, best_at, 16, [second_at])
+        elif second != target:
+            nudge(scene, image, site, rng, second_at, target - second, [best_at])
+        else:
+            return
+    raise ValueError(f"second peak of site {site} not tuned")
+
+
+def tune_fit(scene, image, site):
+    """Moves pixels until the scores right of and below best equal it, with second well below."""
+    rng = np.random.default_rng(site)
+    for _ in range(200):
+        grid = window_grid(scene, image, site)[3]
+        best, (bx, by), second, second_at = peaks_of(grid)
+        right, below = (bx + 1, by), (bx, by + 1)
+        limit = (scene.config.peak_ratio * best) // 16 - 64
+        if grid[by, bx + 1] != best:
+            nudge(scene, image, site, rng, right, best - int(grid[by, bx + 1]), [(bx, by), below])
+        elif grid[by + 1, bx] != best:
+            nudge(scene, image, site, rng, below, best - int(grid[by + 1, bx]), [(bx, by), right])
+        elif second > limit:
+            nudge(scene, image, site, rng, second_at, limit - second, [(bx, by), right, below])
+        else:
+            return
+    raise ValueError(f"fit of site {site} not tuned")
+
+
+def camera_coordinates(crater, pose):
+    offset = [c - t for c, t in zip((crater.x, crater.y, crater.z), pose.position)]
+    return [sum(product(pose.rotation[3 * row + k], offset[k]) for k in range(3)) >> 22
+            for row in range(3)]
+
+
+def near_crater(scene, v, a, depth=1500):
+    """Crater close to the camera predicted at u = 120, which g + 1 would move to 119."""
+    # With zc at most 2048 the low dividend bits of g reach the quotient
+    config, pose = scene.config, scene.pose
+    start = scene.place(120, v, a, pose.position[2] - depth)
+    for dz in range(-40, 40):
+        for dx in range(-15, 16):
+            for dy in range(-15, 16):
+                crater = replace(start, x=start.x + dx, y=start.y + dy, z=start.z + dz)
+                proj = project(crater, pose, config)
+                if proj.reason != "listed" or proj.u != 120:
+                    continue
+                xc, _, zc = camera_coordinates(crater, pose)
+                g = (config.focal << 20) // zc
+                if 1024 < zc <= 2048 and config.cx + (product(g + 1, xc) >> 20) < 120:
+                    return crater
+    raise ValueError(f"no crater near the camera at v = {v}")
+
+
 def exact_crater(scene, u, v, a):
     """Crater whose prediction is exactly (u, v, a) in q4."""
     crater = scene.place(u, v, a)
@@ -187,6 +317,34 @@ def boundary_craters(scene):
     for crater in craters:
         assert project(crater, scene.pose, scene.config).reason != "listed"
     return craters
+
+
+def check_limits(result, kinds):
+    """The limits frame hits each limit that its scene was built for."""
+    config = LIMITS
+    windows = result.listing.windows
+    require(len(windows) == len(kinds) and MISSING not in result.outcomes, "limits windows all run")
+    sides = []
+    for window, detection, match in zip(windows, result.detections, result.matches):
+        kind = kinds[window.crater]
+        if kind == "near":
+            require(window.u == 120, "crater near the camera on the window limit")
+        elif kind == "ratio":
+            margin = config.peak_ratio * detection.best - 16 * detection.second
+            require(-16 <= margin < 16, "second peak at the ratio limit")
+            sides.append((margin >= 0, (detection.best >> 4) & 1))
+            require((detection.status == DETECTED) == (margin >= 0), "ratio test at its limit")
+        elif kind in ("tie", "tie_near"):
+            require(detection.status == DETECTED, "near tie detected")
+            require(kinds[windows[match.nearest].crater] == "tie_near"
+                    and 0 < match.d2_second - match.d2_best <= 4, "later prediction nearer by 1 to 4")
+        elif kind == "fit":
+            require(detection.status == DETECTED and detection.xr % 16 == 0 and detection.yr % 16 == 0,
+                    "fit of +8 on both axes")
+        else:
+            require(detection.status == DETECTED and match.tentative == (kind == "along"),
+                    "gate decided by the sign of the cross term")
+    require(sorted(sides) == [(False, 0), (False, 1), (True, 0), (True, 1)], "ratio limit on both sides")
 
 
 # ------------------------------------------------------------------------------
@@ -311,8 +469,9 @@ def main():
     west = west_scene()
     order, order_sites = order_scene()
     edges, kinds_e = edge_scene()
+    limits, kinds_l = limits_scene()
 
-    scenes = (field_a, field_b, figure, west, order, edges)
+    scenes = (field_a, field_b, figure, west, order, edges, limits)
     images = {scene.name: scene.render() for scene in scenes}
     for name, image in images.items():
         write_image(name, image)
@@ -489,11 +648,19 @@ def main():
     rejected = boundary_craters(edges) + rejected_craters(edges, 122, rng, reasons)
     case.cmd(command_words(Command(0x81, edges.pose, tuple(rejected))))
     case.frame("edges", rows=0x80)
-    case.cmd(command_words(edges.command(0x82, range(64))))
+    over = [edges.sites[0].crater]
+    case.cmd(command_words(edges.command(0x82, range(64), over)))
     result = case.frame("edges")
     for window, detection in zip(result.listing.windows, result.detections):
         if kinds_e[window.crater] in ("reach", "midway", "radius"):
             require(detection.status == 0, f"{kinds_e[window.crater]} crater {window.crater} detected")
+    require(result.listing.list_full == 1, "one crater over the list limit")
+    case.drain()
+    case.status()
+    case.cfg(LIMITS)
+    case.cmd(command_words(limits.command(0x83, range(len(limits.sites)))))
+    result = case.frame("limits", rows=0x42, mod="short", row=0x41, arg=0x10)
+    check_limits(result, kinds_l)
     case.drain()
     case.status()
     cases.append(case)
@@ -513,7 +680,24 @@ def main():
     case.cmd(command_words(figure.command(0x92, range(64))))
     result = case.frame("figure", rows=0x20, mod="short", row=0x1F, arg=0x10)
     require(MISSING not in result.outcomes, "all 64 windows run above a bad row 31")
+
+    # list_full saturates over four frames whose windows all retire, then an empty command
+    case.backpressure(60, 6)
+    for tag in range(0x93, 0x97):
+        case.cmd(command_words(figure.command(tag, list(range(64)) * 2)))
+        result = case.frame("figure", rows=1, mod="short", row=0, arg=0x10)
+        require(result.listing.list_full == 64 and set(result.outcomes) == {MISSING}, "64 over the list")
+    case.cmd(command_words(Command(0x97, figure.pose)))
+    case.frame("figure", rows=1, mod="short", row=0, arg=0x10)
+
+    # A covariance close to singular saturates Wxy upwards
+    tight = Pose(figure.pose.rotation, figure.pose.position, 600, -690, 600)
+    case.cmd(command_words(figure.command(0x98, (0, 2, 4, 6), pose=tight)))
+    result = case.frame("figure", rows=0x20, mod="short", row=0x1F, arg=0x10)
+    require(all(window.wxy == 32767 for window in result.listing.windows), "Wxy saturated")
+    require(all(match.tentative for match in result.matches), "tentative with a saturated Wxy")
     case.drain()
+    case.backpressure(0, 0)
     case.status()
     cases.append(case)
 

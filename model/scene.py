@@ -108,6 +108,7 @@ class Scene:
         self.constants = frame_constants(pose.rotation)
         self.sites = []
         self.extra_rims = []
+        self.patches = {}
         self.rng = np.random.default_rng(seed + 1000)
 
     # Inverse projection onto a plane of the tile
@@ -150,6 +151,10 @@ class Scene:
         """A rim in the image with no catalog crater."""
         self.extra_rims.append((x_px, y_px, a, contrast))
 
+    def set_pixel(self, x, y, value):
+        """A pixel set after the rims are drawn."""
+        self.patches[(x, y)] = value
+
     def render(self):
         image = background(self.seed)
         for site in self.sites:
@@ -158,7 +163,10 @@ class Scene:
                          site.a / 16, self.constants, self.sun, site.contrast)
         for x_px, y_px, a, contrast in self.extra_rims:
             draw_rim(image, x_px, y_px, a / 16, self.constants, self.sun, contrast)
-        return np.clip(np.rint(image), 0, 255).astype(np.uint8)
+        image = np.clip(np.rint(image), 0, 255).astype(np.uint8)
+        for (x, y), value in self.patches.items():
+            image[y, x] = value
+        return image
 
     def command(self, tag, sites, extra=(), extra_first=False, pose=None):
         craters = [self.sites[index].crater for index in sites]
