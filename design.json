@@ -79,8 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cdm_func.sdc",
-      "constraints/cdm_shift.sdc"
+      "constraints/cdm_func.sdc"
     ]
   },
   "goal": {
