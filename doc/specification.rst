@@ -236,8 +236,7 @@ interface*, Table 5).
 5 Units
 =======
 
-Table 4 lists the units, one module per file, with their planned size from the plan and the first
-synthesis (recorded in runs/).
+Table 4 lists the units, one module per file.
 
 =====================  ===========================================================================
 Unit                   Function
@@ -262,6 +261,36 @@ Unit                   Function
 ``cdm_sync``           Two-stage synchronizer
 ``cdm_reset_sync``     Reset synchronizer, asynchronous assertion
 =====================  ===========================================================================
+
+Table 5 compares each unit's planned size with the first synthesis of the full RTL (hierarchical, delay-driven
+mapping at the slow corner, before scan; run 001 in runs/). The flat netlist that the flow places has 83,791
+cells and 0.541 mm2 of cell area, because flattening shares logic across the hierarchy. The count is more than
+twice the planned 38,000, while the area is only 18% above the planned 0.46 mm2: the delay-driven mapping
+builds the adders and comparators from many small cells. The size that the floorplan and the limits use is
+therefore the synthesized area, and the planned count is corrected to about 84,000 cells. The largest
+departures have their own causes. The scheduler keeps 64 sorted spans with their insertion multiplexers, the
+peak unit keeps two score rows and compares 16 neighbours a cycle to finish within about 10 cycles, and the
+eight lanes hold two accumulators and two pipeline stages each. No function was cut and nothing was added to
+reach a size. ``LANES`` stays 8.
+
+=====================  ========  ===========================
+Unit                   Planned   First synthesis (cells)
+=====================  ========  ===========================
+``cdm_cmd_rx``         600       2,293
+``cdm_projector``      4,500     7,346
+``cdm_mult``           2,500     7,380
+``cdm_pix_rx``         700       817
+``cdm_strip``          1,200     640
+``cdm_sched``          3,500     12,807
+``cdm_template``       2,500     7,156
+``cdm_corr`` (lanes)   16,000    40,214
+``cdm_peak``           2,000     13,691
+``cdm_matcher``        3,000     8,997
+``cdm_ring``           800       2,748
+``cdm_frame_ctrl``     700       1,554
+Total, hierarchical    38,000    105,937
+Total, flat            38,000    83,791
+=====================  ========  ===========================
 
 5.1 Unit boundaries
 -------------------
@@ -333,13 +362,13 @@ Row *r* of the frame is held in strip macro *r* mod 8 at word 128 ((*r* div 8) m
 of the eight rows from *s*, and the correlator rotates its template tile rows to match instead of rotating the
 256 pixel bits. A read presented by the correlator's flip-flops in cycle *t* is registered per macro at the end
 of *t*, taken by the macros at the end of *t* + 1 and captured at the end of *t* + 2, so ``strip_rd_data`` holds
-it in cycle *t* + 3. This is the read lag of three cycles in Table 6. A beat is written to its macro in the cycle after it is taken, and its row counts in
+it in cycle *t* + 3. This is the read lag of three cycles in Table 7. A beat is written to its macro in the cycle after it is taken, and its row counts in
 ``rows_done`` one cycle later.
 
 6 Memories
 ==========
 
-Table 5 gives the ten macros. Port 0 is read-write and port 1 read-only. Each macro registers its inputs on
+Table 6 gives the ten macros. Port 0 is read-write and port 1 read-only. Each macro registers its inputs on
 the rising edge and gives read data after the falling edge.
 
 =============================  ====================================  ======================================
@@ -362,7 +391,7 @@ template columns 4 *ib* to 4 *ib* + 3 and rows 8 *jb* to 8 *jb* + 7. Lane *l* ac
 (8 *h* + *l*, *py*) in accumulator *h*. Pass *k* of a band runs two cycles after word *k* of that band is
 usable. The pass controls travel with the data, and one stall holds reads and passes together.
 
-Table 6 derives the window time.
+Table 7 derives the window time.
 
 =========================================  ======
 Step                                       Cycles
@@ -383,7 +412,7 @@ The window time does not depend on pixel data.
 8 Budgets
 =========
 
-Table 7 gives the timing budgets at the slow corner (ss, 1.60 V, 100 C). Scan flip-flops
+Table 8 gives the timing budgets at the slow corner (ss, 1.60 V, 100 C). Scan flip-flops
 (``sdfxtp_1``: clock to output 0.7 ns, setup up to 0.45 ns), 0.7 ns of skew, 0.4 ns setup uncertainty and a 5%
 late derate are included.
 
@@ -420,7 +449,7 @@ and met5.
 =========================
 
 ``clk`` enters on the south edge below the clock hub in the central channel. A trunk of ``clkbuf_16`` stages
-runs from the pin to the hub, where six clock gates (``cdm_clock_gate``) drive the units of Table 8. Port
+runs from the pin to the hub, where six clock gates (``cdm_clock_gate``) drive the units of Table 9. Port
 front ends, phase control and synchronizers are ungated.
 
 ==================  =====================================  ===============================
