@@ -46,10 +46,19 @@ $(STAMPS)/views:     flow/views.tcl FORCE ; $(stamp)
 $(STAMPS)/synth:     $(RTL_FILES) flow/synth.tcl $(SETUP) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/floorplan: $(FLOW)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                      $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
-$(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(SETUP) $(SDC_FILES) \
+                     $(STAMPS)/place.mode FORCE ; $(stamp)
 $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/4_cts.odb flow/route.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+
+# The placement mode is an input of the stage too.
+PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN
+$(STAMPS)/place.mode: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "timing_driven $(PLACE_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -120,8 +129,8 @@ check-floorplan-bad: $(FLOW)/3_place.odb
 
 ci:
 	signoff run signoff/cdm.toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) place PLACE_TIMING_DRIVEN=0
+	$(MAKE) check-floorplan check-floorplan-bad PLACE_TIMING_DRIVEN=0
 	signoff run signoff/cdm.toml --early $(FLOW)/3_place.odb
 
 clean-flow:

@@ -102,7 +102,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
 # clk period from the pin is what holds. Hold is not checked, since assertion needs no timing.
 set_input_delay 0.0 -clock clk      [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay $clk_core_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ------------------------------------------------------------------------------
@@ -112,7 +112,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The clocks are asynchronous. Control crosses through two-flop synchronizers and configuration and
 # status through holding registers that are stable for the whole 4-phase handshake, so each path
 # needs only a bound of one clk period and no hold check.
-set_max_delay $clk_core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay $clk_core_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

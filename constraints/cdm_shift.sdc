@@ -4,7 +4,7 @@
 
 set clk_period     40.0
 set ring_period    40.0
-set clk_core_bound 13.333
+set crossing_bound 13.333
 
 # Shift holds scan_en high, which selects every flop's scan input and opens the clock gates.
 set_case_analysis 1 [get_ports scan_en]

@@ -31,11 +31,19 @@ log_stage scan
 # ------------------------------------------------------------------------------
 
 # The standard cells fill a small part of the free core, so a moderate density keeps units together
-# without crowding the channels. The pins already stand in their regions, so one timing-driven pass
-# places the cells and the pins are then ordered within their regions.
+# without crowding the channels. The pins already stand in their regions, so one pass places the
+# cells and the pins are then ordered within their regions. Each timing-driven step buffers every
+# net again, about twelve minutes at this size, so there is one step, at 40% overflow, and
+# PLACE_TIMING_DRIVEN=0 leaves it out for a quick run.
 set place_density 0.50
+set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+if {$timing_driven} {
+    global_placement -timing_driven -timing_driven_net_reweight_overflow {40} \
+        -keep_resize_below_overflow 0 -density $place_density
+} else {
+    global_placement -density $place_density
+}
 source [file join [file dirname [info script]] pins.tcl]
 log_stage global
 write_db $build/3_1_global.odb
@@ -55,9 +63,10 @@ log_stage stitched
 # Repair at the slow and fast corners
 # ------------------------------------------------------------------------------
 
+# Gain-based buffering builds a tree for the scan enable, which reaches every flop.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -buffer_gain 4.0
 log_stage repaired
 write_db $build/3_2_repaired.odb
 

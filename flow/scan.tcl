@@ -9,12 +9,11 @@
 # ------------------------------------------------------------------------------
 
 # Each flop becomes its scan twin (dfxtp to sdfxtp, dfrtp to sdfrtp and so on) under the same name
-# and nets. The scan input stays open until the chains are stitched.
+# and nets. The scan input and enable stay open until the chains are stitched, since a net to every
+# flop would only slow the timing-driven placer, which buffers it again at each step.
 proc scan_replace {} {
-    global scan_enable
     set block  [ord::get_db_block]
     set db     [ord::get_db]
-    set enable [[$block findBTerm $scan_enable] getNet]
     set count  0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
@@ -37,7 +36,6 @@ proc scan_replace {} {
         foreach {pin net} $connections {
             [$replaced findITerm $pin] connect $net
         }
-        [$replaced findITerm SCE] connect $enable
         incr count
     }
     puts "scan: $count flops replaced"
@@ -93,11 +91,12 @@ proc clock_source {iterm} {
 # stage is always followed by its second, so no chain ends on it and its output feeds only the
 # second stage.
 proc scan_stitch {} {
-    global scan_chains sync_first sync_second
+    global scan_chains sync_first sync_second scan_enable
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set band  [expr {40 * $units}]
     set ::scan_insts [dict create]
+    set enable [[$block findBTerm $scan_enable] getNet]
 
     # Flops by clock port, each as {falling band position name}, with names as the netlist writes them
     set groups  [dict create]
@@ -108,6 +107,7 @@ proc scan_stitch {} {
         if {$clock eq ""} {
             error "scan: no clock port found for [$inst getName]"
         }
+        [$inst findITerm SCE] connect $enable
         set name [string map {\\ {}} [$inst getName]]
         dict set ::scan_insts $name $inst
         if {[string match $sync_second $name]} {

@@ -42,6 +42,10 @@ if {![dict size $cells]} {
 }
 
 set rule "=================  ====================  ========  ============"
+puts ".. ------------------------------------------------------------------------------"
+puts ".. synth_units.rst      Cells by unit, written by make synth-units"
+puts ".. ------------------------------------------------------------------------------"
+puts ""
 puts $rule
 puts [format "%-17s  %-20s  %8s  %12s" Instance Module Cells "Area (um2)"]
 puts $rule

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh                Run the CI steps and count their results
+# ------------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+step model      python3 -m pytest -q model/test_model.py
+step lock       signoff lock
+step function   signoff run signoff/cdm.toml --only lock,design,bench,mutants -j 12
+step place      env PLACE_TIMING_DRIVEN=0 make place
+step floorplan  make check-floorplan
+step bad-input  make check-floorplan-bad
+step early      signoff run signoff/cdm.toml --early build/flow/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
