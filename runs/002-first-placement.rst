@@ -1,0 +1,45 @@
+.. ------------------------------------------------------------------------------
+.. 002-first-placement.rst   Placement of the full RTL and its repair
+.. ------------------------------------------------------------------------------
+
+============================
+Runs 002 and 003: placement
+============================
+
+Run 002 placed the full netlist of run 001 with scan flip-flops swapped in, a first timing-driven global
+placement, ``repair_design`` and ``repair_timing`` at the slow and fast corners. Run 003 followed it with
+one timing-driven step and ``repair_timing -repair_tns 100``. Both ran 8 threads of ``make place``.
+
+Run 002 left many endpoints slightly short:
+
+::
+
+    setup wns ss_100C_1v60           -0.349 ns
+    setup tns ss_100C_1v60         -229.818 ns
+    u_corr           -0.052   12.523    11.22  u_corr.pos_word_q[0][8] -> u_corr.g_lane[6].u_lane.part_q[3][9]
+    u_peak            0.048   12.412    11.12  u_peak.chunk_q[1] -> u_peak.block_right_q[0][20]
+
+The lane paths run from the half-select and operand registers, which fan out to all eight lanes, through the
+ternary products into the first adder stage. Repairing total negative slack rather than the worst path alone
+(run 003) took the TNS to half a nanosecond:
+
+::
+
+    setup wns ss_100C_1v60           -0.323 ns
+    setup tns ss_100C_1v60           -0.515 ns
+    hold wns ff_n40C_1v95             0.148 ns
+    u_corr           -0.192   12.528    11.35  u_corr.pos_word_q[0][8] -> u_corr.g_lane[0].u_lane.part_q[2][9]
+    u_pix_rx         -0.323   12.545    11.47  u_pix_rx.word_q[0] -> u_pix_rx.ready_q
+    strip read        4.102    8.354     7.26  u_strip.g_bank[5].u_ram.u_macro/dout1[31] -> capture_q[31]
+    sched pick        1.956   10.473     9.30  u_sched.offered_q[0] -> u_sched.win_xw_q[4]
+
+The worst path is now the pixel port's look-ahead, which computes the row of the next beat to reach the port
+so that ``pix_tready`` falls before a beat whose strip slot is busy. The half-period strip read keeps 4.1 ns
+and the scheduler's pick 2.0 ns. The worst slack, -0.323 ns, is within 5% of the period (-0.67 ns).
+
+The global placement's run time varied from 2 to 62 minutes with the timing-driven settings, so CI places
+without timing weights (``PLACE_TIMING_DRIVEN=0``) and judges constraints, legality and supplies there, and
+the timing figure comes from the full ``make place``.
+
+Not done: clock tree, routing and extraction, so no figure here includes clock skew or wire parasitics from
+extraction.
