@@ -56,6 +56,7 @@ module cdm_pix_rx (
     logic        main_valid_next;
     logic        main_user_next;
     logic        skid_valid_next;
+    logic        port_slot_busy;
 
     // ready_q is low whenever the skid entry is full, so a beat never arrives
     // while the skid entry still has to move into the main entry
@@ -222,7 +223,6 @@ module cdm_pix_rx (
     logic [7:0] port_word;
     logic       port_next_row;
     logic [9:0] port_row;
-    logic       port_slot_busy;
 
     assign port_word      = {1'b0, word_next} + {7'd0, main_valid_next} + {7'd0, skid_valid_next};
     assign port_next_row  = (port_word >= 8'd128);
