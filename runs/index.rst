@@ -19,6 +19,7 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 001    2fe0070         synthesis    -          -         -            -         -      83,791      541,138
 002    2fe0070         placement    -0.349     -229.8    +0.175       -         -      -           -
 003    2fe0070         placement    -0.323     -0.515    +0.148       -         -      -           -
+004    2fe0070         placement    -0.069     -0.069    +0.151       -         -      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -38,5 +39,5 @@ B04    2fe0070         signoff run --early build/flow/3_place.odb        lock, s
 =========
 
 - 001-first-synthesis.rst: cell count by unit against the plan.
-- 002-first-placement.rst: first placement of the full RTL, the repair that followed.
+- 002-first-placement.rst: placements of the full RTL (runs 002 to 004) and the repairs between them.
 - 003-mutants.rst: surviving mutants and the frames added for them.

@@ -12,7 +12,7 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Placed cdm block: strip macros in two rows around the correlator channel, catalog and window-list macros
 in the north band](doc/images/cdm_placed.png)
 
-The picture shows the placed block (run 004): SRAM macros in dark blue, the eight lanes in red and the rest of
+The picture shows the placed block (run 004, drawn by `scripts/layout_picture.py`): SRAM macros in dark blue, the eight lanes in red and the rest of
 the correlator in orange around the central channel, the scheduler in teal, the projector and multiplier in
 blue and the matcher in magenta in the logic band. Cells that synthesis named after no unit are grey.
 
@@ -25,10 +25,10 @@ commit 2fe0070; the run names refer to `runs/index.rst`, where each run's commit
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.323 ns after placement (ideal clocks, estimated wires) | 003 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.148 ns after placement | 003 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.069 ns after placement (ideal clocks, estimated wires) | 004 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.151 ns after placement | 004 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B02 |
-| Maximum transition on core nets (base) | 1.5 ns | 1 violation after placement | 003 |
+| Maximum transition on core nets (base) | 1.5 ns | 1 violation after placement | 004 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
 | Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 001 netlist |
 | Planned size | 38,000 cells (limit 76,000) | 83,791 cells, 0.541 mm2 flat; corrected in the specification | 001 |
