@@ -128,10 +128,7 @@ check-floorplan-bad: $(FLOW)/3_place.odb
 # ------------------------------------------------------------------------------
 
 ci:
-	signoff run signoff/cdm.toml --only lock,design,bench
-	$(MAKE) place PLACE_TIMING_DRIVEN=0
-	$(MAKE) check-floorplan check-floorplan-bad PLACE_TIMING_DRIVEN=0
-	signoff run signoff/cdm.toml --early $(FLOW)/3_place.odb
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW)

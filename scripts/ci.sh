@@ -6,6 +6,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# CI places without timing weights: the timing-driven pass takes up to an hour at this size, and the
+# placement checks need legality, constraints and supplies rather than slack.
+export PLACE_TIMING_DRIVEN=0
+
 passed=0
 failed=0
 failures=()
@@ -32,7 +36,7 @@ step() {
 step model      python3 -m pytest -q model/test_model.py
 step lock       signoff lock
 step function   signoff run signoff/cdm.toml --only lock,design,bench,mutants -j 12
-step place      env PLACE_TIMING_DRIVEN=0 make place
+step place      make place
 step floorplan  make check-floorplan
 step bad-input  make check-floorplan-bad
 step early      signoff run signoff/cdm.toml --early build/flow/3_place.odb
