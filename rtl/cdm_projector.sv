@@ -162,62 +162,110 @@ module cdm_projector (
         case (step_q)
             // frame constants
             ST_FRAME + 6'd0: begin
-                issue = 1'b1; rot_sel = R12; b_sel = B_R12; tag_sel = TAG_A8;
+                issue = 1'b1;
+                rot_sel = R12;
+                b_sel = B_R12;
+                tag_sel = TAG_A8;
             end
             ST_FRAME + 6'd1: begin
-                issue = 1'b1; rot_sel = R02; b_sel = B_R12; tag_sel = TAG_B8;
+                issue = 1'b1;
+                rot_sel = R02;
+                b_sel = B_R12;
+                tag_sel = TAG_B8;
             end
             ST_FRAME + 6'd2: begin
-                issue = 1'b1; rot_sel = R02; b_sel = B_R02; tag_sel = TAG_C8;
+                issue = 1'b1;
+                rot_sel = R02;
+                b_sel = B_R02;
+                tag_sel = TAG_C8;
             end
             ST_FRAME + 6'd3: begin
-                issue = 1'b1; rot_sel = R22; b_sel = B_R22; tag_sel = TAG_NZ2;
+                issue = 1'b1;
+                rot_sel = R22;
+                b_sel = B_R22;
+                tag_sel = TAG_NZ2;
             end
 
             // catalog words X, Y, Z, r; offsets dX, dY, dZ two cycles later
             ST_CRATER + 6'd0: begin
-                cat_read = 1'b1; cat_word = 2'd0;
+                cat_read = 1'b1;
+                cat_word = 2'd0;
             end
             ST_CRATER + 6'd1: begin
-                cat_read = 1'b1; cat_word = 2'd1;
+                cat_read = 1'b1;
+                cat_word = 2'd1;
             end
             ST_CRATER + 6'd2: begin
-                cat_read = 1'b1; cat_word = 2'd2; load_offset = 1'b1;
+                cat_read = 1'b1;
+                cat_word = 2'd2;
+                load_offset = 1'b1;
             end
             ST_CRATER + 6'd3: begin
-                cat_read = 1'b1; cat_word = 2'd3; load_offset = 1'b1;
-                issue = 1'b1; rot_sel = R20; b_sel = B_VEC0; tag_sel = TAG_ACC_FIRST;
+                cat_read = 1'b1;
+                cat_word = 2'd3;
+                load_offset = 1'b1;
+                issue = 1'b1;
+                rot_sel = R20;
+                b_sel = B_VEC0;
+                tag_sel = TAG_ACC_FIRST;
             end
 
             // camera coordinates, zc first for the divider
             ST_CRATER + 6'd4: begin
                 load_offset = 1'b1;
-                issue = 1'b1; rot_sel = R21; b_sel = B_VEC1; tag_sel = TAG_ACC_NEXT;
+                issue = 1'b1;
+                rot_sel = R21;
+                b_sel = B_VEC1;
+                tag_sel = TAG_ACC_NEXT;
             end
             ST_CRATER + 6'd5: begin
                 load_rim = 1'b1;
-                issue = 1'b1; rot_sel = R22; b_sel = B_VEC2; tag_sel = TAG_ZC;
+                issue = 1'b1;
+                rot_sel = R22;
+                b_sel = B_VEC2;
+                tag_sel = TAG_ZC;
             end
             ST_CRATER + 6'd6: begin
-                issue = 1'b1; rot_sel = R00; b_sel = B_VEC0; tag_sel = TAG_ACC_FIRST;
+                issue = 1'b1;
+                rot_sel = R00;
+                b_sel = B_VEC0;
+                tag_sel = TAG_ACC_FIRST;
             end
             ST_CRATER + 6'd7: begin
-                issue = 1'b1; rot_sel = R01; b_sel = B_VEC1; tag_sel = TAG_ACC_NEXT;
+                issue = 1'b1;
+                rot_sel = R01;
+                b_sel = B_VEC1;
+                tag_sel = TAG_ACC_NEXT;
             end
             ST_CRATER + 6'd8: begin
-                issue = 1'b1; rot_sel = R02; b_sel = B_VEC2; tag_sel = TAG_XC;
+                issue = 1'b1;
+                rot_sel = R02;
+                b_sel = B_VEC2;
+                tag_sel = TAG_XC;
             end
             ST_CRATER + 6'd9: begin
-                issue = 1'b1; rot_sel = R10; b_sel = B_VEC0; tag_sel = TAG_ACC_FIRST;
+                issue = 1'b1;
+                rot_sel = R10;
+                b_sel = B_VEC0;
+                tag_sel = TAG_ACC_FIRST;
             end
             ST_CRATER + 6'd10: begin
-                issue = 1'b1; rot_sel = R11; b_sel = B_VEC1; tag_sel = TAG_ACC_NEXT;
+                issue = 1'b1;
+                rot_sel = R11;
+                b_sel = B_VEC1;
+                tag_sel = TAG_ACC_NEXT;
             end
             ST_CRATER + 6'd11: begin
-                issue = 1'b1; rot_sel = R12; b_sel = B_VEC2; tag_sel = TAG_YC;
+                issue = 1'b1;
+                rot_sel = R12;
+                b_sel = B_VEC2;
+                tag_sel = TAG_YC;
             end
             ST_CRATER + 6'd12: begin
-                issue = 1'b1; a_sel = A_CXY; b_sel = B_CXY; tag_sel = TAG_CXY2;
+                issue = 1'b1;
+                a_sel = A_CXY;
+                b_sel = B_CXY;
+                tag_sel = TAG_CXY2;
             end
 
             // range and depth tests, then g = (focal << 20) / zc
@@ -230,16 +278,28 @@ module cdm_projector (
 
             // u, v and a
             ST_CRATER + 6'd17: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_VEC0; tag_sel = TAG_U;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_VEC0;
+                tag_sel = TAG_U;
             end
             ST_CRATER + 6'd18: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_VEC1; tag_sel = TAG_V;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_VEC1;
+                tag_sel = TAG_V;
             end
             ST_CRATER + 6'd19: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_RIM; tag_sel = TAG_A;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_RIM;
+                tag_sel = TAG_A;
             end
             ST_CRATER + 6'd23: begin
-                issue = 1'b1; a_sel = A_RADIUS; b_sel = B_RADIUS; tag_sel = TAG_S;
+                issue = 1'b1;
+                a_sel = A_RADIUS;
+                b_sel = B_RADIUS;
+                tag_sel = TAG_S;
             end
 
             // radius and window tests
@@ -249,13 +309,19 @@ module cdm_projector (
 
             // determinant, then inv = 2^35 / det
             ST_CRATER + 6'd27: begin
-                issue = 1'b1; a_sel = A_CXX; b_sel = B_CYY; tag_sel = TAG_DET;
+                issue = 1'b1;
+                a_sel = A_CXX;
+                b_sel = B_CYY;
+                tag_sel = TAG_DET;
             end
             ST_CRATER + 6'd31: begin
-                check_det = 1'b1; list_write = 1'b1; list_word = 2'd0;
+                check_det = 1'b1;
+                list_write = 1'b1;
+                list_word = 2'd0;
             end
             ST_CRATER + 6'd32: begin
-                list_write = 1'b1; list_word = 2'd2;
+                list_write = 1'b1;
+                list_word = 2'd2;
             end
             ST_CRATER + 6'd33: begin
                 wait_divider = 1'b1;
@@ -263,19 +329,31 @@ module cdm_projector (
 
             // weights
             ST_CRATER + 6'd34: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_CYY; tag_sel = TAG_WXX;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_CYY;
+                tag_sel = TAG_WXX;
             end
             ST_CRATER + 6'd35: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_CXX; tag_sel = TAG_WYY;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_CXX;
+                tag_sel = TAG_WYY;
             end
             ST_CRATER + 6'd36: begin
-                issue = 1'b1; a_sel = A_QUOT; b_sel = B_NCXY; tag_sel = TAG_WXY;
+                issue = 1'b1;
+                a_sel = A_QUOT;
+                b_sel = B_NCXY;
+                tag_sel = TAG_WXY;
             end
             ST_CRATER + 6'd39: begin
-                list_write = 1'b1; list_word = 2'd3;
+                list_write = 1'b1;
+                list_word = 2'd3;
             end
             ST_CRATER + 6'd40: begin
-                list_write = 1'b1; list_word = 2'd1; insert = 1'b1;
+                list_write = 1'b1;
+                list_word = 2'd1;
+                insert = 1'b1;
             end
 
             default: begin
