@@ -69,4 +69,7 @@ sky130A's sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 | `signoff run signoff/cdm.toml` | The whole sign-off (needs the routed database, not built yet) |
 
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 25 minutes on 15 cores, most of it the
+placement without timing weights and the mutants.
+
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
