@@ -8,7 +8,7 @@
 
 set design       cdm
 set root         [file normalize [file join [file dirname [info script]] ..]]
-set build        [file join $root build flow]
+set build        [expr {[info exists ::env(FLOW_DIR)] ? [file normalize $::env(FLOW_DIR)] : [file join $root build flow]}]
 set views        [file join $build views]
 set reports      [file join $build reports]
 set kit          $::env(PDK_ROOT)/sky130A
@@ -27,7 +27,8 @@ set func_sdc     [file join $root constraints cdm_func.sdc]
 set shift_sdc    [file join $root constraints cdm_shift.sdc]
 set limits_toml  [file join $root signoff cdm.limits.toml]
 
-set threads      8
+# Runs repeat exactly only at one thread count, so the flow pins it.
+set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ------------------------------------------------------------------------------
 # Corners
