@@ -38,6 +38,11 @@ hierarchy -check -top $design
 # The clock gates and SRAMs are instantiated cells and must reach the netlist as written.
 setattr -set keep 1 t:sky130_fd_sc_hd__sdlclkp_* t:sky130_sram_*
 
+# Register arrays become flops here, word by word. Left to the generic script, adjacent read ports
+# merge into wide words and the flops lose the names of the RTL's elements.
+yosys proc
+memory -nowiden
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
