@@ -78,11 +78,11 @@ set_input_delay  {*}$ring_edge -min 0.0  $ring_inputs
 set_output_delay {*}$ring_edge -max 16.0 [get_ports ring_out]
 set_output_delay {*}$ring_edge -min 0.0  [get_ports ring_out]
 
-# Scan and test ports, south edge. The tester takes 40% of each clock's period on either side of
-# the block (16 ns at the 25 MHz shift). Chain 7 is on ring_clk, the rest on clk.
-set core_scan_budget [expr {0.4 * $clk_period}]
-set ring_scan_budget [expr {0.4 * $ring_period}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
+# Scan ports, south edge. The tester takes 40% of each clock's period on either side of the block
+# (16 ns at the 25 MHz shift). Chain 7 is on ring_clk, the rest on clk.
+set core_scan_budget  [expr {0.4 * $clk_period}]
+set ring_scan_budget  [expr {0.4 * $ring_period}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0.0 $core_scan_inputs
@@ -94,16 +94,20 @@ set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------------------
-# Resets
+# Resets and test controls
 # ------------------------------------------------------------------------------
 
 # Both resets are asynchronous. Each enters its own reset synchronizer and, in test_mode, the
-# register resets directly. The delay at the port only satisfies the timer, and the bound of one
-# clk period from the pin is what holds. Hold is not checked, since assertion needs no timing.
-set_input_delay 0.0 -clock clk      [get_ports rst_n]
+# register resets directly. The test controls are static while the block runs and change only
+# between tests, in both clock domains. The delay at these ports only satisfies the timer.
+set_input_delay 0.0 -clock clk      [get_ports {rst_n scan_en test_mode}]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The resets and test controls are bounded at one clk period from the pin, whatever the clock
+# latency, since they reach both domains. A reset asserts and a control settles without timing,
+# so they have no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n scan_en test_mode}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n scan_en test_mode}]
 
 # ------------------------------------------------------------------------------
 # Crossings between clk and ring_clk

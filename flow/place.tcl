@@ -32,15 +32,14 @@ log_stage scan
 
 # The standard cells fill a small part of the free core, so a moderate density keeps units together
 # without crowding the channels. The pins already stand in their regions, so one pass places the
-# cells and the pins are then ordered within their regions. Each timing-driven step buffers every
-# net again, about twelve minutes at this size, so there is one step, at 40% overflow, and
-# PLACE_TIMING_DRIVEN=0 leaves it out for a quick run.
+# cells and the pins are then ordered within their regions. The timing-driven pass buffers every net
+# again at each of its two steps and took about an hour at this size, against ten minutes without
+# it, and ended 0.14 ns worse after repair, so it runs only with PLACE_TIMING_DRIVEN=1.
 set place_density 0.50
-set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 
 if {$timing_driven} {
-    global_placement -timing_driven -timing_driven_net_reweight_overflow {40} \
-        -keep_resize_below_overflow 0 -density $place_density
+    global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 } else {
     global_placement -density $place_density
 }
