@@ -79,14 +79,31 @@ driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "The SRAMs' typical Liberty limits the address and mask inputs to 0.04 ns, which no sky130hd driver meets at the slow corner. These pins are held to the SDC's 1.5 ns limit instead."
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
+# The LEF copies give each input pin a gate area, so that check_antennas sees the nets into the SRAMs.
 [[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -97,3 +114,263 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the physical flow after placement"
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------------------
+
+# Configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.config_req_q"]
+to     = ["u_ring.u_config_req_sync.stage_q[0]"]
+stages = 2
+reason = "The configuration request is a level held high until the acknowledge returns. Two clk stages resolve it."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.config_ack_q"]
+to     = ["u_ring.u_config_ack_sync.stage_q[0]"]
+stages = 2
+reason = "The configuration acknowledge is a level that follows the synchronized request back into ring_clk through two stages."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.config_hold_q"]
+to     = ["u_ring.config_core_q"]
+reason = "The holding register loads only while the handshake is idle and is not cleared by either reset. The core takes it only after the request has passed both synchronizer stages, when it has been stable for at least one clk period."
+
+# Status handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.status_req_q"]
+to     = ["u_ring.u_status_req_sync.stage_q[0]"]
+stages = 2
+reason = "The status request is a level held high until the acknowledge returns. Two ring_clk stages resolve it."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.status_ack_q"]
+to     = ["u_ring.u_status_ack_sync.stage_q[0]"]
+stages = 2
+reason = "The status acknowledge is a level that follows the synchronized request back into clk through two stages."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.status_hold_q"]
+to     = ["u_ring.status_copy_q"]
+reason = "The status holding register loads only while the handshake is idle. The ring side takes it only after the request has passed both synchronizer stages, when it has been stable for at least one ring_clk period."
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+stages = 2
+reason = "The core reset asserts asynchronously and is released to clk through u_rst_core, whose output resets the clk registers."
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+stages = 2
+reason = "The ring reset asserts asynchronously and is released to ring_clk through u_rst_ring, whose output resets the ring_clk registers."
+
+# Reset bypass in test_mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "In test_mode the internal resets follow rst_n and ring_rst_n directly, and both pins are held inactive while the chains shift."
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_tdata[24]", "cmd_tdata[25]", "cmd_tdata[26]", "cmd_tdata[27]", "cmd_tdata[28]", "cmd_tdata[29]", "cmd_tdata[30]"]
+reason = "Bits 30:24 of every command word are reserved and ignored (cdm interface, section 2.2)."
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "tt_025C_1v80"
+
+# The parent joins the block at its met5 straps, and sky130 has no layer above met5, so the supply
+# current enters each strap at its west and east ends. The feed points stand 0.8 um inside those ends,
+# on the strap centres of the current floorplan (27.2 um pitch), and must move when the outline does.
+sources.VPWR = [
+    ["met5",   10.92,   38.08], ["met5", 3326.84,   38.08],
+    ["met5",   10.92,   65.28], ["met5", 3326.84,   65.28],
+    ["met5",   10.92,   92.48], ["met5", 3326.84,   92.48],
+    ["met5",   10.92,  119.68], ["met5", 3326.84,  119.68],
+    ["met5",   10.92,  146.88], ["met5", 3326.84,  146.88],
+    ["met5",   10.92,  174.08], ["met5", 3326.84,  174.08],
+    ["met5",   10.92,  201.28], ["met5", 3326.84,  201.28],
+    ["met5",   10.92,  228.48], ["met5", 3326.84,  228.48],
+    ["met5",   10.92,  255.68], ["met5", 3326.84,  255.68],
+    ["met5",   10.92,  282.88], ["met5", 3326.84,  282.88],
+    ["met5",   10.92,  310.08], ["met5", 3326.84,  310.08],
+    ["met5",   10.92,  337.28], ["met5", 3326.84,  337.28],
+    ["met5",   10.92,  364.48], ["met5", 3326.84,  364.48],
+    ["met5",   10.92,  391.68], ["met5", 3326.84,  391.68],
+    ["met5",   10.92,  418.88], ["met5", 3326.84,  418.88],
+    ["met5",   10.92,  446.08], ["met5", 3326.84,  446.08],
+    ["met5",   10.92,  473.28], ["met5", 3326.84,  473.28],
+    ["met5",   10.92,  500.48], ["met5", 3326.84,  500.48],
+    ["met5",   10.92,  527.68], ["met5", 3326.84,  527.68],
+    ["met5",   10.92,  554.88], ["met5", 3326.84,  554.88],
+    ["met5",   10.92,  582.08], ["met5", 3326.84,  582.08],
+    ["met5",   10.92,  609.28], ["met5", 3326.84,  609.28],
+    ["met5",   10.92,  636.48], ["met5", 3326.84,  636.48],
+    ["met5",   10.92,  663.68], ["met5", 3326.84,  663.68],
+    ["met5",   10.92,  690.88], ["met5", 3326.84,  690.88],
+    ["met5",   10.92,  718.08], ["met5", 3326.84,  718.08],
+    ["met5",   10.92,  745.28], ["met5", 3326.84,  745.28],
+    ["met5",   10.92,  772.48], ["met5", 3326.84,  772.48],
+    ["met5",   10.92,  799.68], ["met5", 3326.84,  799.68],
+    ["met5",   10.92,  826.88], ["met5", 3326.84,  826.88],
+    ["met5",   10.92,  854.08], ["met5", 3326.84,  854.08],
+    ["met5",   10.92,  881.28], ["met5", 3326.84,  881.28],
+    ["met5",   10.92,  908.48], ["met5", 3326.84,  908.48],
+    ["met5",   10.92,  935.68], ["met5", 3326.84,  935.68],
+    ["met5",   10.92,  962.88], ["met5", 3326.84,  962.88],
+    ["met5",   10.92,  990.08], ["met5", 3326.84,  990.08],
+    ["met5",   10.92, 1017.28], ["met5", 3326.84, 1017.28],
+    ["met5",   10.92, 1044.48], ["met5", 3326.84, 1044.48],
+    ["met5",   10.92, 1071.68], ["met5", 3326.84, 1071.68],
+    ["met5",   10.92, 1098.88], ["met5", 3326.84, 1098.88],
+    ["met5",   10.92, 1126.08], ["met5", 3326.84, 1126.08],
+    ["met5",   10.92, 1153.28], ["met5", 3326.84, 1153.28],
+    ["met5",   10.92, 1180.48], ["met5", 3326.84, 1180.48],
+    ["met5",   10.92, 1207.68], ["met5", 3326.84, 1207.68],
+    ["met5",   10.92, 1234.88], ["met5", 3326.84, 1234.88],
+    ["met5",   10.92, 1262.08], ["met5", 3326.84, 1262.08],
+    ["met5",   10.92, 1289.28], ["met5", 3326.84, 1289.28],
+    ["met5",   10.92, 1316.48], ["met5", 3326.84, 1316.48],
+    ["met5",   10.92, 1343.68], ["met5", 3326.84, 1343.68],
+    ["met5",   10.92, 1370.88], ["met5", 3326.84, 1370.88],
+    ["met5",   10.92, 1398.08], ["met5", 3326.84, 1398.08],
+    ["met5",   10.92, 1425.28], ["met5", 3326.84, 1425.28],
+    ["met5",   10.92, 1452.48], ["met5", 3326.84, 1452.48],
+    ["met5",   10.92, 1479.68], ["met5", 3326.84, 1479.68],
+    ["met5",   10.92, 1506.88], ["met5", 3326.84, 1506.88],
+    ["met5",   10.92, 1534.08], ["met5", 3326.84, 1534.08],
+    ["met5",   10.92, 1561.28], ["met5", 3326.84, 1561.28],
+    ["met5",   10.92, 1588.48], ["met5", 3326.84, 1588.48],
+    ["met5",   10.92, 1615.68], ["met5", 3326.84, 1615.68],
+    ["met5",   10.92, 1642.88], ["met5", 3326.84, 1642.88],
+    ["met5",   10.92, 1670.08], ["met5", 3326.84, 1670.08],
+    ["met5",   10.92, 1697.28], ["met5", 3326.84, 1697.28],
+    ["met5",   10.92, 1724.48], ["met5", 3326.84, 1724.48],
+    ["met5",   10.92, 1751.68], ["met5", 3326.84, 1751.68],
+    ["met5",   10.92, 1778.88], ["met5", 3326.84, 1778.88],
+    ["met5",   10.92, 1806.08], ["met5", 3326.84, 1806.08],
+    ["met5",   10.92, 1833.28], ["met5", 3326.84, 1833.28],
+    ["met5",   10.92, 1860.48], ["met5", 3326.84, 1860.48],
+    ["met5",   10.92, 1887.68], ["met5", 3326.84, 1887.68],
+    ["met5",   10.92, 1914.88], ["met5", 3326.84, 1914.88],
+    ["met5",   10.92, 1942.08], ["met5", 3326.84, 1942.08],
+    ["met5",   10.92, 1969.28], ["met5", 3326.84, 1969.28],
+    ["met5",   10.92, 1996.48], ["met5", 3326.84, 1996.48],
+    ["met5",   10.92, 2023.68], ["met5", 3326.84, 2023.68],
+    ["met5",   10.92, 2050.88], ["met5", 3326.84, 2050.88],
+    ["met5",   10.92, 2078.08], ["met5", 3326.84, 2078.08],
+    ["met5",   10.92, 2105.28], ["met5", 3326.84, 2105.28],
+    ["met5",   10.92, 2132.48], ["met5", 3326.84, 2132.48],
+    ["met5",   10.92, 2159.68], ["met5", 3326.84, 2159.68],
+    ["met5",   10.92, 2186.88], ["met5", 3326.84, 2186.88],
+    ["met5",   10.92, 2214.08], ["met5", 3326.84, 2214.08]
+]
+
+sources.VGND = [
+    ["met5",   10.92,   24.48], ["met5", 3326.84,   24.48],
+    ["met5",   10.92,   51.68], ["met5", 3326.84,   51.68],
+    ["met5",   10.92,   78.88], ["met5", 3326.84,   78.88],
+    ["met5",   10.92,  106.08], ["met5", 3326.84,  106.08],
+    ["met5",   10.92,  133.28], ["met5", 3326.84,  133.28],
+    ["met5",   10.92,  160.48], ["met5", 3326.84,  160.48],
+    ["met5",   10.92,  187.68], ["met5", 3326.84,  187.68],
+    ["met5",   10.92,  214.88], ["met5", 3326.84,  214.88],
+    ["met5",   10.92,  242.08], ["met5", 3326.84,  242.08],
+    ["met5",   10.92,  269.28], ["met5", 3326.84,  269.28],
+    ["met5",   10.92,  296.48], ["met5", 3326.84,  296.48],
+    ["met5",   10.92,  323.68], ["met5", 3326.84,  323.68],
+    ["met5",   10.92,  350.88], ["met5", 3326.84,  350.88],
+    ["met5",   10.92,  378.08], ["met5", 3326.84,  378.08],
+    ["met5",   10.92,  405.28], ["met5", 3326.84,  405.28],
+    ["met5",   10.92,  432.48], ["met5", 3326.84,  432.48],
+    ["met5",   10.92,  459.68], ["met5", 3326.84,  459.68],
+    ["met5",   10.92,  486.88], ["met5", 3326.84,  486.88],
+    ["met5",   10.92,  514.08], ["met5", 3326.84,  514.08],
+    ["met5",   10.92,  541.28], ["met5", 3326.84,  541.28],
+    ["met5",   10.92,  568.48], ["met5", 3326.84,  568.48],
+    ["met5",   10.92,  595.68], ["met5", 3326.84,  595.68],
+    ["met5",   10.92,  622.88], ["met5", 3326.84,  622.88],
+    ["met5",   10.92,  650.08], ["met5", 3326.84,  650.08],
+    ["met5",   10.92,  677.28], ["met5", 3326.84,  677.28],
+    ["met5",   10.92,  704.48], ["met5", 3326.84,  704.48],
+    ["met5",   10.92,  731.68], ["met5", 3326.84,  731.68],
+    ["met5",   10.92,  758.88], ["met5", 3326.84,  758.88],
+    ["met5",   10.92,  786.08], ["met5", 3326.84,  786.08],
+    ["met5",   10.92,  813.28], ["met5", 3326.84,  813.28],
+    ["met5",   10.92,  840.48], ["met5", 3326.84,  840.48],
+    ["met5",   10.92,  867.68], ["met5", 3326.84,  867.68],
+    ["met5",   10.92,  894.88], ["met5", 3326.84,  894.88],
+    ["met5",   10.92,  922.08], ["met5", 3326.84,  922.08],
+    ["met5",   10.92,  949.28], ["met5", 3326.84,  949.28],
+    ["met5",   10.92,  976.48], ["met5", 3326.84,  976.48],
+    ["met5",   10.92, 1003.68], ["met5", 3326.84, 1003.68],
+    ["met5",   10.92, 1030.88], ["met5", 3326.84, 1030.88],
+    ["met5",   10.92, 1058.08], ["met5", 3326.84, 1058.08],
+    ["met5",   10.92, 1085.28], ["met5", 3326.84, 1085.28],
+    ["met5",   10.92, 1112.48], ["met5", 3326.84, 1112.48],
+    ["met5",   10.92, 1139.68], ["met5", 3326.84, 1139.68],
+    ["met5",   10.92, 1166.88], ["met5", 3326.84, 1166.88],
+    ["met5",   10.92, 1194.08], ["met5", 3326.84, 1194.08],
+    ["met5",   10.92, 1221.28], ["met5", 3326.84, 1221.28],
+    ["met5",   10.92, 1248.48], ["met5", 3326.84, 1248.48],
+    ["met5",   10.92, 1275.68], ["met5", 3326.84, 1275.68],
+    ["met5",   10.92, 1302.88], ["met5", 3326.84, 1302.88],
+    ["met5",   10.92, 1330.08], ["met5", 3326.84, 1330.08],
+    ["met5",   10.92, 1357.28], ["met5", 3326.84, 1357.28],
+    ["met5",   10.92, 1384.48], ["met5", 3326.84, 1384.48],
+    ["met5",   10.92, 1411.68], ["met5", 3326.84, 1411.68],
+    ["met5",   10.92, 1438.88], ["met5", 3326.84, 1438.88],
+    ["met5",   10.92, 1466.08], ["met5", 3326.84, 1466.08],
+    ["met5",   10.92, 1493.28], ["met5", 3326.84, 1493.28],
+    ["met5",   10.92, 1520.48], ["met5", 3326.84, 1520.48],
+    ["met5",   10.92, 1547.68], ["met5", 3326.84, 1547.68],
+    ["met5",   10.92, 1574.88], ["met5", 3326.84, 1574.88],
+    ["met5",   10.92, 1602.08], ["met5", 3326.84, 1602.08],
+    ["met5",   10.92, 1629.28], ["met5", 3326.84, 1629.28],
+    ["met5",   10.92, 1656.48], ["met5", 3326.84, 1656.48],
+    ["met5",   10.92, 1683.68], ["met5", 3326.84, 1683.68],
+    ["met5",   10.92, 1710.88], ["met5", 3326.84, 1710.88],
+    ["met5",   10.92, 1738.08], ["met5", 3326.84, 1738.08],
+    ["met5",   10.92, 1765.28], ["met5", 3326.84, 1765.28],
+    ["met5",   10.92, 1792.48], ["met5", 3326.84, 1792.48],
+    ["met5",   10.92, 1819.68], ["met5", 3326.84, 1819.68],
+    ["met5",   10.92, 1846.88], ["met5", 3326.84, 1846.88],
+    ["met5",   10.92, 1874.08], ["met5", 3326.84, 1874.08],
+    ["met5",   10.92, 1901.28], ["met5", 3326.84, 1901.28],
+    ["met5",   10.92, 1928.48], ["met5", 3326.84, 1928.48],
+    ["met5",   10.92, 1955.68], ["met5", 3326.84, 1955.68],
+    ["met5",   10.92, 1982.88], ["met5", 3326.84, 1982.88],
+    ["met5",   10.92, 2010.08], ["met5", 3326.84, 2010.08],
+    ["met5",   10.92, 2037.28], ["met5", 3326.84, 2037.28],
+    ["met5",   10.92, 2064.48], ["met5", 3326.84, 2064.48],
+    ["met5",   10.92, 2091.68], ["met5", 3326.84, 2091.68],
+    ["met5",   10.92, 2118.88], ["met5", 3326.84, 2118.88],
+    ["met5",   10.92, 2146.08], ["met5", 3326.84, 2146.08],
+    ["met5",   10.92, 2173.28], ["met5", 3326.84, 2173.28],
+    ["met5",   10.92, 2200.48], ["met5", 3326.84, 2200.48]
+]
