@@ -48,12 +48,14 @@ $(STAMPS)/floorplan: $(FLOW)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/p
                      $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(SETUP) $(SDC_FILES) \
                      $(STAMPS)/place.mode FORCE ; $(stamp)
-$(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/route:     $(FLOW)/4_cts.odb flow/route.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
+$(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # The placement mode is an input of the stage too.
-PLACE_TIMING_DRIVEN ?= 1
+PLACE_TIMING_DRIVEN ?= 0
 export PLACE_TIMING_DRIVEN
 $(STAMPS)/place.mode: FORCE
 	@mkdir -p $(STAMPS)
@@ -64,15 +66,17 @@ $(STAMPS)/place.mode: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: views synth synth-units floorplan place cts route final check-floorplan check-floorplan-bad ci clean-flow
+.PHONY: views synth synth-units floorplan place cts groute route final gds check-floorplan check-floorplan-bad ci clean-flow
 
 views:     $(VIEWS)
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 place:     $(FLOW)/3_place.odb
 cts:       $(FLOW)/4_cts.odb
+groute:    $(FLOW)/5_1_grt.odb
 route:     $(FLOW)/5_route.odb
 final:     $(FLOW)/6_final.odb
+gds:       $(FLOW)/6_final.gds
 
 $(VIEWS) &: $(STAMPS)/views
 	@mkdir -p $(LOGS)
@@ -100,11 +104,26 @@ $(FLOW)/3_place.odb: $(STAMPS)/place
 $(FLOW)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
-$(FLOW)/5_route.odb: $(STAMPS)/route
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+$(FLOW)/5_1_grt.odb: $(STAMPS)/groute
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
 
-$(FLOW)/6_final.odb: $(STAMPS)/final
+$(FLOW)/5_route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(STAMPS)/final
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+
+# The kit's cell and SRAM GDS replace the LEF abstracts of the DEF.
+KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                 $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+FLOW_LEFS     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                 $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                 $(foreach sram,$(SRAMS),$(FLOW)/views/$(sram).lef)
+
+$(FLOW)/6_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW)/6_final.def --top cdm \
+	    --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+	    $(addprefix --gds ,$(KIT_GDS)) --out $@ | tee $(LOGS)/6_gds.log
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -124,11 +143,117 @@ check-floorplan-bad: $(FLOW)/3_place.odb
 	@echo "check-floorplan-bad: failed as expected"
 
 # ------------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth
+
+VERIF         := build/verif
+
+scan-shift: $(FLOW)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(FLOW)/6_final.v --build $(VERIF)/scan_shift
+
+# The damaged copy must fail, on the open scan input and on the closed clock gate.
+scan-shift-bad: $(FLOW)/6_final.odb
+	@mkdir -p $(VERIF)
+	@if python3 scripts/scan_shift.py --netlist $(FLOW)/6_final.v --build $(VERIF)/scan_shift_bad \
+	    --damage tests/cases/scan_shift_bad.txt | tee $(VERIF)/scan_shift_bad.log; then \
+	    echo "scan-shift-bad: the damaged netlist passed"; exit 1; fi
+	@grep -q "^chain 3 .* FAIL cannot be traced" $(VERIF)/scan_shift_bad.log || \
+	    { echo "scan-shift-bad: no failure on the open scan input"; exit 1; }
+	@grep -q "^chain [0-6] .* FAIL .* bits mismatch" $(VERIF)/scan_shift_bad.log || \
+	    { echo "scan-shift-bad: no failure behind the clock gate"; exit 1; }
+	@echo "scan-shift-bad: failed as expected"
+
+reset-xcheck: $(RTL_FILES) tb/cdm_xcheck_tb.sv
+	python3 scripts/reset_xcheck.py --build $(VERIF)/reset_xcheck
+
+# The patched copy must fail on ring_out.
+reset-xcheck-bad: $(RTL_FILES) tb/cdm_xcheck_tb.sv
+	@mkdir -p $(VERIF)
+	@if python3 scripts/reset_xcheck.py --build $(VERIF)/reset_xcheck_bad \
+	    --patch tests/cases/xcheck_unreset.patch | tee $(VERIF)/reset_xcheck_bad.log; then \
+	    echo "reset-xcheck-bad: the unreset register passed"; exit 1; fi
+	@grep -q "^XCHECK UNKNOWN  ring_out " $(VERIF)/reset_xcheck_bad.log || \
+	    { echo "reset-xcheck-bad: no failure on ring_out"; exit 1; }
+	@echo "reset-xcheck-bad: failed as expected"
+
+# The same reset sequence on the synthesized gates, where unknowns are not hidden by the RTL's if.
+reset-xcheck-synth: $(FLOW)/1_synth.v
+	python3 scripts/reset_xcheck.py --netlist $(FLOW)/1_synth.v --build $(VERIF)/reset_xcheck_synth
+
+# ------------------------------------------------------------------------------
+# Clock tree, power and utilization targets
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-report clock-report-bad idle-power idle-power-bad utilization utilization-bad
+
+OPENROAD_2    := openroad -no_init -no_splash -exit -threads 2
+SIGNOFF_SPEF  ?=
+TT_SPEF       := $(subst {corner},tt_025C_1v80,$(SIGNOFF_SPEF))
+
+clock-report: $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
+	CLOCK_SPEF='$(SIGNOFF_SPEF)' $(OPENROAD_2) scripts/clock_report.tcl | tee $(LOGS)/clock_report.txt
+
+# Limits below any tree must fail both figures of both clocks at all three corners, and a missing
+# database must fail.
+clock-report-bad: $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
+	@if CLOCK_SPEF='$(SIGNOFF_SPEF)' CLOCK_MAX_INSERTION=0.3 CLOCK_MAX_SKEW=0.01 CLOCK_LOG_DIR=$(LOGS)/clock_bad \
+	    $(OPENROAD_2) scripts/clock_report.tcl > $(LOGS)/clock_report_bad.txt 2>&1; then \
+	    echo "clock-report-bad: the lowered limits passed"; exit 1; fi
+	@test $$(grep -c -E ' (insertion|skew) .* FAIL ' $(LOGS)/clock_report_bad.txt) -eq 12 || \
+	    { echo "clock-report-bad: not every figure failed"; exit 1; }
+	@if CLOCK_DB=$(FLOW)/missing.odb CLOCK_LOG_DIR=$(LOGS)/clock_bad $(OPENROAD_2) scripts/clock_report.tcl \
+	    > $(LOGS)/clock_report_missing.txt 2>&1; then \
+	    echo "clock-report-bad: a missing database passed"; exit 1; fi
+	@echo "clock-report-bad: failed as expected"
+
+utilization: $(FLOW)/1_synth.v $(FLOW)/2_floorplan.odb $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD_2) scripts/utilization.tcl | tee $(LOGS)/utilization.txt
+
+# A target 10 points off must fail the start, and a missing final database must fail.
+utilization-bad: $(FLOW)/1_synth.v $(FLOW)/2_floorplan.odb $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
+	@if UTIL_TARGET=55.0 $(OPENROAD_2) scripts/utilization.tcl > $(LOGS)/utilization_bad.txt 2>&1; then \
+	    echo "utilization-bad: a target of 55% passed"; exit 1; fi
+	@grep -q -E '^utilization: start .* FAIL$$' $(LOGS)/utilization_bad.txt || \
+	    { echo "utilization-bad: the start did not fail"; exit 1; }
+	@if UTIL_FINAL_DB=$(FLOW)/missing.odb $(OPENROAD_2) scripts/utilization.tcl > $(LOGS)/utilization_missing.txt 2>&1; then \
+	    echo "utilization-bad: a missing final database passed"; exit 1; fi
+	@echo "utilization-bad: failed as expected"
+
+idle-power: $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
+	POWER_SPEF='$(TT_SPEF)' bash scripts/idle_power.sh | tee $(LOGS)/idle_power.txt
+
+# A limit of 0.5% must fail on the same activity, and a missing database must fail.
+idle-power-bad: idle-power
+	@if POWER_SPEF='$(TT_SPEF)' POWER_LIMIT=0.5 bash scripts/idle_power.sh > $(LOGS)/idle_power_bad.txt 2>&1; then \
+	    echo "idle-power-bad: a limit of 0.5% passed"; exit 1; fi
+	@grep -q -E '^idle_power: standard cells .* FAIL$$' $(LOGS)/idle_power_bad.txt || \
+	    { echo "idle-power-bad: the ratio did not fail"; exit 1; }
+	@if POWER_DB=$(FLOW)/missing.odb bash scripts/idle_power.sh > $(LOGS)/idle_power_missing.txt 2>&1; then \
+	    echo "idle-power-bad: a missing database passed"; exit 1; fi
+	@echo "idle-power-bad: failed as expected"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 ci:
 	bash scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The flow to GDS, the sign-off command and every project check; a run takes hours.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,18 +1,37 @@
 # ------------------------------------------------------------------------------
-# finish.tcl           Fill, final database and hand-off views
+# finish.tcl           Filler, supplies and the final database views
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 read_physical
-read_timing $flow_corners
 read_db $build/5_route.odb
 
+# ------------------------------------------------------------------------------
+# Filler and supplies
+# ------------------------------------------------------------------------------
+
+# Filler follows the route because it carries only the rails, which the router already avoids.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 connect_supplies
 check_placement -verbose
+log_stage final
 
-write_db $build/6_final.odb
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_db  $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v
+
+# The simulation netlist leaves out every cell without a function.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v

@@ -1,39 +1,130 @@
 # ------------------------------------------------------------------------------
-# route.tcl            Global and detailed routing on met1 to met4
+# route.tcl            Detailed route, antenna check and routed timing
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set_thread_count $threads
 
+proc log_time {step} {
+    set now [clock seconds]
+    puts [format "time %-12s %6.1f min" $step [expr {($now - $::step_start) / 60.0}]]
+    set ::step_start $now
+}
+set step_start [clock seconds]
+
 read_physical
 read_timing $flow_corners
-read_db $build/4_cts.odb
+read_db $build/5_1_grt.odb
 set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $func_sdc
 apply_dont_use
+
+# The fanout count in report_stage crashes the timer unless a fanout check has run in the session.
+report_check_types -max_fanout -violators > /dev/null
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file mkdir $reports
+log_time read
 
 # ------------------------------------------------------------------------------
-# Global routing
+# Detailed route
 # ------------------------------------------------------------------------------
 
-# Lower layers give up more of their tracks to the pins and rails of the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-repair_antennas -iterations 5 -ratio_margin 30
-write_db $build/5_1_groute.odb
-report_stage groute
+set route_args [list \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -droute_end_iter      40 \
+    -output_drc           $reports/route_drc.rpt \
+    -verbose              1]
 
-# ------------------------------------------------------------------------------
-# Detailed routing
-# ------------------------------------------------------------------------------
+detailed_route {*}$route_args
+log_time droute
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_antenna.rpt
+# Diodes added after the first route cost another detailed route each, so the rounds are bounded.
+set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+set antenna_round 0
+while {$antenna_count > 0 && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_args
+    set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+    log_time antenna$antenna_round
+}
+
+connect_supplies
+log_stage route
 write_db $build/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Router results
+# ------------------------------------------------------------------------------
+
+set channel [open $reports/route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the session, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+write_spef $build/5_route_max.spef
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
+write_spef $build/5_route_min.spef
+read_spef -corner $slow_corner $build/5_route_max.spef
+read_spef -corner $fast_corner $build/5_route_min.spef
+log_time extract
+
+report_stage route
+
+# ------------------------------------------------------------------------------
+# Strip read capacitance
+# ------------------------------------------------------------------------------
+
+# Each dout1 pin must drive at most its Liberty max_capacitance of 27.56 fF, counted at the slow
+# corner with the max extraction.
+set dout1_limit 27.56
+set scene [sta::find_scene $slow_corner]
+set worst 0.0
+set over 0
+set lines [list [format "%-48s %-40s %8s %8s %8s" pin net wire_fF total_fF slack_fF]]
+set dout1_pins {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[string match */dout1* [get_full_name $pin]]} {
+            lappend dout1_pins [list [get_full_name $pin] $pin]
+        }
+    }
+}
+foreach entry [lsort -dictionary -index 0 $dout1_pins] {
+    lassign $entry pin_name pin
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set wire  [expr {[$net wire_capacitance $scene max] * 1e15}]
+    set total [expr {[$net capacitance $scene max] * 1e15}]
+    set slack [expr {$dout1_limit - $total}]
+    lappend lines [format "%-48s %-40s %8.2f %8.2f %8.2f" $pin_name [get_full_name $net] $wire $total $slack]
+    set worst [expr {max($worst, $total)}]
+    if {$slack < 0} {
+        incr over
+    }
+}
+set channel [open $reports/route_dout1_cap.txt w]
+if {[llength $lines] == 1} {
+    puts $channel "FAIL no dout1 net found"
+}
+puts $channel [format "dout1 nets %d, worst %.2f fF, limit %.2f fF, over the limit %d, at %s" \
+    [expr {[llength $lines] - 1}] $worst $dout1_limit $over $slow_corner]
+puts $channel ""
+puts $channel [join $lines \n]
+close $channel
+
+puts [format "route: router drc violations %d, antenna violations %d, dout1 worst %.2f fF (%d over)" \
+    $drc_count $antenna_count $worst $over]
+
+check_stage

@@ -6,8 +6,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# CI places without timing weights: the timing-driven pass takes up to an hour at this size, and the
-# placement checks need legality, constraints and supplies rather than slack.
+# CI places without timing weights, as the flow does by default, since the placement checks need
+# legality, constraints and supplies rather than slack.
 export PLACE_TIMING_DRIVEN=0
 
 passed=0
@@ -35,11 +35,13 @@ step() {
 
 step model      python3 -m pytest -q model/test_model.py
 step lock       signoff lock
-step function   signoff run signoff/cdm.toml --only lock,design,bench,mutants -j 12
+step function   signoff run signoff/cdm.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-function
+step xcheck     make reset-xcheck
+step xcheck-bad make reset-xcheck-bad
 step place      make place
 step floorplan  make check-floorplan
 step bad-input  make check-floorplan-bad
-step early      signoff run signoff/cdm.toml --early build/flow/3_place.odb
+step early      signoff run signoff/cdm.toml --early build/flow/3_place.odb --out build/signoff/ci-early
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# global_route.tcl     Global route, timing repair and antenna repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set_thread_count $threads
+
+proc log_time {step} {
+    set now [clock seconds]
+    puts [format "time %-12s %6.1f min" $step [expr {($now - $::step_start) / 60.0}]]
+    set ::step_start $now
+}
+set step_start [clock seconds]
+
+read_physical
+read_timing $flow_corners
+read_db $build/4_cts.odb
+set_wire_estimates
+
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+apply_dont_use
+
+# The fanout count in report_stage crashes the timer unless a fanout check has run in the session.
+report_check_types -max_fanout -violators > /dev/null
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+log_time read
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The lower layers lose tracks to cell pins and rails and met4 to the straps. Set here only, since
+# the placer would read them as cell inflation.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# The tree builder's double-spacing rule left the clock-only pass of the router short of tracks at
+# buffer and gate pins, where it iterated for hours and then dropped the rule net by net. Those nets
+# route at the default width, and a rule that the flow assigns itself is kept.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+        incr released
+    }
+}
+puts "groute: tree builder's rule taken off $released clock nets"
+
+file mkdir $reports
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+log_time groute
+
+estimate_parasitics -global_routing
+report_stage groute
+log_time report
+
+# ------------------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+# Sign-off times hold on extracted wires, which read shorter at the fast corner than the
+# global-route estimate, so hold is repaired with a margin of 0.1 ns.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/groute_incremental_congestion.rpt
+log_stage groute_repaired
+log_time repair
+
+estimate_parasitics -global_routing
+report_stage groute_repaired
+log_time report
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+log_stage antennas
+log_time antennas
+
+write_db $build/5_1_grt.odb
