@@ -79,22 +79,59 @@ proc clock_buffer {name cell point input loads} {
     return $output
 }
 
-# Buffers at the start and every repeat_span along an L, upright first. The last drives the loads
-# over the final leg, so the tree builder's own root at the far end is the tap.
-proc trunk_to {name start end input loads} {
-    global trunk_cell repeat_span
+# A vertical leg that would cross a macro runs in the nearest free channel instead, so the trunks
+# spread over the gaps between the strip macros rather than crowding the one above the hub.
+proc crosses_macro {x y0 y1} {
+    global macro_boxes macro_halo
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - $macro_halo && $x < $bx1 + $macro_halo && \
+            max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc trunk_path {start end} {
+    global core_x0 core_x1
     lassign $start x0 y0
     lassign $end x1 y1
-    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+    if {![crosses_macro $x0 $y0 $y1]} {
+        return [list $start [list $x0 $y1] $end]
+    }
+    set best {}
+    for {set x [expr {$core_x0 + 5.0}]} {$x < $core_x1 - 5.0} {set x [expr {$x + 5.0}]} {
+        if {[crosses_macro $x $y0 $y1]} continue
+        if {$best eq "" || abs($x - $x1) < abs($best - $x1)} {
+            set best $x
+        }
+    }
+    return [list $start [list $best $y0] [list $best $y1] $end]
+}
+
+# Buffers at the start and every repeat_span along the path. The last drives the loads over the
+# final leg, so the tree builder's own root at the far end is the tap.
+proc trunk_to {name start end input loads} {
+    global trunk_cell repeat_span
+    set path [trunk_path $start $end]
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
     set stages [expr {max(1, int(ceil($length / $repeat_span)))}]
     set net $input
     for {set stage 0} {$stage < $stages} {incr stage} {
         set along [expr {$stage * $length / $stages}]
-        if {$along <= abs($y1 - $y0)} {
-            set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
-        } else {
-            set rest [expr {$along - abs($y1 - $y0)}]
-            set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$along <= $leg || $b eq [lindex $path end]} {
+                set fraction [expr {$leg > 0 ? min(1.0, $along / $leg) : 0.0}]
+                set point [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+                                [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+                break
+            }
+            set along [expr {$along - $leg}]
         }
         set last [expr {$stage == $stages - 1}]
         set net [clock_buffer [expr {$last ? $name : "${name}_r$stage"}] $trunk_cell $point $net \
@@ -176,6 +213,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $units}]
+set core_x1 [expr {double([[$block getCoreArea] xMax]) / $units}]
 set clock_trunk {}
 set gates [lsort [lmap inst [$block getInsts] {
     expr {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
@@ -391,14 +430,10 @@ puts [format "cts: tap latency %.3f to %.3f ns at the slow corner" \
 log_stage balanced
 write_db $build/4_1_trees.odb
 
-# The hand-placed trunk routes at twice the width and spacing, to keep its delay and coupling low.
+# The trunk from the pin to the hub routes at twice the width and spacing, to keep its delay and
+# coupling low.
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-foreach inst $clock_trunk {
-    set net [[$inst findITerm X] getNet]
-    if {[$net getName] ni [lmap name $taps {set name}] && [llength [$net getITerms]] <= 3} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
+assign_ndr -ndr clock_trunk -net [$hub_net getName]
 
 # ------------------------------------------------------------------------------
 # Repair against the built tree
