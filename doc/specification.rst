@@ -17,6 +17,9 @@ sky130hd at 75 MHz, with ten SRAM macros. Ports, formats, registers and resets a
 *cdm interface* document. This document defines the function bit-exactly, the memories and schedule, and
 the floorplan and clocking with the budgets behind them.
 
+The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
+a failing test.
+
 Table 1 gives the fixed names.
 
 ===========================  ==========================================
@@ -440,7 +443,10 @@ cells plus macros over the core. From south to north the core holds an 80 um wri
 row (R0), a 300 um central channel, the north strip row (MX), an 80 um write channel, the logic band, the
 catalog and window-list macros, and an 80 um channel along the north edge. Each strip row is four macros with
 60 um gaps. Both rows' read faces face the central channel, which holds the strip capture flip-flops, the
-operand buffer, the lanes and the peak unit. The pixel pins are on the west edge at the height of the central
+operand buffer, the lanes and the peak unit. The gaps carry the read addresses, the clock trunks and every
+net between the central channel and the logic band, so soft placement blockages keep logic out of them and
+still admit repair buffers. Logic placed there in the first routing trial overflowed global routing in the
+gaps. The pixel pins are on the west edge at the height of the central
 channel, the command pins on the north edge, the match pins on the east edge beside the matcher, and the
 ring, scan, clock and reset pins on the south edge. Signals route on met1 to met4. The power grid uses met4
 and met5.
@@ -451,6 +457,14 @@ and met5.
 ``clk`` enters on the south edge below the clock hub in the central channel. A trunk of ``clkbuf_16`` stages
 runs from the pin to the hub, where six clock gates (``cdm_clock_gate``) drive the units of Table 9. Port
 front ends, phase control and synchronizers are ungated.
+
+Each gate drives one ``clkbuf_16`` beside it, and the ungated sinks get a branch of their own at the hub.
+The sinks of each branch are split into groups about 560 um across, with macro clock pins apart from
+registers, since the tree builder gives macros shallower trees. A trunk of ``clkbuf_16`` stages at most
+900 um apart runs from the hub to each group, through the nearest free channel between the strip macros,
+and the tree builder grows the leaves from its end. Clock delay cells ahead of the earlier groups bring
+every group's latest sink to the latest of all. Only the trunk from the pin to the hub routes at twice the
+width and spacing. ``ring_clk`` is built the same way from its own pin.
 
 ==================  =====================================  ===============================
 Gate                Units                                  Enabled

@@ -75,15 +75,23 @@ foreach {master_name name key} [list $catalog_master $catalog_name catalog $wind
 # Soft blockages
 # ------------------------------------------------------------------------------
 
-# The placer would fill the write channels and the north channel, whose mouths global routing then
-# overflows. Soft blockages keep logic out and still admit repair buffers. The gaps east of the
-# strip macros carry the read addresses and stay open.
+# The placer would fill the write channels, the north channel and the gaps between the strip macros,
+# which global routing then overflows. Soft blockages keep logic out and still admit repair buffers.
+# The gaps carry the read addresses, the clock trunks and every net between the central channel and
+# the logic band.
 set row_x0 [lindex [dict get $bands strip_x] 0]
 set row_x1 [expr {[lindex [dict get $bands strip_x] end] + [lindex [dict get $bands strip_size] 0]}]
 set channels [list \
     [list $row_x0 [lindex $core_box 1] $row_x1 [lindex [dict get $bands south_row] 0]] \
     [list $row_x0 [lindex [dict get $bands north_row] 1] $row_x1 [lindex [dict get $bands logic_band] 0]] \
     [list [lindex $core_box 0] [lindex [dict get $bands top_row] 1] [lindex $core_box 2] [lindex $core_box 3]]]
+set strip_width [lindex [dict get $bands strip_size] 0]
+foreach left [lrange [dict get $bands strip_x] 0 end-1] right [lrange [dict get $bands strip_x] 1 end] {
+    foreach row {south_row north_row} {
+        lappend channels [list [expr {$left + $strip_width}] [lindex [dict get $bands $row] 0] $right \
+                               [lindex [dict get $bands $row] 1]]
+    }
+}
 foreach channel $channels {
     lassign [lmap value $channel {expr {round($value * $units)}}] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

@@ -276,9 +276,11 @@ result pin_channel [expr {![llength $face_errors] && $faces_in_use > 0}] \
 # Placement blockages
 # ------------------------------------------------------------------------------
 
-# Soft blockages keep the channels' mouths clear; none may lie in a gap east of a strip macro.
+# Soft blockages keep logic out of the channels' mouths and the gaps between strip macros, which carry
+# routes only. A hard blockage there would also keep out the repair buffers.
 set blockage_errors {}
 set soft 0
+set covered {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
@@ -287,15 +289,32 @@ foreach blockage [$block getBlockages] {
     foreach inst $strips {
         lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
         if {$bx0 < $mx1 + $strip_gap && $bx1 > $mx1 && $by0 < $my1 && $by1 > $my0} {
-            lappend blockage_errors "blockage in the gap east of [plain [$inst getName]]"
+            if {![$blockage isSoft]} {
+                lappend blockage_errors "hard blockage in the gap east of [plain [$inst getName]]"
+            } elseif {$bx0 <= $mx1 + 1.0 && $by0 <= $my0 + 1.0 && $by1 >= $my1 - 1.0} {
+                lappend covered [$inst getName]
+            }
         }
+    }
+}
+foreach inst $strips {
+    lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+    set east_neighbour 0
+    foreach other $strips {
+        lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$ox0 > $mx1 && $ox0 < $mx1 + 2 * $strip_gap && $oy0 < $my1 && $oy1 > $my0} {
+            set east_neighbour 1
+        }
+    }
+    if {$east_neighbour && [$inst getName] ni $covered} {
+        lappend blockage_errors "no soft blockage over the gap east of [plain [$inst getName]]"
     }
 }
 if {$soft == 0} {
     lappend blockage_errors "no soft blockage over the channels"
 }
 result blockages [expr {![llength $blockage_errors]}] \
-    [expr {[llength $blockage_errors] ? [join $blockage_errors {; }] : "$soft soft blockages, east gaps open"}]
+    [expr {[llength $blockage_errors] ? [join $blockage_errors {; }] : "$soft soft blockages, every gap between strip macros covered"}]
 
 # ------------------------------------------------------------------------------
 # Pin sides

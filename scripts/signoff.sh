@@ -30,9 +30,10 @@ record flow PASS "GDS in $(( ($(date +%s) - start) / 60 )) min"
 # Sign-off command
 # ------------------------------------------------------------------------------
 
-# OPEN leaves the exit status at 0, so the verdict is read from the last line.
+# The run records its main figures in runs/signoff.csv, which is committed with the run. OPEN leaves
+# the exit status at 0, so the verdict is read from the last line.
 start=$(date +%s)
-signoff run signoff/cdm.toml 2>&1 | tee "$LOG/signoff.log"
+signoff run signoff/cdm.toml --record 2>&1 | tee "$LOG/signoff.log"
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$LOG/signoff.log" | tail -n 1)
 case "$verdict" in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*) record signoff PASS "$verdict in $(( ($(date +%s) - start) / 60 )) min" ;;
