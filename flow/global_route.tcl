@@ -55,8 +55,19 @@ foreach net [[ord::get_db_block] getNets] {
 puts "groute: tree builder's rule taken off $released clock nets"
 
 file mkdir $reports
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+# Overflow stops the stage once the database and the congestion report are written, since detailed
+# routing starts only without it.
+global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 20 \
+    -allow_congestion -verbose
 log_time groute
+set channel [open $reports/groute_congestion.rpt]
+set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "groute: $overflow_cells congested gcells"
+if {$overflow_cells > 0} {
+    write_db $build/5_0_grt_congested.odb
+    error "groute: global routing left $overflow_cells congested gcells (see $reports/groute_congestion.rpt)"
+}
 
 estimate_parasitics -global_routing
 report_stage groute
