@@ -60,9 +60,12 @@ file mkdir $reports
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 20 \
     -allow_congestion -verbose
 log_time groute
-set channel [open $reports/groute_congestion.rpt]
-set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set overflow_cells 0
+if {[file exists $reports/groute_congestion.rpt]} {
+    set channel [open $reports/groute_congestion.rpt]
+    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
 puts "groute: $overflow_cells congested gcells"
 if {$overflow_cells > 0} {
     write_db $build/5_0_grt_congested.odb
