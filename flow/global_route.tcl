@@ -57,6 +57,7 @@ puts "groute: tree builder's rule taken off $released clock nets"
 file mkdir $reports
 # Overflow stops the stage once the database and the congestion report are written, since detailed
 # routing starts only without it.
+file delete -force $reports/groute_congestion.rpt
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 20 \
     -allow_congestion -verbose
 log_time groute
