@@ -9,7 +9,6 @@ cd "$(dirname "$0")/.."
 LOG=build/signoff-run
 mkdir -p "$LOG"
 : > "$LOG/summary.txt"
-failed=0
 
 record() {
     printf '%-22s %-6s %s\n' "$1" "$2" "$3" | tee -a "$LOG/summary.txt"
@@ -27,6 +26,26 @@ fi
 record flow PASS "GDS in $(( ($(date +%s) - start) / 60 )) min"
 
 # ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# The project's checks read only the flow's databases, so they run beside the sign-off command, one
+# after another, each extracting its own parasitics.
+project_checks() {
+    for check in scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth \
+                 clock-report clock-report-bad utilization utilization-bad idle-power idle-power-bad; do
+        local begin=$(date +%s)
+        if make "$check" > "$LOG/$check.log" 2>&1; then
+            printf '%-22s %-6s %s\n' "$check" PASS "$(( $(date +%s) - begin )) s"
+        else
+            printf '%-22s %-6s %s\n' "$check" FAIL "$(( $(date +%s) - begin )) s, see $LOG/$check.log"
+        fi
+    done > "$LOG/checks.txt"
+}
+project_checks &
+checks_pid=$!
+
+# ------------------------------------------------------------------------------
 # Sign-off command
 # ------------------------------------------------------------------------------
 
@@ -35,33 +54,17 @@ record flow PASS "GDS in $(( ($(date +%s) - start) / 60 )) min"
 start=$(date +%s)
 signoff run signoff/cdm.toml --record 2>&1 | tee "$LOG/signoff.log"
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$LOG/signoff.log" | tail -n 1)
+failed=0
 case "$verdict" in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*) record signoff PASS "$verdict in $(( ($(date +%s) - start) / 60 )) min" ;;
     "") record signoff FAIL "no verdict line"; failed=1 ;;
     *) record signoff FAIL "$verdict"; failed=1 ;;
 esac
 
-# ------------------------------------------------------------------------------
-# Project checks
-# ------------------------------------------------------------------------------
-
-# The clock and power reports read the sign-off command's own extraction where it wrote one.
-spef=build/signoff/cdm/parasitics/{corner}.spef
-if [ -f "${spef/\{corner\}/ss_100C_1v60}" ] && [ -f "${spef/\{corner\}/tt_025C_1v80}" ] && \
-   [ -f "${spef/\{corner\}/ff_n40C_1v95}" ]; then
-    export SIGNOFF_SPEF=$spef
-fi
-
-for check in scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth \
-             clock-report clock-report-bad utilization utilization-bad idle-power idle-power-bad; do
-    start=$(date +%s)
-    if make "$check" > "$LOG/$check.log" 2>&1; then
-        record "$check" PASS "$(( $(date +%s) - start )) s"
-    else
-        record "$check" FAIL "$(( $(date +%s) - start )) s, see $LOG/$check.log"
-        failed=1
-    fi
-done
+wait "$checks_pid"
+tee -a "$LOG/summary.txt" < "$LOG/checks.txt"
+grep -q ' FAIL ' "$LOG/checks.txt" && failed=1
+[ "$(wc -l < "$LOG/checks.txt")" -eq 11 ] || { record checks FAIL "not every check reported"; failed=1; }
 
 echo
 cat "$LOG/summary.txt"
