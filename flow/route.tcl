@@ -33,12 +33,11 @@ log_time read
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The router takes its layers from set_routing_layers above.
 set route_args [list \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
-    -droute_end_iter      40 \
-    -output_drc           $reports/route_drc.rpt \
-    -verbose              1]
+    -droute_end_iter 40 \
+    -output_drc      $reports/route_drc.rpt \
+    -verbose         1]
 
 detailed_route {*}$route_args
 log_time droute
