@@ -60,11 +60,12 @@ proc free_point {x y} {
     return [list $x $y]
 }
 
-# A clock buffer at a point, driven by the input net, driving the loads on a new net of its name.
+# A clock buffer at a point, driven by the input net, driving the loads on a new net. The net takes
+# the buffer's name with _net added, since a netlist cannot give a cell and a net one name.
 proc clock_buffer {name cell point input loads} {
     global block units
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -293,7 +294,7 @@ foreach {branch start net} $branches {
             lassign $group centre span members
             set name ${branch}${kind}_tap$index
             trunk_to $name $start $centre $net $members
-            lappend taps $name
+            lappend taps ${name}_net
             puts [format "cts: %-24s %5d sinks, centre %7.1f %7.1f, reach %6.1f um" $name [llength $members] {*}$centre $span]
             incr index
         }
