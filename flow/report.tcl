@@ -42,6 +42,8 @@ proc report_stage {stage} {
     # Summary
     # ------------------------------------------------------------------------------
 
+    # The fanout count crashes the timer in a session that has run no fanout check.
+    report_check_types -max_fanout -violators > /dev/null
     set setup [expr {[sta::worst_slack_scene $slow_corner max] * 1e9}]
     set tns   [expr {[sta::total_negative_slack_scene_cmd $slow_corner max] * 1e9}]
     set hold  [expr {[sta::worst_slack_scene $fast_corner min] * 1e9}]

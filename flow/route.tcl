@@ -55,7 +55,8 @@ while {$antenna_count > 0 && $antenna_round < 3} {
 
 connect_supplies
 log_stage route
-write_db $build/5_route.odb
+write_db  $build/5_route.odb
+write_def $build/5_route.def
 
 # ------------------------------------------------------------------------------
 # Router results

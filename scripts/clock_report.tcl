@@ -58,7 +58,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         }
         if {$failed || $found != 2 * [llength $clocks]} {
             puts "$corner: the session ended with [expr {$failed ? "an error" : "exit 0"}] and $found of\
-                [expr {2 * [llength $clocks]}] results; last lines of $log:"
+                [expr {2 * [llength $clocks]}] results, last lines of $log:"
             foreach line [lrange $lines end-8 end] {
                 puts "    $line"
             }

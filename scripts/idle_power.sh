@@ -82,11 +82,27 @@ EOF
     mv "$work/netlist.stamp.new" "$work/netlist.stamp"
 fi
 
-# Cell models come from the typical Liberty, which leaves out only the clock gates.
-STAMP_EXTRA="read_liberty -ignore_miss_func"
+# Cell models come from the typical Liberty, which leaves out only the clock gates. Their internal
+# wires are kept out of the dump, which then holds each net once and the cells' pins as its aliases.
+STAMP_EXTRA="read_liberty -ignore_miss_func, internal wires untraced"
 if stale "$work/cells.stamp" "$liberty"; then
-    yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
+    yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/liberty_cells.v" \
         || fail "Yosys could not read $liberty"
+    awk '
+        /^module / {
+            delete ports
+            count = split(substr($0, index($0, "(") + 1), names, /[ ,();]+/)
+            for (i = 1; i <= count; i++) ports[names[i]] = 1
+        }
+        {
+            name = $NF
+            sub(/;$/, "", name)
+            internal = $0 ~ /^  (wire|reg) / && !(name in ports)
+            if (internal && !hidden) print "  /* verilator tracing_off */"
+            if (!internal && hidden) print "  /* verilator tracing_on */"
+            hidden = internal
+            print
+        }' "$work/liberty_cells.v" > "$work/cells.v"
     mv "$work/cells.stamp.new" "$work/cells.stamp"
 fi
 
@@ -94,18 +110,20 @@ fi
 # Simulations
 # ------------------------------------------------------------------------------
 
-verilator_flags=(--binary --timing --trace-saif --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
-                 -Wno-TIMESCALEMOD --top-module cdm_power_tb)
+# Synthesis names most cells and nets with a leading underscore, which Verilator leaves out of the
+# dump unless told otherwise.
+verilator_flags=(--binary --timing --trace-saif --trace-underscore --x-initial unique -Wno-fatal -Wno-lint -Wno-style
+                 -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module cdm_power_tb)
 
 build() {
     local name=$1
     shift
     local sources=("$@" tb/cdm_tb.sv tb/cdm_power_tb.sv)
     STAMP_EXTRA="${verilator_flags[*]}"
-    if stale "$work/$name.stamp" "${sources[@]}"; then
+    if stale "$work/build_$name.stamp" "${sources[@]}"; then
         verilator "${verilator_flags[@]}" -j "$jobs" -Mdir "$work/obj_$name" -o sim "${sources[@]}" \
             > "$work/build_$name.log" 2>&1 || fail "the $name simulation did not build, see $work/build_$name.log"
-        mv "$work/$name.stamp.new" "$work/$name.stamp"
+        mv "$work/build_$name.stamp.new" "$work/build_$name.stamp"
     fi
 }
 
@@ -147,11 +165,12 @@ to_ns[idle]=$(figure "$work/rtl_idle.log" "FIGURE idle_end_ns")
 for name in workload idle; do
     saif=$work/$name.saif
     log=$work/netlist_$name.log
-    STAMP_EXTRA="${from_ns[$name]} ${to_ns[$name]} $name"
+    plusargs=(+test=$name +period_ns=$period_ns +verilator+rand+reset+1 +saif_file="$saif"
+              +saif_from_ns="${from_ns[$name]}" +saif_to_ns="${to_ns[$name]}")
+    STAMP_EXTRA="${plusargs[*]}"
     if stale "$work/saif_$name.stamp" "$work/obj_netlist/sim"; then
         rm -f "$saif"
-        "$work/obj_netlist/sim" +test=$name +period_ns=$period_ns +verilator+rand+reset+1 +saif_file="$saif" \
-            +saif_from_ns="${from_ns[$name]}" +saif_to_ns="${to_ns[$name]}" > "$log" 2>&1 || true
+        "$work/obj_netlist/sim" "${plusargs[@]}" > "$log" 2>&1 || true
         grep -q '^POWER window closed' "$log" && ! grep -q -E 'BENCH (ERROR|FAIL)|POWER ERROR' "$log" \
             || fail "the netlist $name run failed before the end of its window, see $log"
         [[ -s $saif ]] || fail "the netlist $name run wrote no $saif"
@@ -185,6 +204,7 @@ for name in workload idle; do
     [[ ${cells_mw[$name]} =~ ^[0-9.]+$ ]] || fail "no standard-cell power in $log"
 done
 
+trap - ERR
 awk -v full="${cells_mw[workload]}" -v idle="${cells_mw[idle]}" -v limit="$limit" 'BEGIN {
     if (full <= 0) { print "idle_power: full load power is not positive"; print "idle_power: FAIL"; exit 1 }
     ratio = 100.0 * idle / full

@@ -75,8 +75,12 @@ if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated] || ![regexp -line {
     error "no annotation counts in report_activity_annotation"
 }
 
-# Pins that the simulation cannot see: supply and tap pins, and the inputs of cells that are tied.
-set annotated_share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+# A pin left out of the dump would get an activity propagated from defaults, so the dump must
+# reach 95% of the pins, as sign-off's own power check asks.
+set annotated_share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+if {$annotated_share < 95.0} {
+    error [format "the dump annotates %.1f%% of the pins, below 95%%" $annotated_share]
+}
 
 # ------------------------------------------------------------------------------
 # Power by group
