@@ -463,8 +463,9 @@ The sinks of each branch are split into groups about 560 um across, with macro c
 registers, since the tree builder gives macros shallower trees. A trunk of ``clkbuf_16`` stages at most
 900 um apart runs from the hub to each group, through the nearest free channel between the strip macros,
 and the tree builder grows the leaves from its end. Clock delay cells ahead of the earlier groups bring
-every group's latest sink to the latest of all. Only the trunk from the pin to the hub routes at twice the
-width and spacing. ``ring_clk`` is built the same way from its own pin.
+every group's latest sink to the latest of all. ``ring_clk`` is built the same way from its own pin. No
+clock net keeps a double-width rule: the global router could not route the pin-to-hub trunk with it at the
+gate pins, iterated on overflow and then dropped it (GRT-0273).
 
 ==================  =====================================  ===============================
 Gate                Units                                  Enabled

@@ -111,19 +111,21 @@ proc trunk_path {start end} {
     return [list $start [list $best $y0] [list $best $y1] $end]
 }
 
-# Buffers at the start and every repeat_span along the path. The last drives the loads over the
-# final leg, so the tree builder's own root at the far end is the tap.
-proc trunk_to {name start end input loads} {
+# The first buffer stands a short way out along the path, so that the trunks leave the hub from a
+# ring of buffers rather than one crowd, then buffers every repeat_span at most. The last drives the
+# loads over the final leg, so the tree builder's own root at the far end is the tap.
+proc trunk_to {name start end input loads {first_offset 80.0}} {
     global trunk_cell repeat_span
     set path [trunk_path $start $end]
     set length 0.0
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
         set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
     }
-    set stages [expr {max(1, int(ceil($length / $repeat_span)))}]
+    set offset [expr {min($first_offset, $length / 3.0)}]
+    set stages [expr {max(1, int(ceil(($length - $offset) / $repeat_span)))}]
     set net $input
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set along [expr {$stage * $length / $stages}]
+        set along [expr {$offset + $stage * ($length - $offset) / $stages}]
         foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
             set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
             if {$along <= $leg || $b eq [lindex $path end]} {
@@ -231,7 +233,8 @@ foreach name $gates {
 set clk_net [$block findNet clk]
 lassign [pin_point [lindex [$clk_net getBTerms] 0]] pin_x pin_y
 set core_y0 [expr {double([[$block getCoreArea] yMin]) / $units}]
-set hub_net [trunk_to clk_hub [list $hub_x [expr {$core_y0 + 5.0}]] [list $hub_x [expr {$hub_y - 8.0}]] $clk_net [sink_pins $clk_net]]
+set hub_net [trunk_to clk_hub [list $hub_x [expr {$core_y0 + 5.0}]] [list $hub_x [expr {$hub_y - 8.0}]] $clk_net \
+    [sink_pins $clk_net] 0.0]
 
 # Ungated sinks get a branch of their own at the hub, like a gate that is always on.
 set free_pins {}
@@ -430,11 +433,6 @@ puts [format "cts: tap latency %.3f to %.3f ns at the slow corner" \
     [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 log_stage balanced
 write_db $build/4_1_trees.odb
-
-# The trunk from the pin to the hub routes at twice the width and spacing, to keep its delay and
-# coupling low.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-assign_ndr -ndr clock_trunk -net [$hub_net getName]
 
 # ------------------------------------------------------------------------------
 # Repair against the built tree
