@@ -10,8 +10,9 @@ Spittal-CDM: runs
 ===========
 
 Table 1 lists the runs that decided something. Timing is at ss_100C_1v60 with 5% OCV, 0.4 ns setup
-uncertainty, scan flip-flops and ideal clocks (placement), and hold at ff_n40C_1v95. Area is standard-cell
-area without taps. A dash marks a figure that the stage does not give.
+uncertainty, scan flip-flops and ideal clocks (placement) or the built tree with estimated wires (clock
+tree), and hold at ff_n40C_1v95. From run 005 on, cells count taps and area counts the macros (2,751,559
+um2) as well. A dash marks a figure that the stage does not give.
 
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC    Cells       Cell area (um2)
@@ -20,6 +21,10 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 002    2fe0070         placement    -0.349     -229.8    +0.175       -         -      -           -
 003    2fe0070         placement    -0.323     -0.515    +0.148       -         -      -           -
 004    2fe0070         placement    -0.069     -0.069    +0.151       -         -      -           -
+005    e90b9bd         clock tree   +0.000     +0.000    +0.100       -         -      149,100     3,633,094
+006    e90b9bd         placement    -0.085     -0.518    +0.138       -         -      148,894     3,623,913
+006    e90b9bd         clock tree   -0.016     -0.032    +0.100       -         -      151,590     3,672,043
+006    e90b9bd         groute       -          -         -            > 0       -      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -33,6 +38,9 @@ B02    2fe0070         the same, after the targeted frames (ed50cc5)     mutants
 B03    2fe0070         signoff run --only coverage                       lines 99.94%, branches 99.46% (pass)
 B04    2fe0070         signoff run --early build/flow/3_place.odb        lock, sdc, constrained, exceptions,
                                                                          placement (taps) pass
+B05    e90b9bd         signoff run --only structure,equiv,crossings,     structure, equiv, crossings, placement,
+                       placement,macros,grid on the clock-tree database  macros and grid pass their items (each
+                       of run 006                                        fails only on its pending row)
 =====  ==============  ================================================  ==========================================
 
 2 Records
@@ -41,3 +49,5 @@ B04    2fe0070         signoff run --early build/flow/3_place.odb        lock, s
 - 001-first-synthesis.rst: cell count by unit against the plan.
 - 002-first-placement.rst: placements of the full RTL (runs 002 to 004) and the repairs between them.
 - 003-mutants.rst: surviving mutants and the frames added for them.
+- 005-clock-tree.rst: the stock clock tree against hand-placed trunks, taps and balancing.
+- 006-global-route.rst: global-route congestion, its causes and fixes, and the first ``make signoff``.

@@ -12,36 +12,44 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Placed cdm block: strip macros in two rows around the correlator channel, catalog and window-list macros
 in the north band](doc/images/cdm_placed.png)
 
-The picture shows the placed block (run 004, drawn by `scripts/layout_picture.py`): SRAM macros in dark blue, the eight lanes in red and the rest of
-the correlator in orange around the central channel, the scheduler in teal, the projector and multiplier in
-blue and the matcher in magenta in the logic band. Cells that synthesis named after no unit are grey.
+The picture shows the placed block of run 004 (drawn by `scripts/layout_picture.py`): SRAM macros in dark
+blue, the eight lanes in red and the rest of the correlator in orange around the central channel, the
+scheduler in teal, the projector and multiplier in blue and the matcher in magenta in the logic band. Cells
+that synthesis named after no unit are grey. No routed picture exists yet.
 
 ## Status
 
-The RTL is complete and passes its bench, mutants and coverage; the flow ends at placement. The block is not
-signed off: the clock tree, routing, GDS, the whole sign-off run and the flight-revision ECO are still to
-come, and each missing check stands in `signoff/pending`. All figures below come from runs on the RTL of
-commit 2fe0070; the run names refer to `runs/index.rst`, where each run's commit is given.
+The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
+a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
+runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed:
+global routing still leaves congested gcells in the router's clock pass (run 006), so `make signoff` stops
+there, as its script requires, and every check that needs the routed database stands in `signoff/pending`.
+The flight-revision ECO has not started.
+
+The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Runs 005
+and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295da7 or earlier.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.069 ns after placement (ideal clocks, estimated wires) | 004 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.151 ns after placement | 004 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.016 ns (TNS -0.032 ns) after the clock tree, estimated wires | 006 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.100 ns after the clock tree | 006 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B02 |
-| Maximum transition on core nets (base) | 1.5 ns | 1 violation after placement | 004 |
+| Maximum transition on core nets (base) | 1.5 ns | 10 misses after the clock tree, before routing repair | 006 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
-| Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 001 netlist |
-| Planned size | 38,000 cells (limit 76,000) | 83,791 cells, 0.541 mm2 flat; corrected in the specification | 001 |
+| Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
+| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,956 cells, 0.541 mm2 flat; corrected in the specification | 006 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | B02 |
 | Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | B03 |
-| Clock insertion and skew | 3.5 ns, 0.7 ns | not built (no clock tree yet) | - |
+| Clock insertion at every corner | 3.5 ns | 3.549 ns at ss (miss), 1.968 tt, 1.324 ff; ring_clk 3.133 ss; estimated wires | 006 |
+| Clock skew at every corner | 0.7 ns | 0.257 ns at ss, 0.158 tt, 0.116 ff; ring_clk 0.194 ss | 006 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
-| Idle standard-cell power | 15% of full load | not measured | - |
+| Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial, estimated wires; not rerun on the present tree | - |
+| Global-route overflow, at the macros too | 0 | not clean | 006 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in the order they will be done: clock tree with the hand-placed trunk and hub, routing, GDS, the
-scan shift simulation and the four-state simulation, `make signoff` from a clean checkout, RTL freeze, and the
-flight-revision ECO.
+Open items, in order: clear the global router's clock pass (the congestion report of run 006 gives its
+gcells), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its verdict,
+the clock insertion miss of 0.05 ns, and the flight-revision ECO.
 
 ## Documents
 
@@ -56,20 +64,27 @@ flight-revision ECO.
 ## Tools
 
 `signoff` (the project's sign-off command, installed on the machine) is required, as are OpenROAD, Yosys
-with `read_slang`, Verilator, Python 3 with NumPy, and pytest (which `.ci/run` installs). The kits are
-sky130A's sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+with `read_slang`, Icarus Verilog, Verilator, KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy,
+and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd and sky130_sram_macros under
+`$PDK_ROOT`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The test command: model unit tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its bad input, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | Flow stages; each saves its database under build/flow |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `bash scripts/ci.sh` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the flow through placement, the floorplan check and its bad input, and `signoff run --early` on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
+| `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record`, and beside it every project check below |
+| `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
+| `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
+| `make clock-report`, `clock-report-bad` | Largest clock insertion delay and skew over all sinks, one corner a session, against 3.5 and 0.7 ns |
+| `make utilization`, `utilization-bad` | Starting utilization against 45% |
+| `make idle-power`, `idle-power-bad` | Standard-cell power of the idle run against 15% of the workload run, from gate-level activity |
+| `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
-| `signoff run signoff/cdm.toml` | The whole sign-off (needs the routed database, not built yet) |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 25 minutes on 15 cores, most of it the
-placement without timing weights and the mutants.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 35 minutes on 15 cores, most of it the
+routability-driven placement and the mutants. A whole `make signoff` from a clean checkout takes some
+hours.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
