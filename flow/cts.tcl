@@ -273,21 +273,40 @@ foreach {branch root} $gate_nets {
 lappend branches ring_clk $ring_start $ring_root
 
 # Macro clock pins get taps of their own, since the tree builder gives them shallower trees than the
-# registers beside them.
-set taps {}
-foreach {branch start net} $branches {
-    set register_pins {}
-    set macro_pins {}
-    foreach pin [sink_pins $net] {
-        if {[[[$pin getInst] getMaster] isBlock]} {
-            lappend macro_pins $pin
-        } else {
-            lappend register_pins $pin
+# registers beside them. No group spans a strip row either: the builder's wires run straight, and the
+# router found no track for a leaf net across a macro.
+set row_edges {}
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > 0.15 * ($core_x1 - $core_x0)} {
+        lappend row_edges $y0 $y1
+    }
+}
+set row_edges [lsort -real -unique $row_edges]
+
+proc band_of {pin} {
+    global row_edges
+    set y [lindex [pin_point $pin] 1]
+    set band 0
+    foreach edge $row_edges {
+        if {$y > $edge} {
+            incr band
         }
     }
+    return $band
+}
+
+set taps {}
+foreach {branch start net} $branches {
+    set subsets [dict create]
+    foreach pin [sink_pins $net] {
+        set kind [expr {[[[$pin getInst] getMaster] isBlock] ? "_macro" : ""}]
+        dict lappend subsets [list $kind [band_of $pin]] $pin
+    }
     set index 0
-    foreach {kind pins} [list "" $register_pins _macro $macro_pins] {
-        if {![llength $pins]} continue
+    foreach key [lsort [dict keys $subsets]] {
+        set kind [lindex $key 0]
+        set pins [dict get $subsets $key]
         for {set k 1} {$k <= $max_taps} {incr k} {
             set groups [group_sinks $pins $k]
             set widest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
