@@ -63,10 +63,30 @@ its clock pass until the router itself dropped the double-width rule of the pin-
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_hub_net
 
-A trial with the rule removed and the trunks spread (commit 5953e1a) still iterated in the clock pass,
-so the clock nets meet overflow elsewhere as well. The result of that pass is recorded in the run table
-when it ends. Sign-off checks that need no routing were run on the clock-tree database of this build
-(run B05).
+The whole global route then took 53 minutes and ended congested, so the stage stopped as it should:
+
+::
+
+    met1            749979        414159           55.22%             8 /  2 /  9765
+    met2            766668        395543           51.59%             2 /  9 / 17472
+    met3            819925        357069           43.55%            19 /  2 /  4603
+    met4            521979        139263           26.68%             2 /  7 /  4708
+    Total          2858551       1306034           45.69%            31 / 20 / 36548
+    [INFO GRT-0018] Total wirelength: 11570258 um
+    groute: 18822 congested gcells
+
+Of the 28,637 overflow left in the report, 23,190 lie inside strip-macro outlines, in gcells of no
+capacity, spread over the whole of both rows: nets that found no free track around the macros were
+routed across them. The wirelength is a third above the first trial's 8.6 m, and the routability-driven
+placement's HPWL (5.70 m) a quarter above the plain one's (4.57 m), so that placement made the channels
+fuller, not emptier.
+
+A trial with the rule removed and the trunks spread (commit 5953e1a) still iterated in the clock pass.
+Routing the clock nets alone on that database showed why: two leaf nets of the builder, each serving a
+group of sinks on both sides of the north strip row, ran straight across macros 5 and 7 (698 overflow on
+met4, all in gcells of no capacity). With groups kept within the bands between strip rows (commit
+0c9a985), the clock nets alone route with no overflow. Sign-off checks that need no routing were
+run on the clock-tree database of this build (run B05).
 
 Not run
 =======

@@ -9,22 +9,25 @@ checks. It sends one 64-bit record per window and one end-of-frame record. It is
 SkyWater 130 nm high-density cell library (sky130_fd_sc_hd) at 75 MHz, with ten SRAM macros, eight
 correlator lanes, and a configuration ring on its own 25 MHz clock.
 
-![Placed cdm block: strip macros in two rows around the correlator channel, catalog and window-list macros
-in the north band](doc/images/cdm_placed.png)
+![Placed cdm block with its clock tree: strip macros in two rows around the central channel, catalog and
+window-list macros in the north band](doc/images/cdm_placed.png)
 
-The picture shows the placed block of run 004 (drawn by `scripts/layout_picture.py`): SRAM macros in dark
-blue, the eight lanes in red and the rest of the correlator in orange around the central channel, the
-scheduler in teal, the projector and multiplier in blue and the matcher in magenta in the logic band. Cells
-that synthesis named after no unit are grey. No routed picture exists yet.
+The picture shows the block after the clock tree of run 006 (drawn by `scripts/layout_picture.py`): SRAM
+macros in dark blue, the eight lanes in red and the rest of the correlator in orange, the template in
+yellow, the peak unit in purple, the scheduler in teal, the projector and multiplier in blue, the matcher in
+magenta and the command intake in olive. Cells that synthesis named after no unit, most of the logic, are
+grey. The gaps between strip macros and the write and north channels hold no logic. The peak unit sits in
+the logic band rather than the central channel, so the lanes' results cross the north strip row. No routed
+picture exists yet.
 
 ## Status
 
 The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
 a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
 runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed:
-global routing still leaves congested gcells in the router's clock pass (run 006), so `make signoff` stops
-there, as its script requires, and every check that needs the routed database stands in `signoff/pending`.
-The flight-revision ECO has not started.
+global routing leaves congested gcells, most of them nets pushed across the strip macros because the
+channels around them are full (run 006), so `make signoff` stops there, as its script requires. Every check
+that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not started.
 
 The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Runs 005
 and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295da7 or earlier.
@@ -44,11 +47,11 @@ and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295
 | Clock skew at every corner | 0.7 ns | 0.257 ns at ss, 0.158 tt, 0.116 ff; ring_clk 0.194 ss | 006 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial, estimated wires; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | not clean | 006 |
+| Global-route overflow, at the macros too | 0 | 36,548 (18,822 gcells, 23,190 of the overflow inside strip-macro outlines) | 006 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: clear the global router's clock pass (the congestion report of run 006 gives its
-gcells), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its verdict,
+Open items, in order: bring global routing to zero overflow (the channels around the strip macros are full,
+run 006), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its verdict,
 the clock insertion miss of 0.05 ns, and the flight-revision ECO.
 
 ## Documents
