@@ -34,12 +34,13 @@ log_time read
 # Global route
 # ------------------------------------------------------------------------------
 
-# The lower layers lose tracks to cell pins and rails and met4 to the straps. Set here only, since
-# the placer would read them as cell inflation.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# The lower layers lose tracks to cell pins and rails. Set here only, since the placer would read them
+# as cell inflation. With 0.45 and 0.35 on met1 and met2 the channels around the strip macros filled
+# and nets were pushed across the macros; these values left 12 gcells short by one track each.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # The tree builder's double-spacing rule left the clock-only pass of the router short of tracks at
 # buffer and gate pins, where it iterated for hours and then dropped the rule net by net. Those nets
