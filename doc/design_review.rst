@@ -2,9 +2,9 @@
 .. design_review.rst    Review findings against the cdm plan
 .. ------------------------------------------------------------------------------
 
-=========================
+==========================
 Spittal-CDM: design review
-=========================
+==========================
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through
 it. A second set of cases came from a later reading of the plan. Every finding below was shown with a failing
@@ -36,7 +36,7 @@ R6    LANES from 6 to 10 is no area lever.                        Medium    LANE
                                                                             values.
 R7    Flooring x0 to a word cut the search reach to 3.6 px.       Medium    x0 rounds to the nearest word (reach >= 5.5   ``edges``
                                                                             px).
-R8    A ring reset during the configuration handshake could      Medium    Holding register neither reset clears;        ``reset_ring``, ``reset_both``
+R8    A ring reset during the configuration handshake could       Medium    Holding register neither reset clears;        ``reset_ring``, ``reset_both``
       load mixed bits; a core reset opened the ports early.                 ports closed until the first transfer.
 R9    Status captured one poll old or while shifting.             Medium    Continuous status copy, loaded in one cycle   ``reset_ring`` (status events)
                                                                             by ``ring_capture``.

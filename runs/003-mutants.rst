@@ -2,9 +2,9 @@
 .. 003-mutants.rst      Surviving mutants and the frames added for them
 .. ------------------------------------------------------------------------------
 
-======================
+========================
 Runs B01 to B03: mutants
-======================
+========================
 
 With the nine bench runs, ``signoff run signoff/cdm.toml --only lock,design,bench,mutants`` caught 25 of
 30 mutants over all modules, one short of the bar:

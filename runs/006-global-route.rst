@@ -2,9 +2,9 @@
 .. 006-global-route.rst  Global routing trials and the first make signoff
 .. ------------------------------------------------------------------------------
 
-==================================================
+====================================================
 Run 006: global route and the first ``make signoff``
-==================================================
+====================================================
 
 Trial on the first placement
 ============================

@@ -24,7 +24,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 005    e90b9bd         clock tree   +0.000     +0.000    +0.100       -         -      149,100     3,633,094
 006    e90b9bd         placement    -0.085     -0.518    +0.138       -         -      148,894     3,623,913
 006    e90b9bd         clock tree   -0.016     -0.032    +0.100       -         -      151,590     3,672,043
-006    e90b9bd         groute       -          -         -            > 0       -      -           -
+006    e90b9bd         groute       -          -         -            36,548    -      -           -
+007    e90b9bd         groute       -          -         -            2,159     -      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -51,3 +52,4 @@ B05    e90b9bd         signoff run --only structure,equiv,crossings,     structu
 - 003-mutants.rst: surviving mutants and the frames added for them.
 - 005-clock-tree.rst: the stock clock tree against hand-placed trunks, taps and balancing.
 - 006-global-route.rst: global-route congestion, its causes and fixes, and the first ``make signoff``.
+- 007-routing-capacity.rst: layer adjustments, placement mode and the gcells at the south row's read face.

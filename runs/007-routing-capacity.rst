@@ -1,0 +1,47 @@
+.. ------------------------------------------------------------------------------
+.. 007-routing-capacity.rst  Layer adjustments, placement mode and the read-face gcells
+.. ------------------------------------------------------------------------------
+
+=================================================
+Run 007: routing capacity around the strip macros
+=================================================
+
+Run 006 left 36,548 overflow after 20 iterations, most of it on nets pushed across the strip macros. The
+router's capacity was the first suspect: with adjustments of 0.45 and 0.35 on met1 and met2, its own
+resource table kept only 51.5% and 61.5% of their tracks. The trials below start from the placement of
+run 006 or its plain twin, with the clock tree of commit 0c9a985 (sink groups within the bands between
+strip rows), and ran 4 to 8 threads.
+
+=================================  ==========  ===========  =========  =========  ===========  ==========
+Trial                              Adjust.     Placement    Setup at   GRT time   Congested    Overflow
+                                   met1-met4   mode         CTS (ns)   (min)      gcells       (total)
+=================================  ==========  ===========  =========  =========  ===========  ==========
+006, first make signoff            .45 .35     routability  -0.016     53.0       18,822       36,548
+                                   .1 .1
+f5b, band-split tree               .25 .15     routability  -0.068     6.9        12           2,159
+                                   0 0
+p1, plain placement                .25 .15     plain        -0.004     10.1       74           1,824
+                                   0 0
+=================================  ==========  ===========  =========  =========  ===========  ==========
+
+Lower adjustments cleared the channels. Of the gcells still short, every one in trial f5b and 70 of 74 in
+trial p1 lie in the gcell row from 510.6 to 517.5 um, just above the south strip row's read face, each one
+vertical track short on a strip read-data net:
+
+::
+
+    Vertical cap 0 use 1 ovf 1  1290.3 510.6  u_strip.g_bank[1].read_data[15]
+    Vertical cap 1 use 2 ovf 1  1435.2 510.6  u_strip.g_bank[1].read_data[24] read_data[27]
+
+The south row's top edge lies 0.8 um above a multiple of the 6.9 um gcell, the offset that the
+``signoff help closing`` notes give for a top face with pins. The north row's read face is its bottom
+edge, 1.74 um below a gcell boundary, and shows no overflow. A trial with the south row raised by
+0.94 um, so that its read face sits like the north row's, is under way at the time of writing. Its result
+decides the floorplan change.
+
+The plain placement of trial p1 is better for timing and wires (setup +0.087 ns after placement against
+-0.085 ns, 4.62 m of HPWL against 5.74 m, and no slew or capacitance miss after the clock tree against 10
+and 3), and its clock tree's latest tap is 3.50 ns (derated) against 3.81 ns. The flow keeps the
+routability-driven placement until the read-face gcells are cleared, since it leaves fewer of them.
+
+Not run: detailed route, which the flow starts only with no congested gcell.

@@ -24,10 +24,11 @@ picture exists yet.
 
 The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
 a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
-runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed:
-global routing leaves congested gcells, most of them nets pushed across the strip macros because the
-channels around them are full (run 006), so `make signoff` stops there, as its script requires. Every check
-that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not started.
+runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed.
+The first `make signoff` stopped at global route with 36,548 overflow (run 006); with the fixes since, 12
+gcells at the south strip row's read face remain one track short (run 007), and detailed routing starts
+only without any. Every check that needs the routed database stands in `signoff/pending`. The
+flight-revision ECO has not started.
 
 The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Runs 005
 and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295da7 or earlier.
@@ -47,12 +48,12 @@ and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295
 | Clock skew at every corner | 0.7 ns | 0.257 ns at ss, 0.158 tt, 0.116 ff; ring_clk 0.194 ss | 006 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial, estimated wires; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 36,548 (18,822 gcells, 23,190 of the overflow inside strip-macro outlines) | 006 |
+| Global-route overflow, at the macros too | 0 | 12 gcells one track short, all at the south strip row's read face (36,548 in run 006 before the fixes) | 007 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: bring global routing to zero overflow (the channels around the strip macros are full,
-run 006), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its verdict,
-the clock insertion miss of 0.05 ns, and the flight-revision ECO.
+Open items, in order: the 12 congested gcells at the south row's read face (run 007), detailed route with
+antenna repair, fill and GDS, the first whole `make signoff` with its verdict, the clock insertion miss of
+0.05 ns, and the flight-revision ECO.
 
 ## Documents
 
