@@ -66,8 +66,10 @@ The tree adds no setup or hold miss after repair: setup slack 0.000 ns at ss, ho
 
 The first global route of this tree looped in the router's clock pass. All trunks to the logic band ran
 up the 60 um gap above the hub and three had a double-width rule. The vertical legs now take the free
-channel nearest their group, and only the pin-to-hub trunk keeps the rule. The same pass still iterated on
-overflow afterwards, which points at the macro edges rather than the trunks; that is taken up with the
-routing runs.
+channel nearest their group, and no clock net keeps the rule. The pass still iterated afterwards:
+routing the clock nets alone showed two of the builder's leaf nets running straight across strip macros,
+since their groups held sinks on both sides of a strip row. Groups now stay within the bands between the
+rows, and the clock nets alone route without overflow (run 006). That tree's latest tap is 3.81 ns at ss
+(derated) on the routability-driven placement and 3.50 ns on the plain one.
 
 Not checked here: the latencies after extraction, which the clock report repeats on the routed block.
