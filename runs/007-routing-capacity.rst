@@ -33,11 +33,21 @@ vertical track short on a strip read-data net:
     Vertical cap 0 use 1 ovf 1  1290.3 510.6  u_strip.g_bank[1].read_data[15]
     Vertical cap 1 use 2 ovf 1  1435.2 510.6  u_strip.g_bank[1].read_data[24] read_data[27]
 
-The south row's top edge lies 0.8 um above a multiple of the 6.9 um gcell, the offset that the
-``signoff help closing`` notes give for a top face with pins. The north row's read face is its bottom
-edge, 1.74 um below a gcell boundary, and shows no overflow. A trial with the south row raised by
-0.94 um, so that its read face sits like the north row's, is under way at the time of writing. Its result
-decides the floorplan change.
+The south row's top edge lies 0.8 um above a multiple of the 6.9 um gcell. The north row's read face is
+its bottom edge, 1.74 um below a gcell boundary, and shows no overflow. Two trials raised the south row by
+0.94 um, so that its read face sits like the north row's. They did not clear the row:
+
+==================================  ===========  =========  ===========  ==========
+Trial                               Placement    Setup at   Congested    At the
+                                    mode         CTS (ns)   gcells       read face
+==================================  ===========  =========  ===========  ==========
+Raised, routability placement       routability  +0.013     8            8
+Raised, plain placement             plain        +0.010     71           64
+==================================  ===========  =========  ===========  ==========
+
+The gcell offset of the edge is therefore not the cause, and the floorplan keeps the 0.8 um offset. The
+nets that remain short are strip read data and, in the plain placement, correlator nets. The next step is
+to read the router's capacity of that gcell row layer by layer, which these runs did not report.
 
 The plain placement of trial p1 is better for timing and wires (setup +0.087 ns after placement against
 -0.085 ns, 4.62 m of HPWL against 5.74 m, and no slew or capacitance miss after the clock tree against 10
