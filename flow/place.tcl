@@ -32,17 +32,18 @@ log_stage scan
 
 # The standard cells fill a small part of the free core, so a moderate density keeps units together
 # without crowding the channels. The pins already stand in their regions, so one pass places the
-# cells and the pins are then ordered within their regions. The routability pass spreads the
-# scheduler's list logic, which overflowed global routing in the logic band. The timing-driven pass
-# buffers every net again at each of its two steps and took about an hour at this size, against ten
-# minutes without it, and ended 0.14 ns worse after repair, so it runs only with PLACE_TIMING_DRIVEN=1.
+# cells and the pins are then ordered within their regions. A routability-driven pass spread the
+# logic and left fewer congested gcells at the south row's read face, but cost 0.17 ns of setup, a
+# quarter more wire and 0.3 ns of clock insertion, so it is left out. The timing-driven pass buffers
+# every net again at each of its two steps and took about an hour at this size, against ten minutes
+# without it, and ended 0.14 ns worse after repair, so it runs only with PLACE_TIMING_DRIVEN=1.
 set place_density 0.50
 set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 
 if {$timing_driven} {
     global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 } else {
-    global_placement -routability_driven -density $place_density
+    global_placement -density $place_density
 }
 source [file join [file dirname [info script]] pins.tcl]
 log_stage global
