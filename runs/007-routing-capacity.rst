@@ -46,12 +46,18 @@ Raised, plain placement             plain        +0.010     71           64
 ==================================  ===========  =========  ===========  ==========
 
 The gcell offset of the edge is therefore not the cause, and the floorplan keeps the 0.8 um offset. The
-nets that remain short are strip read data and, in the plain placement, correlator nets. The next step is
-to read the router's capacity of that gcell row layer by layer, which these runs did not report.
+nets that remain short are strip read data and, in the plain placement, correlator nets. The picture of
+trial p1 shows the central channel filled over its whole height from about x = 850 to 2,560 um, with the
+32 read-data nets of each south macro entering that logic from below. Why the north row's read face, in
+the same logic, stays clear is not yet known. The next trials are the router's capacity of that gcell
+row layer by layer, which these runs did not report, and a lower placement density in the channel.
 
-The plain placement of trial p1 is better for timing and wires (setup +0.087 ns after placement against
--0.085 ns, 4.62 m of HPWL against 5.74 m, and no slew or capacitance miss after the clock tree against 10
-and 3), and its clock tree's latest tap is 3.50 ns (derated) against 3.81 ns. The flow keeps the
-routability-driven placement until the read-face gcells are cleared, since it leaves fewer of them.
+The flow keeps the plain placement (commit 933f349), since it is better on every figure but this one, and
+trial p1 is its state through global route: setup +0.087 ns after placement and -0.004 ns after the clock
+tree, hold +0.101 ns, no slew or capacitance miss, clock insertion 3.335 ns at ss with 0.252 ns of skew.
+
+Against the routability-driven placement, trial p1 gains 0.17 ns of setup after placement (+0.087 ns
+against -0.085 ns), has 4.62 m of HPWL against 5.74 m and no slew or capacitance miss after the clock tree
+against 10 and 3, and its clock insertion is 3.335 ns at ss against 3.628 ns.
 
 Not run: detailed route, which the flow starts only with no congested gcell.

@@ -25,7 +25,9 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 006    e90b9bd         placement    -0.085     -0.518    +0.138       -         -      148,894     3,623,913
 006    e90b9bd         clock tree   -0.016     -0.032    +0.100       -         -      151,590     3,672,043
 006    e90b9bd         groute       -          -         -            36,548    -      -           -
-007    e90b9bd         groute       -          -         -            2,159     -      -           -
+007    e90b9bd         placement    +0.087     +0.000    +0.140       -         -      -           -
+007    e90b9bd         clock tree   -0.004     -0.004    +0.101       -         -      150,748     3,638,622
+007    e90b9bd         groute       -          -         -            1,824     -      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.

@@ -12,7 +12,7 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Placed cdm block with its clock tree: strip macros in two rows around the central channel, catalog and
 window-list macros in the north band](doc/images/cdm_placed.png)
 
-The picture shows the block after the clock tree of run 006 (drawn by `scripts/layout_picture.py`): SRAM
+The picture shows the block after the clock tree of run 007 (drawn by `scripts/layout_picture.py`): SRAM
 macros in dark blue, the eight lanes in red and the rest of the correlator in orange, the template in
 yellow, the peak unit in purple, the scheduler in teal, the projector and multiplier in blue, the matcher in
 magenta and the command intake in olive. Cells that synthesis named after no unit, most of the logic, are
@@ -25,35 +25,35 @@ picture exists yet.
 The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
 a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
 runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed.
-The first `make signoff` stopped at global route with 36,548 overflow (run 006); with the fixes since, 12
-gcells at the south strip row's read face remain one track short (run 007), and detailed routing starts
-only without any. Every check that needs the routed database stands in `signoff/pending`. The
-flight-revision ECO has not started.
+The first `make signoff` stopped at global route with 36,548 overflow (run 006). With the fixes since, 74
+gcells remain one track short, 70 of them just above the south strip row's read face (run 007), and
+detailed routing starts only without any. Every check that needs the routed database stands in
+`signoff/pending`. The flight-revision ECO has not started.
 
-The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Runs 005
-and 006 use the netlist of the frozen RTL synthesized by the flow of commit 9295da7 or earlier.
+The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 007
+is the flow of commit 933f349 on the netlist of the frozen RTL, through global route. Figures before
+routing rest on estimated wires and the SRAMs' typical-only timing view.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.016 ns (TNS -0.032 ns) after the clock tree, estimated wires | 006 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.100 ns after the clock tree | 006 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.004 ns (TNS -0.004 ns) after the clock tree; +0.087 ns after placement | 007 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.101 ns after the clock tree | 007 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B02 |
-| Maximum transition on core nets (base) | 1.5 ns | 10 misses after the clock tree, before routing repair | 006 |
+| Maximum transition on core nets (base) | 1.5 ns | no miss after the clock tree | 007 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
 | Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
 | Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,956 cells, 0.541 mm2 flat; corrected in the specification | 006 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | B02 |
 | Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | B03 |
-| Clock insertion at every corner | 3.5 ns | 3.549 ns at ss (miss), 1.968 tt, 1.324 ff; ring_clk 3.133 ss; estimated wires | 006 |
-| Clock skew at every corner | 0.7 ns | 0.257 ns at ss, 0.158 tt, 0.116 ff; ring_clk 0.194 ss | 006 |
+| Clock insertion at every corner | 3.5 ns | 3.335 ns at ss, 1.856 tt, 1.249 ff; ring_clk 2.902, 1.618, 1.092 | 007 |
+| Clock skew at every corner | 0.7 ns | 0.252 ns at ss, 0.166 tt, 0.122 ff; ring_clk 0.159, 0.091, 0.063 | 007 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
-| Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial, estimated wires; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 12 gcells one track short, all at the south strip row's read face (36,548 in run 006 before the fixes) | 007 |
+| Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
+| Global-route overflow, at the macros too | 0 | 74 gcells one track short, 70 at the south strip row's read face (36,548 overflow in run 006) | 007 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: the 12 congested gcells at the south row's read face (run 007), detailed route with
-antenna repair, fill and GDS, the first whole `make signoff` with its verdict, the clock insertion miss of
-0.05 ns, and the flight-revision ECO.
+Open items, in order: the congested gcells at the south row's read face (run 007), detailed route with
+antenna repair, fill and GDS, the first whole `make signoff` with its verdict, and the flight-revision ECO.
 
 ## Documents
 
@@ -87,8 +87,8 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 35 minutes on 15 cores, most of it the
-routability-driven placement and the mutants. A whole `make signoff` from a clean checkout takes some
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 30 minutes on 15 cores, most of it the
+placement and the mutants. A whole `make signoff` from a clean checkout takes some
 hours.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
