@@ -61,3 +61,18 @@ S6    A short core reset let the status holding register          Medium    Mini
 
 The review also worked through the strip buffer for deadlock and found none. With windows of at most 31
 rows and 32 row slots, every window that holds the oldest row can become resident.
+
+2 Flow findings
+===============
+
+Table 2 gives the state of the findings that a flow run covers, from the runs in the run table.
+
+=====  ======================================================================================  =======
+No.    State                                                                                   Run
+=====  ======================================================================================  =======
+R4     Clock insertion 3.335 ns and skew 0.252 ns at ss after the hand-built tree, within 3.5  007
+       and 0.7 ns, on estimated wires; not yet measured after extraction.
+R10    Global-route overflow is not zero: 74 gcells, 70 at the south strip row's read face.    007
+R11    Not measured: no routed database, so no extracted ``dout1`` capacitance.                007
+R12    The lane stage is the worst path (``u_corr``, setup -0.004 ns after the clock tree).    007
+=====  ======================================================================================  =======
