@@ -56,6 +56,11 @@ The flow keeps the plain placement (commit 933f349), since it is better on every
 trial p1 is its state through global route: setup +0.087 ns after placement and -0.004 ns after the clock
 tree, hold +0.101 ns, no slew or capacitance miss, clock insertion 3.335 ns at ss with 0.252 ns of skew.
 
+A last trial placed at a density of 0.35 instead of 0.5 (plain placement, same tree and router settings).
+It left 7 congested gcells, all in the same row above the south read face, with setup +0.002 ns after the
+clock tree, but its latest clock tap rose to 3.86 ns (derated, against 3.50 ns). Spreading the logic
+therefore helps the read face, and costs clock insertion, which the tree must then win back.
+
 Against the routability-driven placement, trial p1 gains 0.17 ns of setup after placement (+0.087 ns
 against -0.085 ns), has 4.62 m of HPWL against 5.74 m and no slew or capacitance miss after the clock tree
 against 10 and 3, and its clock insertion is 3.335 ns at ss against 3.628 ns.
