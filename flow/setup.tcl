@@ -107,8 +107,14 @@ set min_side_channel   60.0
 set top_macro_gap      200.0
 
 # A macro whose top edge lies 0.8 um above a multiple of 6.9 um leaves the router whole tracks.
+# The south strip row is the exception: its read face (dout1 and clk1 on met4) is its top edge, and
+# the global router takes every vertical track of a gcell row that the macro's obstruction enters,
+# however little (0.18 um at 0.8). Its top edge lies 0.4 um above a grid line, so the obstruction,
+# which stops 0.62 um below the edge, ends 0.22 um short of the line and the pins reach into a whole
+# gcell row. On one placement this took the congested gcells from 74 to 3 (run 008).
 set macro_grid_pitch   6.9
 set macro_grid_offset  0.8
+set read_face_offset   0.4
 
 set macro_halo         10.0
 set min_pin_channel    60.0
@@ -236,18 +242,21 @@ proc connect_supplies {} {
 
 # Top edge of a macro on the routing grid: the nearest grid line at or above (up) or at or below
 # (down) the edge given, all in um from the die origin.
-proc snap_top_edge {edge direction} {
+proc snap_top_edge {edge direction {offset {}}} {
     global macro_grid_pitch macro_grid_offset
-    set steps [expr {($edge - $macro_grid_offset) / $macro_grid_pitch}]
+    if {$offset eq {}} {
+        set offset $macro_grid_offset
+    }
+    set steps [expr {($edge - $offset) / $macro_grid_pitch}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-    return [expr {$steps * $macro_grid_pitch + $macro_grid_offset}]
+    return [expr {$steps * $macro_grid_pitch + $offset}]
 }
 
 # Bands of the floorplan from the core box, in um: the strip rows' x origins and the y extent of
 # each row of macros, the logic band and the channels between them.
 proc floorplan_bands {core_box} {
     global write_channel central_channel north_channel strip_gap strip_per_row site_width
-    global strip_master catalog_master windows_master top_macro_gap
+    global strip_master catalog_master windows_master top_macro_gap read_face_offset
     lassign $core_box core_x0 core_y0 core_x1 core_y1
     lassign [master_size $strip_master] strip_width strip_height
     lassign [master_size $catalog_master] catalog_width catalog_height
@@ -261,7 +270,7 @@ proc floorplan_bands {core_box} {
         lappend strip_x [expr {$row_x0 + $column * $pitch}]
     }
 
-    set south_top [snap_top_edge [expr {$core_y0 + $write_channel + $strip_height}] up]
+    set south_top [snap_top_edge [expr {$core_y0 + $write_channel + $strip_height}] up $read_face_offset]
     set north_top [snap_top_edge [expr {$south_top + $central_channel + $strip_height}] up]
     set top_top   [snap_top_edge [expr {$core_y1 - $north_channel}] down]
 

@@ -162,16 +162,22 @@ result orientation [expr {![llength $orientation_errors]}] \
 set grid_errors {}
 foreach inst $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set offset [expr {fmod($y1 - $macro_grid_offset + 1e-6, $macro_grid_pitch)}]
+    # An R0 strip macro has its read face on top: its own offset (setup.tcl).
+    set want $macro_grid_offset
+    if {[[$inst getMaster] getName] eq $strip_master && [$inst getOrient] eq "R0" \
+            && [string match *g_bank* [$inst getName]]} {
+        set want $read_face_offset
+    }
+    set offset [expr {fmod($y1 - $want + 1e-6, $macro_grid_pitch)}]
     if {$offset > 0.01 && $offset < $macro_grid_pitch - 0.01} {
-        lappend grid_errors [format "%s top edge %.3f um is %.3f um off the grid" [plain [$inst getName]] $y1 $offset]
+        lappend grid_errors [format "%s top edge %.3f um is %.3f um off the grid (%.1f um above a line)" [plain [$inst getName]] $y1 $offset $want]
     }
     if {$x0 - $core_x0 < 1.0 || $core_x1 - $x1 < 1.0 || $y0 - $core_y0 < 1.0 || $core_y1 - $y1 < 1.0} {
         lappend grid_errors "[plain [$inst getName]] is flush with the core edge"
     }
 }
 result macro_grid [expr {![llength $grid_errors]}] \
-    [expr {[llength $grid_errors] ? [join $grid_errors {; }] : [format "%d macros, top edges at %.1f um plus a multiple of %.1f um" [llength $macros] $macro_grid_offset $macro_grid_pitch]}]
+    [expr {[llength $grid_errors] ? [join $grid_errors {; }] : [format "%d macros, top edges at %.1f um (south strip row %.1f um) plus a multiple of %.1f um" [llength $macros] $macro_grid_offset $read_face_offset $macro_grid_pitch]}]
 
 # Channels of the plan between the rows
 set channel_errors {}
