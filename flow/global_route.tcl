@@ -59,7 +59,9 @@ file mkdir $reports
 # Overflow stops the stage once the database and the congestion report are written, since detailed
 # routing starts only without it.
 file delete -force $reports/groute_congestion.rpt
-global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 20 \
+# Twenty extra iterations left 3 gcells one track short on the run-007 placement with the south row
+# moved, fifty left none in 4.2 minutes (run 008).
+global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 50 \
     -allow_congestion -verbose
 log_time groute
 set overflow_cells 0
