@@ -12,7 +12,8 @@ Spittal-CDM: runs
 Table 1 lists the runs that decided something. Timing is at ss_100C_1v60 with 5% OCV, 0.4 ns setup
 uncertainty, scan flip-flops and ideal clocks (placement) or the built tree with estimated wires (clock
 tree), and hold at ff_n40C_1v95. From run 005 on, cells count taps and area counts the macros (2,751,559
-um2) as well. A dash marks a figure that the stage does not give.
+um2) as well. A global-route row gives timing on the router's parasitics before any repair. A dash marks
+a figure that the stage does not give.
 
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC    Cells       Cell area (um2)
@@ -28,6 +29,9 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 007    e90b9bd         placement    +0.087     +0.000    +0.140       -         -      -           -
 007    e90b9bd         clock tree   -0.004     -0.004    +0.101       -         -      150,748     3,638,622
 007    e90b9bd         groute       -          -         -            1,824     -      -           -
+009    e90b9bd         placement    -0.080     -0.149    +0.141       -         -      -           -
+009    e90b9bd         clock tree   +0.132     +0.000    +0.100       -         -      150,896     3,642,422
+009    e90b9bd         groute       -7.792     -1196.1   -0.815       0         -      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -55,3 +59,6 @@ B05    e90b9bd         signoff run --only structure,equiv,crossings,     structu
 - 005-clock-tree.rst: the stock clock tree against hand-placed trunks, taps and balancing.
 - 006-global-route.rst: global-route congestion, its causes and fixes, and the first ``make signoff``.
 - 007-routing-capacity.rst: layer adjustments, placement mode and the gcells at the south row's read face.
+- 008-read-face.rst: the router's blocked gcell row at the south read face, and the row's new offset.
+- 009-detours.rst: the second ``make signoff``, a clean global route whose detours cost 7.8 ns of setup.
+- 010-channel-capacity.rst: layer adjustments and taller channels against those detours.

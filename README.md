@@ -25,21 +25,24 @@ picture exists yet.
 The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
 a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
 runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed.
-The first `make signoff` stopped at global route with 36,548 overflow (run 006). With the fixes since, 74
-gcells remain one track short, 70 of them just above the south strip row's read face (run 007), and
-detailed routing starts only without any. Every check that needs the routed database stands in
-`signoff/pending`. The flight-revision ECO has not started.
+The second `make signoff` (run 009) reached a global route with no congested gcell, but only because the
+router took nets of the central channel through the write channels, 2 to 3 mm out of their way: setup on
+the router's parasitics was -7.792 ns, against +0.132 ns after the clock tree on estimated wires. The
+central channel's logic needs more horizontal tracks than met1 to met3 give it (run 009), and neither lower
+layer adjustments nor a taller channel recovered the loss (run 010). Detailed routing starts only with setup
+within 0.2 ns of met, so every check that needs the routed database stands in `signoff/pending`. The
+flight-revision ECO has not started.
 
-The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 007
-is the flow of commit 933f349 on the netlist of the frozen RTL, through global route. Figures before
-routing rest on estimated wires and the SRAMs' typical-only timing view.
+The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 009
+is `make signoff` from a clean checkout of commit a197196 on the netlist of the frozen RTL, stopped at global
+route. Figures before routing rest on estimated wires and the SRAMs' typical-only timing view.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.004 ns (TNS -0.004 ns) after the clock tree; +0.087 ns after placement | 007 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | +0.101 ns after the clock tree | 007 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -7.792 ns (TNS -1196.1 ns) on global-route parasitics; +0.132 ns after the clock tree, -0.080 ns after placement | 009 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.815 ns on global-route parasitics before repair; +0.100 ns after the clock tree | 009 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B02 |
-| Maximum transition on core nets (base) | 1.5 ns | no miss after the clock tree | 007 |
+| Maximum transition on core nets (base) | 1.5 ns | 2,109 misses on global-route parasitics before repair; 1 after the clock tree | 009 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
 | Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
 | Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,956 cells, 0.541 mm2 flat; corrected in the specification | 006 |
@@ -49,11 +52,12 @@ routing rest on estimated wires and the SRAMs' typical-only timing view.
 | Clock skew at every corner | 0.7 ns | 0.252 ns at ss, 0.166 tt, 0.122 ff; ring_clk 0.159, 0.091, 0.063 | 007 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 74 gcells one track short, 70 at the south strip row's read face (36,548 overflow in run 006) | 007 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells, reached by detours of 1.5 m in all (74 gcells in run 007, 36,548 overflow in run 006) | 009 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: the congested gcells at the south row's read face (run 007), detailed route with
-antenna repair, fill and GDS, the first whole `make signoff` with its verdict, and the flight-revision ECO.
+Open items, in order: the wiring demand of the central channel, which global route meets only by detours
+(runs 009 and 010), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its
+verdict, and the flight-revision ECO.
 
 ## Documents
 
