@@ -446,7 +446,10 @@ catalog and window-list macros, and an 80 um channel along the north edge. Each 
 operand buffer, the lanes and the peak unit. The gaps carry the read addresses, the clock trunks and every
 net between the central channel and the logic band, so soft placement blockages keep logic out of them and
 still admit repair buffers. Logic placed there in the first routing trial overflowed global routing in the
-gaps. The pixel pins are on the west edge at the height of the central
+gaps. Macro top edges lie 0.8 um above a multiple of the 6.9 um gcell, except the south row's, which lie
+0.4 um above one, so that the macro's obstruction ends below the gcell row that its read-face pins enter.
+The global router takes every vertical track of a gcell row that an obstruction reaches into. The pixel
+pins are on the west edge at the height of the central
 channel, the command pins on the north edge, the match pins on the east edge beside the matcher, and the
 ring, scan, clock and reset pins on the south edge. Signals route on met1 to met4. The power grid uses met4
 and met5.
