@@ -57,24 +57,27 @@ puts "groute: tree builder's rule taken off $released clock nets"
 
 file mkdir $reports
 # Overflow stops the stage once the database and the congestion report are written, since detailed
-# routing starts only without it.
-file delete -force $reports/groute_congestion.rpt
-# Twenty extra iterations left 3 gcells one track short on the run-007 placement with the south row
-# moved, fifty left none in 4.2 minutes (run 008).
-global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 50 \
-    -allow_congestion -verbose
+# routing starts only without it. Fifty extra iterations cleared every gcell in run 009, but mostly by
+# routing nets of the central channel through the write channel, 2 to 3 mm out of their way.
+proc route_globally {report} {
+    global build
+    file delete -force $report
+    global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose
+    set overflow_cells 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    puts "groute: $overflow_cells congested gcells"
+    if {$overflow_cells > 0} {
+        write_db $build/5_0_grt_congested.odb
+        error "groute: global routing left $overflow_cells congested gcells (see $report)"
+    }
+}
+
+route_globally $reports/groute_congestion.rpt
 log_time groute
-set overflow_cells 0
-if {[file exists $reports/groute_congestion.rpt]} {
-    set channel [open $reports/groute_congestion.rpt]
-    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
-puts "groute: $overflow_cells congested gcells"
-if {$overflow_cells > 0} {
-    write_db $build/5_0_grt_congested.odb
-    error "groute: global routing left $overflow_cells congested gcells (see $reports/groute_congestion.rpt)"
-}
 
 estimate_parasitics -global_routing
 report_stage groute
@@ -84,21 +87,32 @@ log_time report
 # Timing repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
-# Sign-off times hold on extracted wires, which read shorter at the fast corner than the
-# global-route estimate, so hold is repaired with a margin of 0.1 ns.
-global_route -start_incremental
+# In incremental mode the router stopped repair_timing with GRT-0229 (an edge usage of 65535 at the
+# south read face), so the repaired design is routed again from the start. Sign-off times hold on
+# extracted wires, which read shorter at the fast corner than the global-route estimate, so hold is
+# repaired with a margin of 0.1 ns.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/groute_incremental_congestion.rpt
 log_stage groute_repaired
 log_time repair
 
+route_globally $reports/groute_repaired_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute_repaired
-log_time report
+log_time reroute
+
+# Detailed routing starts only with setup nearly met. The router clears overflow by detours, which cost
+# up to 8 ns of setup in run 009, so the stage also stops on slack.
+set setup_floor -0.2
+set setup_wns [expr {[sta::worst_slack_scene $slow_corner max] * 1e9}]
+puts [format "groute: setup wns %.3f ns after repair, floor %.3f ns" $setup_wns $setup_floor]
+if {$setup_wns < $setup_floor} {
+    write_db $build/5_0_grt_unmet.odb
+    error [format "groute: setup wns %.3f ns is below %.3f ns, so detailed routing does not start" $setup_wns $setup_floor]
+}
 
 # ------------------------------------------------------------------------------
 # Antennas

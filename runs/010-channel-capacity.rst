@@ -21,7 +21,30 @@ a      lower adjustments                           .10 .10      +0.132     0    
 b      no adjustment                               0 0          +0.132     0           7.42        -2.81
 q1     central channel 400 um, strip gaps 80 um    .15 .10      -0.232     8           9.01        -
 q2     central channel 400 um                      .15 .10      -0.002     1           9.21        -
+q3     placement density 0.35                      .15 .10      +0.014     0           8.60        -3.522
+q5     routability-driven placement                .15 .10      -0.048     0           8.69        -3.397
 =====  ==========================================  ===========  =========  ==========  ==========  ===========
+
+Trials q3 and q5 keep the floorplan of run 009 and route in about 3 minutes with 13 or fewer extra
+iterations, against 10 to 12 minutes for the placement of run 009, so their logic is spread enough for
+the router to converge. Their setup on global-route parasitics is still -3.5 and -3.4 ns, with about
+2,100 and 1,700 slew misses, and ``repair_design`` brought it to -3.287 and -2.982 ns (run 009's
+placement: -4.525 ns).
+
+Trial q3 then ran the rest of the new global-route stage: ``repair_timing`` (21.8 minutes for repair in
+all, 851 buffers, 1,725 resized cells) and a second route from the start (2.3 minutes, no congested
+gcell, 8.62 m):
+
+::
+
+    report: setup wns ss_100C_1v60           -1.165 ns
+    report: setup tns ss_100C_1v60         -132.677 ns
+    report: hold wns ff_n40C_1v95            -0.282 ns
+    report: max slew violations                 148
+
+That is the best setup on global-route parasitics so far, and still 1 ns short of what detailed routing
+needs. Its clock tree reached 3.89 ns at ss with derates (3.47 ns in run 009), so the lower density also
+costs clock insertion, as the density trial of run 007 did.
 
 Lower adjustments halve the loss, and even with none the router detours enough to leave 2.8 ns of
 setup. A taller central channel took its height from the logic band, and in trial q1 the longest
