@@ -29,7 +29,8 @@ The second `make signoff` (run 009) reached a global route with no congested gce
 router took nets of the central channel through the write channels, 2 to 3 mm out of their way: setup on
 the router's parasitics was -7.792 ns, against +0.132 ns after the clock tree on estimated wires. The
 central channel's logic needs more horizontal tracks than met1 to met3 give it (run 009), and neither lower
-layer adjustments nor a taller channel recovered the loss (run 010). Detailed routing starts only with setup
+layer adjustments nor a taller channel recovered the loss (run 010). The best trial, a placement density of
+0.35, reached -1.165 ns after repair on global-route parasitics, with a later clock tree. Detailed routing starts only with setup
 within 0.2 ns of met, so every check that needs the routed database stands in `signoff/pending`. The
 flight-revision ECO has not started.
 
