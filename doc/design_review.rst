@@ -72,7 +72,9 @@ No.    State                                                                    
 =====  ======================================================================================  =======
 R4     Clock insertion 3.335 ns and skew 0.252 ns at ss after the hand-built tree, within 3.5  007
        and 0.7 ns, on estimated wires; not yet measured after extraction.
-R10    Global-route overflow is not zero: 74 gcells, 70 at the south strip row's read face.    007
-R11    Not measured: no routed database, so no extracted ``dout1`` capacitance.                007
-R12    The lane stage is the worst path (``u_corr``, setup -0.004 ns after the clock tree).    007
+R10    No congested gcell after the read-face offset, but reached by detours through the       009
+       write channels that leave setup at -7.792 ns on global-route parasitics.
+R11    Not measured: no routed database, so no extracted ``dout1`` capacitance.                009
+R12    The lane stage is the worst path (``u_corr``): +0.132 ns after the clock tree, and      009
+       the worst path on global-route parasitics, where its nets run through the detours.
 =====  ======================================================================================  =======
