@@ -43,7 +43,7 @@ endef
 FORCE:
 
 $(STAMPS)/views:     flow/views.tcl FORCE ; $(stamp)
-$(STAMPS)/synth:     $(RTL_FILES) flow/synth.tcl $(SETUP) $(VIEWS) FORCE ; $(stamp)
+$(STAMPS)/synth:     $(RTL_FILES) flow/synth.tcl flow/replica_map.v $(SETUP) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/floorplan: $(FLOW)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                      $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(SETUP) $(SDC_FILES) \

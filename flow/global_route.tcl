@@ -36,9 +36,11 @@ log_time read
 
 # The lower layers lose tracks to cell pins and rails. Set here only, since the placer would read them
 # as cell inflation. With 0.45 and 0.35 on met1 and met2 the channels around the strip macros filled
-# and nets were pushed across the macros; these values left 12 gcells short by one track each.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
+# and nets were pushed across the macros; 0.25 and 0.15 left 12 gcells short by one track each, and
+# detours through the write channels (run 009). With 0.15 and 0.10 a placement at density 0.35 routed
+# without a congested gcell (run 010).
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
@@ -105,8 +107,9 @@ report_stage groute_repaired
 log_time reroute
 
 # Detailed routing starts only with setup nearly met. The router clears overflow by detours, which cost
-# up to 8 ns of setup in run 009, so the stage also stops on slack.
-set setup_floor -0.2
+# up to 8 ns of setup in run 009, so the stage also stops on slack. The floor, 0.5 ns or under 4% of
+# the period, is what repair on the routed database is expected to recover.
+set setup_floor -0.5
 set setup_wns [expr {[sta::worst_slack_scene $slow_corner max] * 1e9}]
 puts [format "groute: setup wns %.3f ns after repair, floor %.3f ns" $setup_wns $setup_floor]
 if {$setup_wns < $setup_floor} {

@@ -30,14 +30,16 @@ log_stage scan
 # Global placement
 # ------------------------------------------------------------------------------
 
-# The standard cells fill a small part of the free core, so a moderate density keeps units together
-# without crowding the channels. The pins already stand in their regions, so one pass places the
-# cells and the pins are then ordered within their regions. A routability-driven pass spread the
-# logic and left fewer congested gcells at the south row's read face, but cost 0.17 ns of setup, a
-# quarter more wire and 0.3 ns of clock insertion, so it is left out. The timing-driven pass buffers
+# The standard cells fill a small part of the free core. At a density of 0.50 the central channel's
+# logic needed more horizontal tracks than met1 to met3 give there, and the global router's detours
+# cost 7.8 ns of setup (run 009); at 0.35 the same netlist reached -1.165 ns after the global-route
+# stage's repair, for 0.4 ns more clock insertion (run 010). The pins already stand in their regions,
+# so one pass places the cells and the pins are then ordered within their regions. A routability-
+# driven pass spread the logic and left fewer congested gcells at the south row's read face, but cost
+# 0.17 ns of setup, a quarter more wire and 0.3 ns of clock insertion, so it is left out. The timing-driven pass buffers
 # every net again at each of its two steps and took about an hour at this size, against ten minutes
 # without it, and ended 0.14 ns worse after repair, so it runs only with PLACE_TIMING_DRIVEN=1.
-set place_density 0.50
+set place_density 0.35
 set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 
 if {$timing_driven} {

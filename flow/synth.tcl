@@ -38,9 +38,19 @@ hierarchy -check -top $design
 # The clock gates and SRAMs are instantiated cells and must reach the netlist as written.
 setattr -set keep 1 t:sky130_fd_sc_hd__sdlclkp_* t:sky130_sram_*
 
+yosys proc
+
+# Registers copied on purpose to cut a fanout carry the replica attribute. The generic script would
+# merge them again, and the memory pass would fold them into read ports, so they are mapped to a
+# library flop first (flow/replica_map.v). Any other kind of register under the attribute stops
+# synthesis.
+select -set replicas w:* a:replica %i %ci1 t:\$*dff* %i
+select -assert-min 1 @replicas
+techmap -map [file join [file dirname [info script]] replica_map.v] @replicas
+select -assert-none w:* a:replica %i %ci1 t:\$*dff* %i
+
 # Register arrays become flops here, word by word. Left to the generic script, adjacent read ports
 # merge into wide words and the flops lose the names of the RTL's elements.
-yosys proc
 memory -nowiden
 
 # ------------------------------------------------------------------------------
@@ -57,6 +67,7 @@ if {$by_unit} {
 # Flops are named after the register they hold, so equivalence pairs them by name.
 splitnets
 yosys rename -wire t:*DFF*
+yosys rename -wire -suffix {$_DFF_P_} t:sky130_fd_sc_hd__dfxtp_1
 opt -purge
 
 # ------------------------------------------------------------------------------

@@ -338,21 +338,6 @@ module cdm_corr #(
     assign pass_band  = pos_band_q[2];
     assign pass_half  = pass_word[2];
 
-    // eleven columns, from word 2h + ib, in macro row order
-    logic [7:0] window_pixel [8][11];
-
-    always_comb begin
-        for (int m = 0; m < 8; m++) begin
-            for (int c = 0; c < 11; c++) begin
-                if (pass_half) begin
-                    window_pixel[m][c] = word_q[4 - c/4][32*m + 8*(c%4) +: 8];
-                end else begin
-                    window_pixel[m][c] = word_q[2 - c/4][32*m + 8*(c%4) +: 8];
-                end
-            end
-        end
-    end
-
     // pass controls follow the tree to the accumulators and the peak unit
     logic       tree_valid_q;
     logic       tree_half_q;
@@ -399,18 +384,37 @@ module cdm_corr #(
     // Lanes
     // ------------------------------------------------------------------------------
 
-    // lane l takes columns l to l+3 and scores position (8h + l, py)
+    // Lane l takes columns l to l+3, from word 2h + ib on, and scores
+    // position (8h + l, py). Every operand multiplexer selects on the pass
+    // half. One register would drive the 2,048 selects of all eight lanes
+    // across the whole correlator, so each lane keeps its own copy, loaded
+    // from position 1 a cycle ahead and so equal to pass_half in every cycle.
+    // Synthesis keeps the copies apart (replica attribute).
     for (genvar l = 0; l < LANES; l++) begin : g_lane
 
+        (* replica *) logic half_q;
         logic [255:0] operand;
         logic [17:0]  score_low;
         logic [17:0]  score_high;
 
+        always_ff @(posedge clk) begin
+            half_q <= pos_word_q[1][2];
+        end
+
         for (genvar m = 0; m < 8; m++) begin : g_row
             for (genvar c = 0; c < 4; c++) begin : g_column
-                assign operand[32*m + 8*c +: 8] = window_pixel[m][l + c];
+                localparam int COLUMN = l + c;
+                assign operand[32*m + 8*c +: 8] = half_q
+                    ? word_q[4 - COLUMN/4][32*m + 8*(COLUMN%4) +: 8]
+                    : word_q[2 - COLUMN/4][32*m + 8*(COLUMN%4) +: 8];
             end
         end
+
+        // disable iff is asynchronous, so the reset is not used as a data input
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !pass_valid || (half_q == pass_half));
+        /* verilator lint_on SYNCASYNCNET */
 
         cdm_lane u_lane (
             .clk        (clk),

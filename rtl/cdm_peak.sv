@@ -59,19 +59,32 @@ module cdm_peak (
     // what the earlier one needs. Chunk c compares lower[x] with centre[x-1],
     // centre[x], centre[x+1] and lower[x-1] for x = 4c to 4c+4, so the centre
     // row's flags are final and the lower row's flags lack only the next row.
+    //
+    // The lower and centre window multiplexers each select on a copy of the
+    // chunk count of their own, which counts like chunk_q and so holds its
+    // value in every cycle; one count would drive the selects of both rows
+    // across the whole unit.
     logic       chunk_active_q;
     logic [1:0] chunk_q;
+    logic [1:0] chunk_lower_q;
+    logic [1:0] chunk_centre_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chunk_active_q <= 1'b0;
             chunk_q        <= 2'd0;
+            chunk_lower_q  <= 2'd0;
+            chunk_centre_q <= 2'd0;
         end else if (row_valid) begin
             chunk_active_q <= 1'b1;
             chunk_q        <= 2'd0;
+            chunk_lower_q  <= 2'd0;
+            chunk_centre_q <= 2'd0;
         end else if (chunk_active_q) begin
             chunk_active_q <= (chunk_q != LAST_CHUNK);
             chunk_q        <= chunk_q + 2'd1;
+            chunk_lower_q  <= chunk_lower_q + 2'd1;
+            chunk_centre_q <= chunk_centre_q + 2'd1;
         end
     end
 
@@ -90,14 +103,14 @@ module cdm_peak (
     logic signed [17:0] centre_window [6];
 
     always_comb begin
-        lower_window[0]  = first_chunk ? 18'sd0 : lower_q[{chunk_q - 2'd1, 2'd3}];
-        centre_window[0] = first_chunk ? 18'sd0 : centre_q[{chunk_q - 2'd1, 2'd3}];
+        lower_window[0]  = (chunk_lower_q == 2'd0) ? 18'sd0 : lower_q[{chunk_lower_q - 2'd1, 2'd3}];
+        centre_window[0] = (chunk_centre_q == 2'd0) ? 18'sd0 : centre_q[{chunk_centre_q - 2'd1, 2'd3}];
         for (int k = 1; k < 5; k++) begin
-            lower_window[k]  = lower_q[{chunk_q, 2'(k - 1)}];
-            centre_window[k] = centre_q[{chunk_q, 2'(k - 1)}];
+            lower_window[k]  = lower_q[{chunk_lower_q, 2'(k - 1)}];
+            centre_window[k] = centre_q[{chunk_centre_q, 2'(k - 1)}];
         end
-        lower_window[5]  = final_chunk ? 18'sd0 : lower_q[{chunk_q + 2'd1, 2'd0}];
-        centre_window[5] = final_chunk ? 18'sd0 : centre_q[{chunk_q + 2'd1, 2'd0}];
+        lower_window[5]  = (chunk_lower_q == LAST_CHUNK) ? 18'sd0 : lower_q[{chunk_lower_q + 2'd1, 2'd0}];
+        centre_window[5] = (chunk_centre_q == LAST_CHUNK) ? 18'sd0 : centre_q[{chunk_centre_q + 2'd1, 2'd0}];
     end
 
     // index j stands for column 4c + j; j = -1 and 4 come from the neighbours
@@ -529,6 +542,10 @@ module cdm_peak (
     /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk) disable iff (!rst_n)
         !row_valid || !chunk_active_q);
+
+    // the window multiplexers' copies of the chunk count equal it
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (chunk_lower_q == chunk_q) && (chunk_centre_q == chunk_q));
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !(row_valid && (row_py == 4'd0)) || !(merge_active_q || (|finish_q) || wr_en_q));
