@@ -391,11 +391,12 @@ buffer, one a cycle with no gap between bands, and runs eight passes in the orde
 (0,2), (0,3), (1,0), (1,1), (1,2), (1,3). Pass (*h*, *ib*) selects words 2 *h* + *ib* to 2 *h* + *ib* + 2 as an
 11-column window, and lane *l* takes columns *l* to *l* + 3 of it against template tile (*ib*, *jb*), which is
 template columns 4 *ib* to 4 *ib* + 3 and rows 8 *jb* to 8 *jb* + 7. Lane *l* accumulates position
-(8 *h* + *l*, *py*) in accumulator *h*. Each lane selects its operand columns on a copy of *h* of its own,
-loaded a cycle ahead, and the peak unit's lower-row and centre-row window multiplexers each count chunks in a
-copy of their own. One register had driven every select across the correlator, and its wire cost about 3.5 ns
-on global-route parasitics. Synthesis keeps these copies apart (the ``replica`` attribute), and assertions hold
-each copy equal to its original. Pass *k* of a band runs two cycles after word *k* of that band is
+(8 *h* + *l*, *py*) in accumulator *h*. The 11-column window's multiplexers select on *h* through one copy for each macro row, loaded
+a cycle ahead, and the peak unit's lower-row and centre-row window multiplexers each count chunks in a copy of
+their own. One register had driven every select across the correlator, and its wire cost about 3.5 ns on
+global-route parasitics (run 010). Synthesis keeps these copies apart (the ``replica`` attribute), and
+assertions hold each copy equal to its original. A copy in each lane, with each lane selecting from the
+operand buffer itself, doubled the operand wiring and left global route congested (run 011). Pass *k* of a band runs two cycles after word *k* of that band is
 usable. The pass controls travel with the data, and one stall holds reads and passes together.
 
 Table 7 derives the window time.

@@ -338,6 +338,34 @@ module cdm_corr #(
     assign pass_band  = pos_band_q[2];
     assign pass_half  = pass_word[2];
 
+    // Eleven columns, from word 2h + ib, in macro row order. Every column
+    // multiplexer selects on the pass half. One register would drive all 704
+    // selects across the correlator, so each macro row keeps its own copy for
+    // its 88, loaded from position 1 a cycle ahead and so equal to pass_half
+    // in every cycle. Synthesis keeps the copies apart (replica attribute).
+    logic [7:0] window_pixel [8][11];
+
+    for (genvar m = 0; m < 8; m++) begin : g_window_row
+
+        (* replica *) logic half_q;
+
+        always_ff @(posedge clk) begin
+            half_q <= pos_word_q[1][2];
+        end
+
+        for (genvar c = 0; c < 11; c++) begin : g_column
+            assign window_pixel[m][c] = half_q ? word_q[4 - c/4][32*m + 8*(c%4) +: 8]
+                                               : word_q[2 - c/4][32*m + 8*(c%4) +: 8];
+        end
+
+        // disable iff is asynchronous, so the reset is not used as a data input
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !pass_valid || (half_q == pass_half));
+        /* verilator lint_on SYNCASYNCNET */
+
+    end
+
     // pass controls follow the tree to the accumulators and the peak unit
     logic       tree_valid_q;
     logic       tree_half_q;
@@ -384,37 +412,18 @@ module cdm_corr #(
     // Lanes
     // ------------------------------------------------------------------------------
 
-    // Lane l takes columns l to l+3, from word 2h + ib on, and scores
-    // position (8h + l, py). Every operand multiplexer selects on the pass
-    // half. One register would drive the 2,048 selects of all eight lanes
-    // across the whole correlator, so each lane keeps its own copy, loaded
-    // from position 1 a cycle ahead and so equal to pass_half in every cycle.
-    // Synthesis keeps the copies apart (replica attribute).
+    // lane l takes columns l to l+3 and scores position (8h + l, py)
     for (genvar l = 0; l < LANES; l++) begin : g_lane
 
-        (* replica *) logic half_q;
         logic [255:0] operand;
         logic [17:0]  score_low;
         logic [17:0]  score_high;
 
-        always_ff @(posedge clk) begin
-            half_q <= pos_word_q[1][2];
-        end
-
         for (genvar m = 0; m < 8; m++) begin : g_row
             for (genvar c = 0; c < 4; c++) begin : g_column
-                localparam int COLUMN = l + c;
-                assign operand[32*m + 8*c +: 8] = half_q
-                    ? word_q[4 - COLUMN/4][32*m + 8*(COLUMN%4) +: 8]
-                    : word_q[2 - COLUMN/4][32*m + 8*(COLUMN%4) +: 8];
+                assign operand[32*m + 8*c +: 8] = window_pixel[m][l + c];
             end
         end
-
-        // disable iff is asynchronous, so the reset is not used as a data input
-        /* verilator lint_off SYNCASYNCNET */
-        assert property (@(posedge clk) disable iff (!rst_n)
-            !pass_valid || (half_q == pass_half));
-        /* verilator lint_on SYNCASYNCNET */
 
         cdm_lane u_lane (
             .clk        (clk),
