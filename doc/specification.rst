@@ -17,8 +17,9 @@ sky130hd at 75 MHz, with ten SRAM macros. Ports, formats, registers and resets a
 *cdm interface* document. This document defines the function bit-exactly, the memories and schedule, and
 the floorplan and clocking with the budgets behind them.
 
-The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
-a failing test.
+The RTL is frozen at commit 9f628a8. The one change after the first freeze (e90b9bd) is the replica
+registers of section 7, for the worst paths after global-route repair in run 010. A later change to it
+needs a reason from a report, a review finding or a failing test.
 
 Table 1 gives the fixed names.
 

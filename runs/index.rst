@@ -12,27 +12,36 @@ Spittal-CDM: runs
 Table 1 lists the runs that decided something. Timing is at ss_100C_1v60 with 5% OCV, 0.4 ns setup
 uncertainty, scan flip-flops and ideal clocks (placement) or the built tree with estimated wires (clock
 tree), and hold at ff_n40C_1v95. From run 005 on, cells count taps and area counts the macros (2,751,559
-um2) as well. A global-route row gives timing on the router's parasitics before any repair. A dash marks
+um2) as well. A global-route row gives timing on the router's parasitics before any repair. A repaired row gives it after the
+global-route stage's repair and second route, and a droute row the detailed router's violations. A dash marks
 a figure that the stage does not give.
 
-=====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
-Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC    Cells       Cell area (um2)
-=====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
-001    2fe0070         synthesis    -          -         -            -         -      83,791      541,138
-002    2fe0070         placement    -0.349     -229.8    +0.175       -         -      -           -
-003    2fe0070         placement    -0.323     -0.515    +0.148       -         -      -           -
-004    2fe0070         placement    -0.069     -0.069    +0.151       -         -      -           -
-005    e90b9bd         clock tree   +0.000     +0.000    +0.100       -         -      149,100     3,633,094
-006    e90b9bd         placement    -0.085     -0.518    +0.138       -         -      148,894     3,623,913
-006    e90b9bd         clock tree   -0.016     -0.032    +0.100       -         -      151,590     3,672,043
-006    e90b9bd         groute       -          -         -            36,548    -      -           -
-007    e90b9bd         placement    +0.087     +0.000    +0.140       -         -      -           -
-007    e90b9bd         clock tree   -0.004     -0.004    +0.101       -         -      150,748     3,638,622
-007    e90b9bd         groute       -          -         -            1,824     -      -           -
-009    e90b9bd         placement    -0.080     -0.149    +0.141       -         -      -           -
-009    e90b9bd         clock tree   +0.132     +0.000    +0.100       -         -      150,896     3,642,422
-009    e90b9bd         groute       -7.792     -1196.1   -0.815       0         -      -           -
-=====  ==============  ===========  =========  ========  ===========  ========  =====  ==========  ===============
+=====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
+Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC      Cells       Cell area (um2)
+=====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
+001    2fe0070         synthesis    -          -         -            -         -        83,791      541,138
+002    2fe0070         placement    -0.349     -229.8    +0.175       -         -        -           -
+003    2fe0070         placement    -0.323     -0.515    +0.148       -         -        -           -
+004    2fe0070         placement    -0.069     -0.069    +0.151       -         -        -           -
+005    e90b9bd         clock tree   +0.000     +0.000    +0.100       -         -        149,100     3,633,094
+006    e90b9bd         placement    -0.085     -0.518    +0.138       -         -        148,894     3,623,913
+006    e90b9bd         clock tree   -0.016     -0.032    +0.100       -         -        151,590     3,672,043
+006    e90b9bd         groute       -          -         -            36,548    -        -           -
+007    e90b9bd         placement    +0.087     +0.000    +0.140       -         -        -           -
+007    e90b9bd         clock tree   -0.004     -0.004    +0.101       -         -        150,748     3,638,622
+007    e90b9bd         groute       -          -         -            1,824     -        -           -
+009    e90b9bd         placement    -0.080     -0.149    +0.141       -         -        -           -
+009    e90b9bd         clock tree   +0.132     +0.000    +0.100       -         -        150,896     3,642,422
+009    e90b9bd         groute       -7.792     -1196.1   -0.815       0         -        -           -
+011    d857a12         placement    -0.077     -0.214    +0.144       -         -        154,339     3,652,728
+011    d857a12         clock tree   +0.003     +0.000    +0.099       -         -        157,166     3,702,216
+011    d857a12         groute       -          -         -            41,848    -        -           -
+012    e90b9bd         droute       -          -         -            -         57,783   -           -
+013    9f628a8         placement    +0.820     +0.000    +0.149       -         -        -           -
+013    9f628a8         clock tree   +0.370     +0.000    +0.100       -         -        149,589     3,665,580
+013    9f628a8         groute       -2.129     -287.4    -0.169       0         -        -           -
+013    9f628a8         repaired     -0.941     -59.05    -0.138       0         -        150,459     3,682,285
+=====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
 
@@ -48,6 +57,9 @@ B04    2fe0070         signoff run --early build/flow/3_place.odb        lock, s
 B05    e90b9bd         signoff run --only structure,equiv,crossings,     structure, equiv, crossings, placement,
                        placement,macros,grid on the clock-tree database  macros and grid pass their items (each
                        of run 006                                        fails only on its pending row)
+B06    9f628a8         signoff run --only lock,design,bench,coverage,    all five pass; window_cycles 257, lines
+                       mutants (after the replica registers)             99.94%, branches 99.46%, mutants 93.3%
+                                                                         and 90% (the same four survivors)
 =====  ==============  ================================================  ==========================================
 
 2 Records
@@ -62,3 +74,8 @@ B05    e90b9bd         signoff run --only structure,equiv,crossings,     structu
 - 008-read-face.rst: the router's blocked gcell row at the south read face, and the row's new offset.
 - 009-detours.rst: the second ``make signoff``, a clean global route whose detours cost 7.8 ns of setup.
 - 010-channel-capacity.rst: layer adjustments and taller channels against those detours.
+- 011-replicas.rst: replica registers for the two widest selects; a copy in each lane congests global
+  route (run 011), a copy for each macro row reaches -0.941 ns after the global-route stage's repair
+  (run 013).
+- 012-detailed-route-probe.rst: the first detailed route (trial q3 of run 010), 57,783 violations after
+  four iterations, most of them met1 shorts, and global routes with higher adjustments.

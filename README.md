@@ -12,53 +12,66 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Placed cdm block with its clock tree: strip macros in two rows around the central channel, catalog and
 window-list macros in the north band](doc/images/cdm_placed.png)
 
-The picture shows the block after the clock tree of run 007 (drawn by `scripts/layout_picture.py`): SRAM
-macros in dark blue, the eight lanes in red and the rest of the correlator in orange, the template in
-yellow, the peak unit in purple, the scheduler in teal, the projector and multiplier in blue, the matcher in
-magenta and the command intake in olive. Cells that synthesis named after no unit, most of the logic, are
-grey. The gaps between strip macros and the write and north channels hold no logic. The peak unit sits in
-the logic band rather than the central channel, so the lanes' results cross the north strip row. No routed
-picture exists yet.
+The picture shows the block after the clock tree of run 013 (RTL 9f628a8, placement density 0.35, drawn by
+`scripts/layout_picture.py`): SRAM macros in dark blue, the eight lanes in red and the rest of the
+correlator in orange, the template in yellow, the peak unit in purple, the scheduler in teal, the
+projector and multiplier in blue, the matcher in magenta and the command intake in olive. Cells that
+synthesis named after no unit, most of the logic, are grey. The central channel between the strip rows is
+full from end to end, while the write channels, the strip gaps and the north band beside the catalog and
+window-list macros hold almost nothing. The peak unit sits in the logic band rather than the central
+channel, so the lanes' results cross the north strip row. No routed picture exists yet.
 
 ## Status
 
-The RTL is frozen at commit e90b9bd. A later change to it needs a reason from a report, a review finding or
-a failing test. The flow builds the placed block and its clock tree from a clean checkout, and `make signoff`
-runs the flow, the sign-off command and the project's checks. The block is not signed off and not routed.
-The second `make signoff` (run 009) reached a global route with no congested gcell, but only because the
-router took nets of the central channel through the write channels, 2 to 3 mm out of their way: setup on
-the router's parasitics was -7.792 ns, against +0.132 ns after the clock tree on estimated wires. The
-central channel's logic needs more horizontal tracks than met1 to met3 give it (run 009), and neither lower
-layer adjustments nor a taller channel recovered the loss (run 010). The best trial, a placement density of
-0.35, reached -1.165 ns after repair on global-route parasitics, with a later clock tree. Detailed routing starts only with setup
-within 0.2 ns of met, so every check that needs the routed database stands in `signoff/pending`. The
-flight-revision ECO has not started.
+The RTL is frozen at commit 9f628a8. The one change after the first freeze (e90b9bd) is the replica
+registers of the specification's section 7, made for the worst paths of run 010; a later change needs a
+reason from a report, a review finding or a failing test. The flow builds the placed block and its clock
+tree from a clean checkout, and `make signoff` runs the flow, the sign-off command and the project's
+checks. The block is not signed off and not routed, and no `make signoff` run has yet reached the sign-off
+command.
 
-The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 009
-is `make signoff` from a clean checkout of commit a197196 on the netlist of the frozen RTL, stopped at global
-route. Figures before routing rest on estimated wires and the SRAMs' typical-only timing view.
+- Run 011, `make signoff` from a clean checkout of d857a12, stopped in global route with 19,858 congested
+  gcells: that commit gave each lane its own operand multiplexers, which doubled the operand wiring.
+  Commit 9f628a8 shares the window again with one select copy for each macro row.
+- With 9f628a8 (run 013, a trial of the committed flow through the global-route stage) global route has no
+  congested gcell, and setup after the stage's repair is -0.941 ns on its parasitics (-1.165 ns before the
+  replicas). The stage stops there, since detailed routing starts only within 0.5 ns of met setup.
+- The first detailed route (run 012, a probe on run 010's best trial) left 57,783 violations after four
+  iterations and 2.3 hours, most of them met1 shorts: the global router plans 42% of the wire on met1,
+  which cell pins and rails leave mostly unusable, and higher met1 adjustments overflow at the strip rows.
+  The central channel's logic has to spread over more of the core before the block can route.
+
+Every check that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not
+started.
+
+The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 013
+is the committed flow (commit 9f628a8, whose README and run records came after it) run to the end of the
+global-route stage from a copy of the working tree, 7 threads. Figures before routing rest on estimated
+wires and the SRAMs' typical-only timing view.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -7.792 ns (TNS -1196.1 ns) on global-route parasitics; +0.132 ns after the clock tree, -0.080 ns after placement | 009 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.815 ns on global-route parasitics before repair; +0.100 ns after the clock tree | 009 |
-| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B02 |
-| Maximum transition on core nets (base) | 1.5 ns | 2,109 misses on global-route parasitics before repair; 1 after the clock tree | 009 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.941 ns (TNS -59.05 ns) on global-route parasitics after the stage's repair; -2.129 ns before it; +0.370 ns after the clock tree, +0.820 ns after placement | 013 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.138 ns on global-route parasitics after repair; +0.100 ns after the clock tree | 013 |
+| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B06 |
+| Maximum transition on core nets (base) | 1.5 ns | 194 misses on global-route parasitics after repair; 4 after the clock tree | 013 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
 | Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
-| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,956 cells, 0.541 mm2 flat; corrected in the specification | 006 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | B02 |
-| Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | B03 |
-| Clock insertion at every corner | 3.5 ns | 3.335 ns at ss, 1.856 tt, 1.249 ff; ring_clk 2.902, 1.618, 1.092 | 007 |
+| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 82,001 cells, 0.537 mm2 flat; corrected in the specification | 013 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | B06 |
+| Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | B06 |
+| Clock insertion at every corner | 3.5 ns | 3.335 ns at ss, 1.856 tt, 1.249 ff; ring_clk 2.902, 1.618, 1.092 (density 0.50); at density 0.35 the tree builder's latest sink is 3.75 ns at ss with derates (run 013), clock report not run | 007 |
 | Clock skew at every corner | 0.7 ns | 0.252 ns at ss, 0.166 tt, 0.122 ff; ring_clk 0.159, 0.091, 0.063 | 007 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells, reached by detours of 1.5 m in all (74 gcells in run 007, 36,548 overflow in run 006) | 009 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.42 m (19,858 gcells in run 011 with per-lane multiplexers) | 013 |
+| Detailed route | no violation | 57,783 violations after four iterations on run 010's best trial (probe) | 012 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: the wiring demand of the central channel, which global route meets only by detours
-(runs 009 and 010), detailed route with antenna repair, fill and GDS, the first whole `make signoff` with its
-verdict, and the flight-revision ECO.
+Open items, in order: spreading the central channel's logic so that detailed routing converges with met1
+given a realistic adjustment (run 012), the peak unit's 12 ns candidate stage and the accumulate path
+(run 013), clock insertion at density 0.35, detailed route with antenna repair, fill and GDS, the first
+whole `make signoff` with its verdict, and the flight-revision ECO.
 
 ## Documents
 
