@@ -38,8 +38,10 @@ log_time read
 # as cell inflation. With 0.45 and 0.35 on met1 and met2 the channels around the strip macros filled
 # and nets were pushed across the macros; 0.25 and 0.15 left 12 gcells short by one track each, and
 # detours through the write channels (run 009). With 0.15 and 0.10 a placement at density 0.35 routed
-# without a congested gcell (run 010).
-set_global_routing_layer_adjustment met1 0.15
+# without a congested gcell (run 010), but with 42% of the wire on met1, which detailed routing could not
+# realize (run 012). At 0.30 on met1 that share is 36%, still with no congested gcell, and after repair
+# TNS fell from -59.05 to -1.56 ns (runs 013 and 014).
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0

@@ -3,8 +3,8 @@
 .. ------------------------------------------------------------------------------
 
 =====================================================
-Run 012: first detailed route, and met1's real share
-=====================================================
+Runs 012 and 014: first detailed route, and met1's real share
+===============================================================
 
 Trial q3 of run 010 (RTL e90b9bd, placement density 0.35, global-route adjustments 0.15 and 0.10 on met1
 and met2, 0 on met3 and met4) had passed the whole global-route stage: repair, a second route with no
@@ -40,6 +40,39 @@ q3     0.15 0.10 0 0         0              8.60       3.1       0, 0, 0, 0
 a      0.50 0.30 0.10 0      12,992         10.62      19.3      2,811, 2,545, 4,004, 3,632
 b      0.35 0.20 0.05 0      3,374          9.73       11.9      84, 61, 786, 2,443
 =====  ====================  =============  =========  ========  ==================================
+
+The same two kinds of trial on the clock-tree database of run 013 (RTL 9f628a8), 4 threads:
+
+=====  ====================  =========  =========  ========  ======================================
+Trial  met1, met2, met3,     Congested  Wire (m)   Time      Share of the demand on met1
+       met4                  gcells                (min)
+=====  ====================  =========  =========  ========  ======================================
+013    0.15 0.10 0 0         0          8.42       3.5       42% (404k of 969k gcell tracks)
+r2b    0.35 0.20 0.05 0      430        9.53       11.3      35%
+r2c    0.30 0.10 0 0         1          8.79       6.5       36%
+=====  ====================  =========  =========  ========  ======================================
+
+Trial r2c left one vertical gcell short, at x = 1,500 um, y = 1,200 um (the north strip row's top face),
+after 15 extra iterations.
+
+Run 014 took r2c's setting, 0.30 on met1, through the whole global-route stage on the same clock-tree
+database, 4 threads: 0 congested gcells in 7.2 minutes (8.82 m, 36% of the demand on met1), then repair
+(14.8 minutes) and a second route (0 congested gcells, 8.73 m). Against run 013 (0.15 on met1):
+
+================================  ===================  ===================
+On global-route parasitics        Run 013, met1 0.15   Run 014, met1 0.30
+================================  ===================  ===================
+Setup before repair (TNS)         -2.129 (-287.4) ns   -3.447 (-667.1) ns
+Slew and capacitance misses       1,951 and 482        2,609 and 556
+Setup after repair (TNS)          -0.941 (-59.05) ns   -0.910 (-1.564) ns
+Hold after repair (TNS)           -0.138 (-4.58) ns    -0.453 (-24.62) ns
+Slew and capacitance misses       194 and 34           197 and 39
+================================  ===================  ===================
+
+The longer first routes cost setup before repair, but repair then left almost nothing: two paths
+(``u_template.tile_q[40]`` to a lane's ``part_q``, -0.910 ns, and the peak unit's candidate stage,
+-0.215 ns). Hold after the second route is worse, since repair fixes hold with 0.1 ns of margin on the
+first route's parasitics. The flow now uses 0.30 on met1; its setup floor stopped run 014 as well.
 
 Over the whole core, trial b uses only 34% of its derated tracks (met4 17%). Its 333 congested gcells
 lie between x = 1,000 and 2,250 um, at the south row's read face (y about 500 um) and in and above the

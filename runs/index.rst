@@ -41,6 +41,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 013    9f628a8         clock tree   +0.370     +0.000    +0.100       -         -        149,589     3,665,580
 013    9f628a8         groute       -2.129     -287.4    -0.169       0         -        -           -
 013    9f628a8         repaired     -0.941     -59.05    -0.138       0         -        150,459     3,682,285
+014    9f628a8         groute       -3.447     -667.1    -0.304       0         -        -           -
+014    9f628a8         repaired     -0.910     -1.564    -0.453       0         -        150,920     3,690,409
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -78,4 +80,5 @@ B06    9f628a8         signoff run --only lock,design,bench,coverage,    all fiv
   route (run 011), a copy for each macro row reaches -0.941 ns after the global-route stage's repair
   (run 013).
 - 012-detailed-route-probe.rst: the first detailed route (trial q3 of run 010), 57,783 violations after
-  four iterations, most of them met1 shorts, and global routes with higher adjustments.
+  four iterations, most of them met1 shorts, and global routes with higher adjustments; run 014, the
+  global-route stage with 0.30 on met1.

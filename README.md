@@ -33,28 +33,31 @@ command.
 - Run 011, `make signoff` from a clean checkout of d857a12, stopped in global route with 19,858 congested
   gcells: that commit gave each lane its own operand multiplexers, which doubled the operand wiring.
   Commit 9f628a8 shares the window again with one select copy for each macro row.
-- With 9f628a8 (run 013, a trial of the committed flow through the global-route stage) global route has no
-  congested gcell, and setup after the stage's repair is -0.941 ns on its parasitics (-1.165 ns before the
-  replicas). The stage stops there, since detailed routing starts only within 0.5 ns of met setup.
+- With 9f628a8 (run 013, a trial of the flow through the global-route stage) global route has no congested
+  gcell, and setup after the stage's repair is -0.941 ns on its parasitics (-1.165 ns before the
+  replicas). With 0.30 in place of 0.15 as met1's adjustment (run 014, now the flow's setting) it is
+  -0.910 ns with a TNS of -1.564 ns (-59.05 ns in run 013), from two paths, and hold is -0.453 ns. The
+  stage stops there in both, since detailed routing starts only within 0.5 ns of met setup.
 - The first detailed route (run 012, a probe on run 010's best trial) left 57,783 violations after four
   iterations and 2.3 hours, most of them met1 shorts: the global router plans 42% of the wire on met1,
-  which cell pins and rails leave mostly unusable, and higher met1 adjustments overflow at the strip rows.
-  The central channel's logic has to spread over more of the core before the block can route.
+  which cell pins and rails leave mostly unusable. Adjustments of 0.35 and more on met1 overflow at the
+  strip rows; 0.30 routes globally with 36% on met1 (run 014) and has not been routed in detail.
 
 Every check that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not
 started.
 
 The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 013
-is the committed flow (commit 9f628a8, whose README and run records came after it) run to the end of the
-global-route stage from a copy of the working tree, 7 threads. Figures before routing rest on estimated
+is the flow of commit 9f628a8 run to the end of the global-route stage from a copy of its working tree, 7
+threads; run 014 is the same database's global-route stage again with met1's adjustment at 0.30, as the
+flow now sets it, 4 threads. Figures before routing rest on estimated
 wires and the SRAMs' typical-only timing view.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.941 ns (TNS -59.05 ns) on global-route parasitics after the stage's repair; -2.129 ns before it; +0.370 ns after the clock tree, +0.820 ns after placement | 013 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.138 ns on global-route parasitics after repair; +0.100 ns after the clock tree | 013 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.910 ns (TNS -1.564 ns) on global-route parasitics after the stage's repair, -3.447 ns before it (014); +0.370 ns after the clock tree, +0.820 ns after placement (013) | 014 |
+| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.453 ns (TNS -24.62 ns) on global-route parasitics after repair (014); +0.100 ns after the clock tree (013) | 014 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B06 |
-| Maximum transition on core nets (base) | 1.5 ns | 194 misses on global-route parasitics after repair; 4 after the clock tree | 013 |
+| Maximum transition on core nets (base) | 1.5 ns | 197 misses on global-route parasitics after repair (014); 4 after the clock tree (013) | 014 |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
 | Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
 | Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 82,001 cells, 0.537 mm2 flat; corrected in the specification | 013 |
@@ -64,14 +67,15 @@ wires and the SRAMs' typical-only timing view.
 | Clock skew at every corner | 0.7 ns | 0.252 ns at ss, 0.166 tt, 0.122 ff; ring_clk 0.159, 0.091, 0.063 | 007 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.42 m (19,858 gcells in run 011 with per-lane multiplexers) | 013 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.73 m after the stage's second route (19,858 gcells in run 011 with per-lane multiplexers) | 014 |
 | Detailed route | no violation | 57,783 violations after four iterations on run 010's best trial (probe) | 012 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: spreading the central channel's logic so that detailed routing converges with met1
-given a realistic adjustment (run 012), the peak unit's 12 ns candidate stage and the accumulate path
-(run 013), clock insertion at density 0.35, detailed route with antenna repair, fill and GDS, the first
-whole `make signoff` with its verdict, and the flight-revision ECO.
+Open items, in order: the last setup paths after the global-route stage (a template tile to a lane at
+-0.910 ns, and the peak unit's candidate stage, run 014) and hold after its second route; a detailed route
+that converges (met1 carried 42% of the wire in run 012, and 36% with the present setting, not yet routed
+in detail); clock insertion at density 0.35; antenna repair, fill and GDS; the first whole `make signoff`
+with its verdict; and the flight-revision ECO.
 
 ## Documents
 
