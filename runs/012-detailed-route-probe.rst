@@ -3,8 +3,8 @@
 .. ------------------------------------------------------------------------------
 
 =====================================================
-Runs 012 and 014: first detailed route, and met1's real share
-===============================================================
+Runs 012, 014 and 015: first detailed routes, and met1's real share
+=====================================================================
 
 Trial q3 of run 010 (RTL e90b9bd, placement density 0.35, global-route adjustments 0.15 and 0.10 on met1
 and met2, 0 on met3 and met4) had passed the whole global-route stage: repair, a second route with no
@@ -79,3 +79,21 @@ lie between x = 1,000 and 2,250 um, at the south row's read face (y about 500 um
 north strip row (y 1,000 to 1,250 um). The block therefore has the tracks it needs, but not where the
 placer puts the correlator: the fix is to spread that logic, and its wiring, over more of the core and
 to give met1 the adjustment that detailed routing can meet, not a lower adjustment.
+
+Run 015 routed run 014's database in detail (the stage's repaired and rerouted database, written by its
+setup floor, without the stage's antenna repair), with ``flow/route.tcl`` of 80c8101 and 14 threads, as a
+second probe. It was stopped before the session's end, so it wrote no database.
+
+=========  ===========  ==================  =========================================================
+Iteration  Time (min)   Violations after    Largest kinds
+=========  ===========  ==================  =========================================================
+0          13.8         115,217             met1 shorts 50,090, met3 shorts 21,867, met2 shorts 11,124
+1          15.0         72,016              met1 shorts 46,006, met1 spacing 8,548, met2 shorts 6,991
+2          11.7         69,997              met1 shorts 44,528, met1 spacing 8,125, met2 shorts 7,484
+=========  ===========  ==================  =========================================================
+
+After iteration 0 met1 held 2.68 m of 7.19 m (37%, against 42% in run 012), met3 1.97 m and met4 0.48 m.
+Against run 012 the violations after iterations 0 to 2 fell by a third, by half and by half, and met1
+shorts by half, but iteration 2 gained only 3%, and met1 shorts remain most of the violations, so met1's
+share is still above what the router can realize there. The next step is to take more of the central
+channel's horizontal demand off met1 without overflow at the strip rows, by spreading its logic.

@@ -43,6 +43,7 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 013    9f628a8         repaired     -0.941     -59.05    -0.138       0         -        150,459     3,682,285
 014    9f628a8         groute       -3.447     -667.1    -0.304       0         -        -           -
 014    9f628a8         repaired     -0.910     -1.564    -0.453       0         -        150,920     3,690,409
+015    9f628a8         droute       -          -         -            -         69,997   -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -81,4 +82,4 @@ B06    9f628a8         signoff run --only lock,design,bench,coverage,    all fiv
   (run 013).
 - 012-detailed-route-probe.rst: the first detailed route (trial q3 of run 010), 57,783 violations after
   four iterations, most of them met1 shorts, and global routes with higher adjustments; run 014, the
-  global-route stage with 0.30 on met1.
+  global-route stage with 0.30 on met1, and run 015, its detailed route.

@@ -41,7 +41,8 @@ command.
 - The first detailed route (run 012, a probe on run 010's best trial) left 57,783 violations after four
   iterations and 2.3 hours, most of them met1 shorts: the global router plans 42% of the wire on met1,
   which cell pins and rails leave mostly unusable. Adjustments of 0.35 and more on met1 overflow at the
-  strip rows; 0.30 routes globally with 36% on met1 (run 014) and has not been routed in detail.
+  strip rows. With 0.30 (36% on met1, run 014) a second probe halved the violations of the first
+  iterations, but stalled at 69,997 after three (run 015), still mostly met1 shorts.
 
 Every check that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not
 started.
@@ -68,13 +69,13 @@ wires and the SRAMs' typical-only timing view.
 | Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
 | Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
 | Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.73 m after the stage's second route (19,858 gcells in run 011 with per-lane multiplexers) | 014 |
-| Detailed route | no violation | 57,783 violations after four iterations on run 010's best trial (probe) | 012 |
+| Detailed route | no violation | 69,997 violations after three iterations of a probe on run 014's database, most of them met1 shorts (57,783 after four in run 012, at met1 0.15) | 015 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
 Open items, in order: the last setup paths after the global-route stage (a template tile to a lane at
 -0.910 ns, and the peak unit's candidate stage, run 014) and hold after its second route; a detailed route
-that converges (met1 carried 42% of the wire in run 012, and 36% with the present setting, not yet routed
-in detail); clock insertion at density 0.35; antenna repair, fill and GDS; the first whole `make signoff`
+that converges (met1 carried 42% of the wire in run 012 and 37% in run 015, and its shorts stay most of
+the violations); clock insertion at density 0.35; antenna repair, fill and GDS; the first whole `make signoff`
 with its verdict; and the flight-revision ECO.
 
 ## Documents
