@@ -13,7 +13,7 @@ set_wire_estimates
 read_constraints $func_sdc
 apply_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_cell_padding
 
 set block  [ord::get_db_block]
 set units  [[ord::get_db_tech] getDbUnitsPerMicron]

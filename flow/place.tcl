@@ -15,8 +15,8 @@ apply_dont_use
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Every cell keeps a free site on each side in detailed placement (set_cell_padding in setup.tcl).
+set_cell_padding
 
 # ------------------------------------------------------------------------------
 # Scan replacement

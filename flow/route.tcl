@@ -25,7 +25,7 @@ apply_dont_use
 report_check_types -max_fanout -violators > /dev/null
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_cell_padding
 file mkdir $reports
 log_time read
 

@@ -234,6 +234,15 @@ proc apply_dont_use {} {
     }
 }
 
+# Detailed placement keeps one free site on each side of every cell. Without it the cells of the
+# central channel abut, and detailed routing could not clear its met1 shorts at pin access (runs 012
+# and 015: 44,528 of 69,997 violations after three iterations). conb_1 needs the site for npc.2 in any
+# case. The placer's own density target does not read this padding.
+proc set_cell_padding {} {
+    set_placement_padding -global -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
 proc connect_supplies {} {
     add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
     add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
