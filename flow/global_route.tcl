@@ -112,8 +112,9 @@ log_time reroute
 # up to 8 ns of setup in run 009, so the stage also stops on slack. The floor is 1.0 ns, 7.5% of the
 # period: after repair the worst paths ended at -0.941 and -0.910 ns (runs 013 and 014), on single
 # long wires between the logic band and the central channel rather than on detours, and every later
-# check needs a routed database. What is left stands in sign-off's slack check.
-set setup_floor -1.0
+# check needs a routed database. What is left stands in sign-off's slack check. GROUTE_SETUP_FLOOR
+# lowers the floor for a pass that must reach the later checks; the run record then says so.
+set setup_floor [expr {[info exists ::env(GROUTE_SETUP_FLOOR)] ? $::env(GROUTE_SETUP_FLOOR) : -1.0}]
 set setup_wns [expr {[sta::worst_slack_scene $slow_corner max] * 1e9}]
 puts [format "groute: setup wns %.3f ns after repair, floor %.3f ns" $setup_wns $setup_floor]
 if {$setup_wns < $setup_floor} {

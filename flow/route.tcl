@@ -33,19 +33,28 @@ log_time read
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# The router takes its layers from set_routing_layers above.
+# The router takes its layers from set_routing_layers above. FLOW_DROUTE_ITERS bounds the iterations of
+# a pass whose route is known not to converge (runs 012 and 015), so that it ends inside a session.
+set route_iters [expr {[info exists ::env(FLOW_DROUTE_ITERS)] ? $::env(FLOW_DROUTE_ITERS) : 40}]
 set route_args [list \
-    -droute_end_iter 40 \
+    -droute_end_iter $route_iters \
     -output_drc      $reports/route_drc.rpt \
     -verbose         1]
 
 detailed_route {*}$route_args
 log_time droute
 
-# Diodes added after the first route cost another detailed route each, so the rounds are bounded.
+# Diodes added after the first route cost another detailed route each, so the rounds are bounded, and
+# they follow only a route without violations, since another route of a dirty one does not end.
+set channel [open $reports/route_drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
 set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 set antenna_round 0
-while {$antenna_count > 0 && $antenna_round < 3} {
+if {$route_violations > 0} {
+    puts "route: $route_violations router violations, so no antenna round follows"
+}
+while {$antenna_count > 0 && $antenna_round < 3 && $route_violations == 0} {
     incr antenna_round
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_args
