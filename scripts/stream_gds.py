@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -21,13 +22,16 @@ args = parser.parse_args()
 # ------------------------------------------------------------------------------
 
 # The platform's .lyt gives the layer map, but its LEF list is relative to the DEF's folder, where
-# KLayout would find no LEF and drop the vias with a warning only. The LEF list is given in full here.
+# KLayout would find no LEF and drop the vias with a warning only. The LEF list is given in full here,
+# as absolute paths, since KLayout reads every LEF path from the DEF's folder: a relative path to the
+# SRAM views gave dummy macros with an empty outline, and the mirrored north row then lay one macro
+# height too low in the GDS (run 017, found by sign-off's lvs check).
 # Placement blockages and regions have no layer of the kit, so they are left out.
 technology = db.Technology()
 technology.load(args.lyt)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 config.produce_placement_blockages = False
 config.produce_regions = False
@@ -38,6 +42,11 @@ layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"stream_gds: no cell {args.top} in {args.def_file}")
+
+# A master that no LEF gave is a dummy without an outline, and its mirrored instances are misplaced.
+dummies = sorted({instance.cell.name for instance in top.each_inst() if instance.cell.bbox().empty()})
+if dummies:
+    sys.exit(f"stream_gds: no LEF abstract for {', '.join(dummies)}")
 
 # Vias stay as the DEF gave them, every other cell is an abstract to be filled from its GDS.
 for cell in layout.each_cell():
