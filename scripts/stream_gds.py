@@ -31,7 +31,8 @@ technology = db.Technology()
 technology.load(args.lyt)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = [os.path.abspath(path) for path in args.lef]
+lef_paths = [os.path.abspath(path) for path in args.lef]
+config.lef_files = lef_paths
 config.read_lef_with_def = False
 config.produce_placement_blockages = False
 config.produce_regions = False
@@ -43,8 +44,14 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"stream_gds: no cell {args.top} in {args.def_file}")
 
-# A master that no LEF gave is a dummy without an outline, and its mirrored instances are misplaced.
-dummies = sorted({instance.cell.name for instance in top.each_inst() if instance.cell.bbox().empty()})
+# A master that no LEF gives becomes a dummy without an outline, and its mirrored instances are
+# misplaced, with a warning only.
+lef_macros = set()
+for path in lef_paths:
+    with open(path) as lef:
+        lef_macros.update(line.split()[1] for line in lef if line.strip().startswith("MACRO "))
+dummies = sorted({instance.cell.name for instance in top.each_inst()
+                  if not instance.cell.name.startswith("VIA_") and instance.cell.name not in lef_macros})
 if dummies:
     sys.exit(f"stream_gds: no LEF abstract for {', '.join(dummies)}")
 
