@@ -205,172 +205,172 @@ mode     = "func"
 corner   = "tt_025C_1v80"
 
 # The parent joins the block at its met5 straps, and sky130 has no layer above met5, so the supply
-# current enters each strap at its west and east ends. The feed points stand 0.8 um inside those ends,
-# on the strap centres of the current floorplan (27.2 um pitch), and must move when the outline does.
+# current enters each strap at its west and east ends. The feed points stand 0.8 um inside those ends
+# (x 10.12 and 3,327.18 um), on the centres of the 80 VPWR and 81 VGND straps of the present floorplan
+# (27.2 um pitch, die 3,337.30 x 2,222.24 um), and must move when the outline does.
 sources.VPWR = [
-    ["met5",   10.92,   38.08], ["met5", 3326.84,   38.08],
-    ["met5",   10.92,   65.28], ["met5", 3326.84,   65.28],
-    ["met5",   10.92,   92.48], ["met5", 3326.84,   92.48],
-    ["met5",   10.92,  119.68], ["met5", 3326.84,  119.68],
-    ["met5",   10.92,  146.88], ["met5", 3326.84,  146.88],
-    ["met5",   10.92,  174.08], ["met5", 3326.84,  174.08],
-    ["met5",   10.92,  201.28], ["met5", 3326.84,  201.28],
-    ["met5",   10.92,  228.48], ["met5", 3326.84,  228.48],
-    ["met5",   10.92,  255.68], ["met5", 3326.84,  255.68],
-    ["met5",   10.92,  282.88], ["met5", 3326.84,  282.88],
-    ["met5",   10.92,  310.08], ["met5", 3326.84,  310.08],
-    ["met5",   10.92,  337.28], ["met5", 3326.84,  337.28],
-    ["met5",   10.92,  364.48], ["met5", 3326.84,  364.48],
-    ["met5",   10.92,  391.68], ["met5", 3326.84,  391.68],
-    ["met5",   10.92,  418.88], ["met5", 3326.84,  418.88],
-    ["met5",   10.92,  446.08], ["met5", 3326.84,  446.08],
-    ["met5",   10.92,  473.28], ["met5", 3326.84,  473.28],
-    ["met5",   10.92,  500.48], ["met5", 3326.84,  500.48],
-    ["met5",   10.92,  527.68], ["met5", 3326.84,  527.68],
-    ["met5",   10.92,  554.88], ["met5", 3326.84,  554.88],
-    ["met5",   10.92,  582.08], ["met5", 3326.84,  582.08],
-    ["met5",   10.92,  609.28], ["met5", 3326.84,  609.28],
-    ["met5",   10.92,  636.48], ["met5", 3326.84,  636.48],
-    ["met5",   10.92,  663.68], ["met5", 3326.84,  663.68],
-    ["met5",   10.92,  690.88], ["met5", 3326.84,  690.88],
-    ["met5",   10.92,  718.08], ["met5", 3326.84,  718.08],
-    ["met5",   10.92,  745.28], ["met5", 3326.84,  745.28],
-    ["met5",   10.92,  772.48], ["met5", 3326.84,  772.48],
-    ["met5",   10.92,  799.68], ["met5", 3326.84,  799.68],
-    ["met5",   10.92,  826.88], ["met5", 3326.84,  826.88],
-    ["met5",   10.92,  854.08], ["met5", 3326.84,  854.08],
-    ["met5",   10.92,  881.28], ["met5", 3326.84,  881.28],
-    ["met5",   10.92,  908.48], ["met5", 3326.84,  908.48],
-    ["met5",   10.92,  935.68], ["met5", 3326.84,  935.68],
-    ["met5",   10.92,  962.88], ["met5", 3326.84,  962.88],
-    ["met5",   10.92,  990.08], ["met5", 3326.84,  990.08],
-    ["met5",   10.92, 1017.28], ["met5", 3326.84, 1017.28],
-    ["met5",   10.92, 1044.48], ["met5", 3326.84, 1044.48],
-    ["met5",   10.92, 1071.68], ["met5", 3326.84, 1071.68],
-    ["met5",   10.92, 1098.88], ["met5", 3326.84, 1098.88],
-    ["met5",   10.92, 1126.08], ["met5", 3326.84, 1126.08],
-    ["met5",   10.92, 1153.28], ["met5", 3326.84, 1153.28],
-    ["met5",   10.92, 1180.48], ["met5", 3326.84, 1180.48],
-    ["met5",   10.92, 1207.68], ["met5", 3326.84, 1207.68],
-    ["met5",   10.92, 1234.88], ["met5", 3326.84, 1234.88],
-    ["met5",   10.92, 1262.08], ["met5", 3326.84, 1262.08],
-    ["met5",   10.92, 1289.28], ["met5", 3326.84, 1289.28],
-    ["met5",   10.92, 1316.48], ["met5", 3326.84, 1316.48],
-    ["met5",   10.92, 1343.68], ["met5", 3326.84, 1343.68],
-    ["met5",   10.92, 1370.88], ["met5", 3326.84, 1370.88],
-    ["met5",   10.92, 1398.08], ["met5", 3326.84, 1398.08],
-    ["met5",   10.92, 1425.28], ["met5", 3326.84, 1425.28],
-    ["met5",   10.92, 1452.48], ["met5", 3326.84, 1452.48],
-    ["met5",   10.92, 1479.68], ["met5", 3326.84, 1479.68],
-    ["met5",   10.92, 1506.88], ["met5", 3326.84, 1506.88],
-    ["met5",   10.92, 1534.08], ["met5", 3326.84, 1534.08],
-    ["met5",   10.92, 1561.28], ["met5", 3326.84, 1561.28],
-    ["met5",   10.92, 1588.48], ["met5", 3326.84, 1588.48],
-    ["met5",   10.92, 1615.68], ["met5", 3326.84, 1615.68],
-    ["met5",   10.92, 1642.88], ["met5", 3326.84, 1642.88],
-    ["met5",   10.92, 1670.08], ["met5", 3326.84, 1670.08],
-    ["met5",   10.92, 1697.28], ["met5", 3326.84, 1697.28],
-    ["met5",   10.92, 1724.48], ["met5", 3326.84, 1724.48],
-    ["met5",   10.92, 1751.68], ["met5", 3326.84, 1751.68],
-    ["met5",   10.92, 1778.88], ["met5", 3326.84, 1778.88],
-    ["met5",   10.92, 1806.08], ["met5", 3326.84, 1806.08],
-    ["met5",   10.92, 1833.28], ["met5", 3326.84, 1833.28],
-    ["met5",   10.92, 1860.48], ["met5", 3326.84, 1860.48],
-    ["met5",   10.92, 1887.68], ["met5", 3326.84, 1887.68],
-    ["met5",   10.92, 1914.88], ["met5", 3326.84, 1914.88],
-    ["met5",   10.92, 1942.08], ["met5", 3326.84, 1942.08],
-    ["met5",   10.92, 1969.28], ["met5", 3326.84, 1969.28],
-    ["met5",   10.92, 1996.48], ["met5", 3326.84, 1996.48],
-    ["met5",   10.92, 2023.68], ["met5", 3326.84, 2023.68],
-    ["met5",   10.92, 2050.88], ["met5", 3326.84, 2050.88],
-    ["met5",   10.92, 2078.08], ["met5", 3326.84, 2078.08],
-    ["met5",   10.92, 2105.28], ["met5", 3326.84, 2105.28],
-    ["met5",   10.92, 2132.48], ["met5", 3326.84, 2132.48],
-    ["met5",   10.92, 2159.68], ["met5", 3326.84, 2159.68],
-    ["met5",   10.92, 2186.88], ["met5", 3326.84, 2186.88],
-    ["met5",   10.92, 2214.08], ["met5", 3326.84, 2214.08]
+    ["met5",   10.92,    38.08], ["met5", 3326.38,    38.08],
+    ["met5",   10.92,    65.28], ["met5", 3326.38,    65.28],
+    ["met5",   10.92,    92.48], ["met5", 3326.38,    92.48],
+    ["met5",   10.92,   119.68], ["met5", 3326.38,   119.68],
+    ["met5",   10.92,   146.88], ["met5", 3326.38,   146.88],
+    ["met5",   10.92,   174.08], ["met5", 3326.38,   174.08],
+    ["met5",   10.92,   201.28], ["met5", 3326.38,   201.28],
+    ["met5",   10.92,   228.48], ["met5", 3326.38,   228.48],
+    ["met5",   10.92,   255.68], ["met5", 3326.38,   255.68],
+    ["met5",   10.92,   282.88], ["met5", 3326.38,   282.88],
+    ["met5",   10.92,   310.08], ["met5", 3326.38,   310.08],
+    ["met5",   10.92,   337.28], ["met5", 3326.38,   337.28],
+    ["met5",   10.92,   364.48], ["met5", 3326.38,   364.48],
+    ["met5",   10.92,   391.68], ["met5", 3326.38,   391.68],
+    ["met5",   10.92,   418.88], ["met5", 3326.38,   418.88],
+    ["met5",   10.92,   446.08], ["met5", 3326.38,   446.08],
+    ["met5",   10.92,   473.28], ["met5", 3326.38,   473.28],
+    ["met5",   10.92,   500.48], ["met5", 3326.38,   500.48],
+    ["met5",   10.92,   527.68], ["met5", 3326.38,   527.68],
+    ["met5",   10.92,   554.88], ["met5", 3326.38,   554.88],
+    ["met5",   10.92,   582.08], ["met5", 3326.38,   582.08],
+    ["met5",   10.92,   609.28], ["met5", 3326.38,   609.28],
+    ["met5",   10.92,   636.48], ["met5", 3326.38,   636.48],
+    ["met5",   10.92,   663.68], ["met5", 3326.38,   663.68],
+    ["met5",   10.92,   690.88], ["met5", 3326.38,   690.88],
+    ["met5",   10.92,   718.08], ["met5", 3326.38,   718.08],
+    ["met5",   10.92,   745.28], ["met5", 3326.38,   745.28],
+    ["met5",   10.92,   772.48], ["met5", 3326.38,   772.48],
+    ["met5",   10.92,   799.68], ["met5", 3326.38,   799.68],
+    ["met5",   10.92,   826.88], ["met5", 3326.38,   826.88],
+    ["met5",   10.92,   854.08], ["met5", 3326.38,   854.08],
+    ["met5",   10.92,   881.28], ["met5", 3326.38,   881.28],
+    ["met5",   10.92,   908.48], ["met5", 3326.38,   908.48],
+    ["met5",   10.92,   935.68], ["met5", 3326.38,   935.68],
+    ["met5",   10.92,   962.88], ["met5", 3326.38,   962.88],
+    ["met5",   10.92,   990.08], ["met5", 3326.38,   990.08],
+    ["met5",   10.92,  1017.28], ["met5", 3326.38,  1017.28],
+    ["met5",   10.92,  1044.48], ["met5", 3326.38,  1044.48],
+    ["met5",   10.92,  1071.68], ["met5", 3326.38,  1071.68],
+    ["met5",   10.92,  1098.88], ["met5", 3326.38,  1098.88],
+    ["met5",   10.92,  1126.08], ["met5", 3326.38,  1126.08],
+    ["met5",   10.92,  1153.28], ["met5", 3326.38,  1153.28],
+    ["met5",   10.92,  1180.48], ["met5", 3326.38,  1180.48],
+    ["met5",   10.92,  1207.68], ["met5", 3326.38,  1207.68],
+    ["met5",   10.92,  1234.88], ["met5", 3326.38,  1234.88],
+    ["met5",   10.92,  1262.08], ["met5", 3326.38,  1262.08],
+    ["met5",   10.92,  1289.28], ["met5", 3326.38,  1289.28],
+    ["met5",   10.92,  1316.48], ["met5", 3326.38,  1316.48],
+    ["met5",   10.92,  1343.68], ["met5", 3326.38,  1343.68],
+    ["met5",   10.92,  1370.88], ["met5", 3326.38,  1370.88],
+    ["met5",   10.92,  1398.08], ["met5", 3326.38,  1398.08],
+    ["met5",   10.92,  1425.28], ["met5", 3326.38,  1425.28],
+    ["met5",   10.92,  1452.48], ["met5", 3326.38,  1452.48],
+    ["met5",   10.92,  1479.68], ["met5", 3326.38,  1479.68],
+    ["met5",   10.92,  1506.88], ["met5", 3326.38,  1506.88],
+    ["met5",   10.92,  1534.08], ["met5", 3326.38,  1534.08],
+    ["met5",   10.92,  1561.28], ["met5", 3326.38,  1561.28],
+    ["met5",   10.92,  1588.48], ["met5", 3326.38,  1588.48],
+    ["met5",   10.92,  1615.68], ["met5", 3326.38,  1615.68],
+    ["met5",   10.92,  1642.88], ["met5", 3326.38,  1642.88],
+    ["met5",   10.92,  1670.08], ["met5", 3326.38,  1670.08],
+    ["met5",   10.92,  1697.28], ["met5", 3326.38,  1697.28],
+    ["met5",   10.92,  1724.48], ["met5", 3326.38,  1724.48],
+    ["met5",   10.92,  1751.68], ["met5", 3326.38,  1751.68],
+    ["met5",   10.92,  1778.88], ["met5", 3326.38,  1778.88],
+    ["met5",   10.92,  1806.08], ["met5", 3326.38,  1806.08],
+    ["met5",   10.92,  1833.28], ["met5", 3326.38,  1833.28],
+    ["met5",   10.92,  1860.48], ["met5", 3326.38,  1860.48],
+    ["met5",   10.92,  1887.68], ["met5", 3326.38,  1887.68],
+    ["met5",   10.92,  1914.88], ["met5", 3326.38,  1914.88],
+    ["met5",   10.92,  1942.08], ["met5", 3326.38,  1942.08],
+    ["met5",   10.92,  1969.28], ["met5", 3326.38,  1969.28],
+    ["met5",   10.92,  1996.48], ["met5", 3326.38,  1996.48],
+    ["met5",   10.92,  2023.68], ["met5", 3326.38,  2023.68],
+    ["met5",   10.92,  2050.88], ["met5", 3326.38,  2050.88],
+    ["met5",   10.92,  2078.08], ["met5", 3326.38,  2078.08],
+    ["met5",   10.92,  2105.28], ["met5", 3326.38,  2105.28],
+    ["met5",   10.92,  2132.48], ["met5", 3326.38,  2132.48],
+    ["met5",   10.92,  2159.68], ["met5", 3326.38,  2159.68],
+    ["met5",   10.92,  2186.88], ["met5", 3326.38,  2186.88]
 ]
 
 sources.VGND = [
-    ["met5",   10.92,   24.48], ["met5", 3326.84,   24.48],
-    ["met5",   10.92,   51.68], ["met5", 3326.84,   51.68],
-    ["met5",   10.92,   78.88], ["met5", 3326.84,   78.88],
-    ["met5",   10.92,  106.08], ["met5", 3326.84,  106.08],
-    ["met5",   10.92,  133.28], ["met5", 3326.84,  133.28],
-    ["met5",   10.92,  160.48], ["met5", 3326.84,  160.48],
-    ["met5",   10.92,  187.68], ["met5", 3326.84,  187.68],
-    ["met5",   10.92,  214.88], ["met5", 3326.84,  214.88],
-    ["met5",   10.92,  242.08], ["met5", 3326.84,  242.08],
-    ["met5",   10.92,  269.28], ["met5", 3326.84,  269.28],
-    ["met5",   10.92,  296.48], ["met5", 3326.84,  296.48],
-    ["met5",   10.92,  323.68], ["met5", 3326.84,  323.68],
-    ["met5",   10.92,  350.88], ["met5", 3326.84,  350.88],
-    ["met5",   10.92,  378.08], ["met5", 3326.84,  378.08],
-    ["met5",   10.92,  405.28], ["met5", 3326.84,  405.28],
-    ["met5",   10.92,  432.48], ["met5", 3326.84,  432.48],
-    ["met5",   10.92,  459.68], ["met5", 3326.84,  459.68],
-    ["met5",   10.92,  486.88], ["met5", 3326.84,  486.88],
-    ["met5",   10.92,  514.08], ["met5", 3326.84,  514.08],
-    ["met5",   10.92,  541.28], ["met5", 3326.84,  541.28],
-    ["met5",   10.92,  568.48], ["met5", 3326.84,  568.48],
-    ["met5",   10.92,  595.68], ["met5", 3326.84,  595.68],
-    ["met5",   10.92,  622.88], ["met5", 3326.84,  622.88],
-    ["met5",   10.92,  650.08], ["met5", 3326.84,  650.08],
-    ["met5",   10.92,  677.28], ["met5", 3326.84,  677.28],
-    ["met5",   10.92,  704.48], ["met5", 3326.84,  704.48],
-    ["met5",   10.92,  731.68], ["met5", 3326.84,  731.68],
-    ["met5",   10.92,  758.88], ["met5", 3326.84,  758.88],
-    ["met5",   10.92,  786.08], ["met5", 3326.84,  786.08],
-    ["met5",   10.92,  813.28], ["met5", 3326.84,  813.28],
-    ["met5",   10.92,  840.48], ["met5", 3326.84,  840.48],
-    ["met5",   10.92,  867.68], ["met5", 3326.84,  867.68],
-    ["met5",   10.92,  894.88], ["met5", 3326.84,  894.88],
-    ["met5",   10.92,  922.08], ["met5", 3326.84,  922.08],
-    ["met5",   10.92,  949.28], ["met5", 3326.84,  949.28],
-    ["met5",   10.92,  976.48], ["met5", 3326.84,  976.48],
-    ["met5",   10.92, 1003.68], ["met5", 3326.84, 1003.68],
-    ["met5",   10.92, 1030.88], ["met5", 3326.84, 1030.88],
-    ["met5",   10.92, 1058.08], ["met5", 3326.84, 1058.08],
-    ["met5",   10.92, 1085.28], ["met5", 3326.84, 1085.28],
-    ["met5",   10.92, 1112.48], ["met5", 3326.84, 1112.48],
-    ["met5",   10.92, 1139.68], ["met5", 3326.84, 1139.68],
-    ["met5",   10.92, 1166.88], ["met5", 3326.84, 1166.88],
-    ["met5",   10.92, 1194.08], ["met5", 3326.84, 1194.08],
-    ["met5",   10.92, 1221.28], ["met5", 3326.84, 1221.28],
-    ["met5",   10.92, 1248.48], ["met5", 3326.84, 1248.48],
-    ["met5",   10.92, 1275.68], ["met5", 3326.84, 1275.68],
-    ["met5",   10.92, 1302.88], ["met5", 3326.84, 1302.88],
-    ["met5",   10.92, 1330.08], ["met5", 3326.84, 1330.08],
-    ["met5",   10.92, 1357.28], ["met5", 3326.84, 1357.28],
-    ["met5",   10.92, 1384.48], ["met5", 3326.84, 1384.48],
-    ["met5",   10.92, 1411.68], ["met5", 3326.84, 1411.68],
-    ["met5",   10.92, 1438.88], ["met5", 3326.84, 1438.88],
-    ["met5",   10.92, 1466.08], ["met5", 3326.84, 1466.08],
-    ["met5",   10.92, 1493.28], ["met5", 3326.84, 1493.28],
-    ["met5",   10.92, 1520.48], ["met5", 3326.84, 1520.48],
-    ["met5",   10.92, 1547.68], ["met5", 3326.84, 1547.68],
-    ["met5",   10.92, 1574.88], ["met5", 3326.84, 1574.88],
-    ["met5",   10.92, 1602.08], ["met5", 3326.84, 1602.08],
-    ["met5",   10.92, 1629.28], ["met5", 3326.84, 1629.28],
-    ["met5",   10.92, 1656.48], ["met5", 3326.84, 1656.48],
-    ["met5",   10.92, 1683.68], ["met5", 3326.84, 1683.68],
-    ["met5",   10.92, 1710.88], ["met5", 3326.84, 1710.88],
-    ["met5",   10.92, 1738.08], ["met5", 3326.84, 1738.08],
-    ["met5",   10.92, 1765.28], ["met5", 3326.84, 1765.28],
-    ["met5",   10.92, 1792.48], ["met5", 3326.84, 1792.48],
-    ["met5",   10.92, 1819.68], ["met5", 3326.84, 1819.68],
-    ["met5",   10.92, 1846.88], ["met5", 3326.84, 1846.88],
-    ["met5",   10.92, 1874.08], ["met5", 3326.84, 1874.08],
-    ["met5",   10.92, 1901.28], ["met5", 3326.84, 1901.28],
-    ["met5",   10.92, 1928.48], ["met5", 3326.84, 1928.48],
-    ["met5",   10.92, 1955.68], ["met5", 3326.84, 1955.68],
-    ["met5",   10.92, 1982.88], ["met5", 3326.84, 1982.88],
-    ["met5",   10.92, 2010.08], ["met5", 3326.84, 2010.08],
-    ["met5",   10.92, 2037.28], ["met5", 3326.84, 2037.28],
-    ["met5",   10.92, 2064.48], ["met5", 3326.84, 2064.48],
-    ["met5",   10.92, 2091.68], ["met5", 3326.84, 2091.68],
-    ["met5",   10.92, 2118.88], ["met5", 3326.84, 2118.88],
-    ["met5",   10.92, 2146.08], ["met5", 3326.84, 2146.08],
-    ["met5",   10.92, 2173.28], ["met5", 3326.84, 2173.28],
-    ["met5",   10.92, 2200.48], ["met5", 3326.84, 2200.48]
+    ["met5",   10.92,    24.48], ["met5", 3326.38,    24.48],
+    ["met5",   10.92,    51.68], ["met5", 3326.38,    51.68],
+    ["met5",   10.92,    78.88], ["met5", 3326.38,    78.88],
+    ["met5",   10.92,   106.08], ["met5", 3326.38,   106.08],
+    ["met5",   10.92,   133.28], ["met5", 3326.38,   133.28],
+    ["met5",   10.92,   160.48], ["met5", 3326.38,   160.48],
+    ["met5",   10.92,   187.68], ["met5", 3326.38,   187.68],
+    ["met5",   10.92,   214.88], ["met5", 3326.38,   214.88],
+    ["met5",   10.92,   242.08], ["met5", 3326.38,   242.08],
+    ["met5",   10.92,   269.28], ["met5", 3326.38,   269.28],
+    ["met5",   10.92,   296.48], ["met5", 3326.38,   296.48],
+    ["met5",   10.92,   323.68], ["met5", 3326.38,   323.68],
+    ["met5",   10.92,   350.88], ["met5", 3326.38,   350.88],
+    ["met5",   10.92,   378.08], ["met5", 3326.38,   378.08],
+    ["met5",   10.92,   405.28], ["met5", 3326.38,   405.28],
+    ["met5",   10.92,   432.48], ["met5", 3326.38,   432.48],
+    ["met5",   10.92,   459.68], ["met5", 3326.38,   459.68],
+    ["met5",   10.92,   486.88], ["met5", 3326.38,   486.88],
+    ["met5",   10.92,   514.08], ["met5", 3326.38,   514.08],
+    ["met5",   10.92,   541.28], ["met5", 3326.38,   541.28],
+    ["met5",   10.92,   568.48], ["met5", 3326.38,   568.48],
+    ["met5",   10.92,   595.68], ["met5", 3326.38,   595.68],
+    ["met5",   10.92,   622.88], ["met5", 3326.38,   622.88],
+    ["met5",   10.92,   650.08], ["met5", 3326.38,   650.08],
+    ["met5",   10.92,   677.28], ["met5", 3326.38,   677.28],
+    ["met5",   10.92,   704.48], ["met5", 3326.38,   704.48],
+    ["met5",   10.92,   731.68], ["met5", 3326.38,   731.68],
+    ["met5",   10.92,   758.88], ["met5", 3326.38,   758.88],
+    ["met5",   10.92,   786.08], ["met5", 3326.38,   786.08],
+    ["met5",   10.92,   813.28], ["met5", 3326.38,   813.28],
+    ["met5",   10.92,   840.48], ["met5", 3326.38,   840.48],
+    ["met5",   10.92,   867.68], ["met5", 3326.38,   867.68],
+    ["met5",   10.92,   894.88], ["met5", 3326.38,   894.88],
+    ["met5",   10.92,   922.08], ["met5", 3326.38,   922.08],
+    ["met5",   10.92,   949.28], ["met5", 3326.38,   949.28],
+    ["met5",   10.92,   976.48], ["met5", 3326.38,   976.48],
+    ["met5",   10.92,  1003.68], ["met5", 3326.38,  1003.68],
+    ["met5",   10.92,  1030.88], ["met5", 3326.38,  1030.88],
+    ["met5",   10.92,  1058.08], ["met5", 3326.38,  1058.08],
+    ["met5",   10.92,  1085.28], ["met5", 3326.38,  1085.28],
+    ["met5",   10.92,  1112.48], ["met5", 3326.38,  1112.48],
+    ["met5",   10.92,  1139.68], ["met5", 3326.38,  1139.68],
+    ["met5",   10.92,  1166.88], ["met5", 3326.38,  1166.88],
+    ["met5",   10.92,  1194.08], ["met5", 3326.38,  1194.08],
+    ["met5",   10.92,  1221.28], ["met5", 3326.38,  1221.28],
+    ["met5",   10.92,  1248.48], ["met5", 3326.38,  1248.48],
+    ["met5",   10.92,  1275.68], ["met5", 3326.38,  1275.68],
+    ["met5",   10.92,  1302.88], ["met5", 3326.38,  1302.88],
+    ["met5",   10.92,  1330.08], ["met5", 3326.38,  1330.08],
+    ["met5",   10.92,  1357.28], ["met5", 3326.38,  1357.28],
+    ["met5",   10.92,  1384.48], ["met5", 3326.38,  1384.48],
+    ["met5",   10.92,  1411.68], ["met5", 3326.38,  1411.68],
+    ["met5",   10.92,  1438.88], ["met5", 3326.38,  1438.88],
+    ["met5",   10.92,  1466.08], ["met5", 3326.38,  1466.08],
+    ["met5",   10.92,  1493.28], ["met5", 3326.38,  1493.28],
+    ["met5",   10.92,  1520.48], ["met5", 3326.38,  1520.48],
+    ["met5",   10.92,  1547.68], ["met5", 3326.38,  1547.68],
+    ["met5",   10.92,  1574.88], ["met5", 3326.38,  1574.88],
+    ["met5",   10.92,  1602.08], ["met5", 3326.38,  1602.08],
+    ["met5",   10.92,  1629.28], ["met5", 3326.38,  1629.28],
+    ["met5",   10.92,  1656.48], ["met5", 3326.38,  1656.48],
+    ["met5",   10.92,  1683.68], ["met5", 3326.38,  1683.68],
+    ["met5",   10.92,  1710.88], ["met5", 3326.38,  1710.88],
+    ["met5",   10.92,  1738.08], ["met5", 3326.38,  1738.08],
+    ["met5",   10.92,  1765.28], ["met5", 3326.38,  1765.28],
+    ["met5",   10.92,  1792.48], ["met5", 3326.38,  1792.48],
+    ["met5",   10.92,  1819.68], ["met5", 3326.38,  1819.68],
+    ["met5",   10.92,  1846.88], ["met5", 3326.38,  1846.88],
+    ["met5",   10.92,  1874.08], ["met5", 3326.38,  1874.08],
+    ["met5",   10.92,  1901.28], ["met5", 3326.38,  1901.28],
+    ["met5",   10.92,  1928.48], ["met5", 3326.38,  1928.48],
+    ["met5",   10.92,  1955.68], ["met5", 3326.38,  1955.68],
+    ["met5",   10.92,  1982.88], ["met5", 3326.38,  1982.88],
+    ["met5",   10.92,  2010.08], ["met5", 3326.38,  2010.08],
+    ["met5",   10.92,  2037.28], ["met5", 3326.38,  2037.28],
+    ["met5",   10.92,  2064.48], ["met5", 3326.38,  2064.48],
+    ["met5",   10.92,  2091.68], ["met5", 3326.38,  2091.68],
+    ["met5",   10.92,  2118.88], ["met5", 3326.38,  2118.88],
+    ["met5",   10.92,  2146.08], ["met5", 3326.38,  2146.08],
+    ["met5",   10.92,  2173.28], ["met5", 3326.38,  2173.28],
+    ["met5",   10.92,  2200.48], ["met5", 3326.38,  2200.48]
 ]
