@@ -229,8 +229,11 @@ idle-power: $(FLOW)/6_final.odb
 	@mkdir -p $(LOGS)
 	POWER_SPEF='$(TT_SPEF)' bash scripts/idle_power.sh | tee $(LOGS)/idle_power.txt
 
-# A limit of 0.5% must fail on the same activity, and a missing database must fail.
-idle-power-bad: idle-power
+# A limit of 0.5% must fail on the same activity, and a missing database must fail. The target does not
+# wait for idle-power to pass: the script keeps its simulations and power runs in its work folder and
+# reuses them, so a failing ratio still leaves this check to run (run 017).
+idle-power-bad: $(FLOW)/6_final.odb
+	@mkdir -p $(LOGS)
 	@if POWER_SPEF='$(TT_SPEF)' POWER_LIMIT=0.5 bash scripts/idle_power.sh > $(LOGS)/idle_power_bad.txt 2>&1; then \
 	    echo "idle-power-bad: a limit of 0.5% passed"; exit 1; fi
 	@grep -q -E '^idle_power: standard cells .* FAIL$$' $(LOGS)/idle_power_bad.txt || \
