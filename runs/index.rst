@@ -13,8 +13,10 @@ Table 1 lists the runs that decided something. Timing is at ss_100C_1v60 with 5%
 uncertainty, scan flip-flops and ideal clocks (placement) or the built tree with estimated wires (clock
 tree), and hold at ff_n40C_1v95. From run 005 on, cells count taps and area counts the macros (2,751,559
 um2) as well. A global-route row gives timing on the router's parasitics before any repair. A repaired row gives it after the
-global-route stage's repair and second route, and a droute row the detailed router's violations. A dash marks
-a figure that the stage does not give.
+global-route stage's repair and second route, and a droute row the detailed router's violations, with timing
+on the route stage's extracted parasitics where the stage ran in full. A sign-off row gives the sign-off
+command's setup, TNS and fast-corner hold on its own extraction and the routing check's violation count. A
+dash marks a figure that the stage does not give.
 
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  DRC      Cells       Cell area (um2)
@@ -44,6 +46,18 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 014    9f628a8         groute       -3.447     -667.1    -0.304       0         -        -           -
 014    9f628a8         repaired     -0.910     -1.564    -0.453       0         -        150,920     3,690,409
 015    9f628a8         droute       -          -         -            -         69,997   -           -
+016    9f628a8         droute       -          -         -            -         66,792   -           -
+017    9f628a8         placement    +0.783     +0.000    +0.150       -         -        146,700     3,613,299
+017    9f628a8         clock tree   +0.351     +0.000    +0.100       -         -        149,639     3,666,301
+017    9f628a8         groute       -3.041     -707.9    -0.478       0         -        -           -
+017    9f628a8         repaired     -1.400     -11.735   -0.193       0         -        150,847     3,689,963
+017    9f628a8         droute       -5.134     -127.5    -0.486       -         17,028   162,635     3,719,461
+017    9f628a8         sign-off     -5.246     -138.7    -0.504       -         13,167   -           -
+018    9f628a8         placement    +0.127     +0.000    +0.138       -         -        147,082     3,627,484
+018    9f628a8         clock tree   +0.077     +0.000    +0.100       -         -        149,988     3,679,838
+018    9f628a8         groute       -4.02      -1188     -            0         -        -           -
+018    9f628a8         droute       -          -         -            -         59,171   -           -
+019    9f628a8         droute       -          -         -            -         13,605   -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -83,3 +97,8 @@ B06    9f628a8         signoff run --only lock,design,bench,coverage,    all fiv
 - 012-detailed-route-probe.rst: the first detailed route (trial q3 of run 010), 57,783 violations after
   four iterations, most of them met1 shorts, and global routes with higher adjustments; run 014, the
   global-route stage with 0.30 on met1, and run 015, its detailed route.
+- 016-padding-probe.rst: a free site beside every cell (run 016), where the router's violations lie (the
+  logic band's hot spots, not the central channel), and placement at a density of 0.28 (run 018).
+- 017-first-full-pass.rst: the first pass from a clean checkout to GDS and a sign-off verdict, its
+  detailed route of six iterations, the GDS stream's misplaced north strip row, and the route continued
+  for eight more iterations (run 019).

@@ -1,0 +1,94 @@
+.. ------------------------------------------------------------------------------
+.. 017-first-full-pass.rst  The first pass from a clean checkout to GDS and a sign-off verdict
+.. ------------------------------------------------------------------------------
+
+===========================================================
+Run 017: the first pass to GDS and a sign-off verdict
+===========================================================
+
+Run 017 is the flow from a clean clone of the repository, in a fresh build folder, to GDS, followed by
+``make signoff``. RTL 9f628a8 throughout; 14 threads at every stage (``FLOW_THREADS=14`` and ``openroad
+-threads 14``). The stages ran as the flow's commits came in, each stage only once, on the commit then at
+the head:
+
+==============  ==========  =============================================================================
+Stages          Commit      Result
+==============  ==========  =============================================================================
+synthesis to    6530835     82,001 cells (537,013 um2); placement +0.783 ns, hold +0.150 ns; clock tree
+clock tree                  +0.351 ns, hold +0.100 ns, 149,639 cells; tap latency 2.974 to 3.818 ns at ss
+global route    72d39af     stopped by its -1.0 ns setup floor at -1.400 ns after repair
+global route    67b9471     the same stage again with ``GROUTE_SETUP_FLOOR=-2.0``, identical figures
+to GDS                      (below); detailed route with ``FLOW_DROUTE_ITERS=5``
+GDS             see below   streamed again after the GDS stream was fixed (below); no other stage reran
+==============  ==========  =============================================================================
+
+Each later commit changed no input of the stages before it, which the content stamps confirm: the
+``make`` of each step redid only the stages named.
+
+Global route
+============
+
+0 congested gcells, 8.96 m in 3.7 minutes. On the router's parasitics setup was -3.041 ns (TNS -707.9
+ns) with 2,690 slew and 574 capacitance misses; after the stage's repair and second route (0 congested
+gcells, 8.90 m, 16 extra iterations) -1.400 ns (TNS -11.735 ns), hold -0.193 ns, 219 slew and 46
+capacitance misses. The worst path after repair:
+
+::
+
+    u_pix_rx  -1.400  u_pix_rx.word_q[4]$_DFF_PN0_/Q -> u_pix_rx.ready_q$_DFF_PN0_/D
+    u_peak    -0.746  u_peak.chunk_lower_q[1]$_DFFE_PN0P_/Q -> u_peak.block_left_q[0][11]$_DFFE_PP_/D
+    u_corr    -0.210  u_corr.g_window_row[7].half_q$_DFF_P_/Q -> u_corr.g_lane[7].u_lane.part_q[3][8]$_DFF_P_/D
+
+On placement estimates the pixel-ready path has +1.4 ns: its 2.8 ns more on the router's parasitics are
+detours. Antenna repair then added 11,788 diodes (162,635 cells).
+
+Detailed route
+==============
+
+Six iterations (0 to 5, ``-droute_end_iter 5``) in 47.4 minutes:
+
+=========  ==================
+Iteration  Violations after
+=========  ==================
+0          125,558
+1          81,997
+2          79,487
+3          30,995
+4          20,071
+5          17,028
+=========  ==================
+
+The router did not stall where runs 012 and 015 were stopped: iterations 3 to 5 removed four fifths of
+what was left. After iteration 5 the violations were met1 shorts 8,381, met2 shorts 4,332, met1 spacing
+1,513, met2 spacing 1,368, met3 shorts 853 and met3 spacing 359; the report holds 13,273 markers. Wire
+7.37 m: met1 2.76 m (37%), met2 2.16 m, met3 1.94 m, met4 0.52 m. With violations left, no antenna
+round followed, and check_antennas reported 329 nets.
+
+The routed picture (``doc/images/cdm_routed.png``) draws the markers in red: they lie in the scheduler
+(the logic band's west end) and in the column between the catalog and window-list macros, down to the
+clock hub, where the trunk, the hub and the command pins meet.
+
+On extracted parasitics (``flow/route.tcl``) setup is -5.134 ns (TNS -127.5 ns), led by the peak unit
+(``u_peak.chunk_centre_q[1]`` to ``u_peak.block_left_q[0][7]``, 16.06 ns of stage), hold -0.486 ns (TNS
+-27.09 ns), with 2,958 slew and 164 capacitance misses. The worst ``dout1`` net is 33.19 fF against
+27.56 fF, and 9 of 320 are over.
+
+GDS
+===
+
+Sign-off's lvs check failed first on ``gds/cells``: the four north strip macros (MX) lay one macro height
+(416.54 um) below their database places in the GDS. ``scripts/stream_gds.py`` passed the SRAM LEF views
+by relative paths, which KLayout reads from the DEF's folder; it found no LEF, made dummy macros without
+an outline, and mirrored them about their origin. The script now passes absolute paths and stops when a
+master of the DEF is in none of the LEFs read (without the SRAM LEFs it stops on both SRAM masters). Only
+the GDS stage ran again.
+
+Run 019: the route continued
+============================
+
+A copy of run 017's routed database was routed again in detail (``-droute_end_iter 30``, 6 threads beside
+the sign-off runs), as a probe of how far the router gets from there. The router keeps the wires and
+works on the violations: 17,025, 17,026, 17,034, 15,582, 15,007, 14,438, 13,926 and 13,605 after its
+iterations 0 to 7, in 39 minutes, when it was stopped. It gains about 3% an iteration on what is left in
+the two hot spots, so more iterations alone will not clear them within a session; the hot spots need
+room or fewer wires.

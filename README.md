@@ -9,74 +9,72 @@ checks. It sends one 64-bit record per window and one end-of-frame record. It is
 SkyWater 130 nm high-density cell library (sky130_fd_sc_hd) at 75 MHz, with ten SRAM macros, eight
 correlator lanes, and a configuration ring on its own 25 MHz clock.
 
-![Placed cdm block with its clock tree: strip macros in two rows around the central channel, catalog and
-window-list macros in the north band](doc/images/cdm_placed.png)
+![Routed cdm block: strip macros in two rows around the central channel, catalog and window-list macros
+in the north band, router violations in red](doc/images/cdm_routed.png)
 
-The picture shows the block after the clock tree of run 013 (RTL 9f628a8, placement density 0.35, drawn by
-`scripts/layout_picture.py`): SRAM macros in dark blue, the eight lanes in red and the rest of the
-correlator in orange, the template in yellow, the peak unit in purple, the scheduler in teal, the
-projector and multiplier in blue, the matcher in magenta and the command intake in olive. Cells that
-synthesis named after no unit, most of the logic, are grey. The central channel between the strip rows is
-full from end to end, while the write channels, the strip gaps and the north band beside the catalog and
-window-list macros hold almost nothing. The peak unit sits in the logic band rather than the central
-channel, so the lanes' results cross the north strip row. No routed picture exists yet.
+The picture shows the routed block of run 017 (RTL 9f628a8, drawn by `scripts/layout_picture.py` from
+the final database and the router's report): SRAM macros in dark blue, the eight lanes in red and the rest
+of the correlator in orange, the template in yellow, the peak unit in purple, the scheduler in teal, the
+projector and multiplier in blue, the matcher in magenta and the command intake in olive; cells that
+synthesis named after no unit, most of the logic, are grey. The routed wires darken each pixel by the wire
+they hold. The detailed router's remaining violations (red dots) lie in the scheduler at the logic band's
+west end and in the column between the catalog and window-list macros, down to the clock hub.
 
 ## Status
 
-The RTL is frozen at commit 9f628a8. The one change after the first freeze (e90b9bd) is the replica
-registers of the specification's section 7, made for the worst paths of run 010; a later change needs a
-reason from a report, a review finding or a failing test. The flow builds the placed block and its clock
-tree from a clean checkout, and `make signoff` runs the flow, the sign-off command and the project's
-checks. The block is not signed off and not routed, and no `make signoff` run has yet reached the sign-off
-command.
+The RTL is frozen at commit 9f628a8 (specification, section 1); a later change needs a reason from a
+report, a review finding or a failing test. The block is not signed off.
 
-- Run 011, `make signoff` from a clean checkout of d857a12, stopped in global route with 19,858 congested
-  gcells: that commit gave each lane its own operand multiplexers, which doubled the operand wiring.
-  Commit 9f628a8 shares the window again with one select copy for each macro row.
-- With 9f628a8 (run 013, a trial of the flow through the global-route stage) global route has no congested
-  gcell, and setup after the stage's repair is -0.941 ns on its parasitics (-1.165 ns before the
-  replicas). With 0.30 in place of 0.15 as met1's adjustment (run 014, now the flow's setting) it is
-  -0.910 ns with a TNS of -1.564 ns (-59.05 ns in run 013), from two paths, and hold is -0.453 ns. The
-  stage stops there in both, since detailed routing starts only within 0.5 ns of met setup.
-- The first detailed route (run 012, a probe on run 010's best trial) left 57,783 violations after four
-  iterations and 2.3 hours, most of them met1 shorts: the global router plans 42% of the wire on met1,
-  which cell pins and rails leave mostly unusable. Adjustments of 0.35 and more on met1 overflow at the
-  strip rows. With 0.30 (36% on met1, run 014) a second probe halved the violations of the first
-  iterations, but stalled at 69,997 after three (run 015), still mostly met1 shorts.
+Run 017 is the first pass from a clean checkout through every stage to GDS and the sign-off command
+(`runs/017-first-full-pass.rst`). It ran two stages with settings for this pass only, which the record
+states: the global-route stage's setup floor lowered from -1.0 to -2.0 ns (`GROUTE_SETUP_FLOOR=-2.0`),
+since repair left -1.400 ns, and detailed routing bounded at six iterations (`FLOW_DROUTE_ITERS=5`), so
+that the pass ended inside a working session.
 
-Every check that needs the routed database stands in `signoff/pending`. The flight-revision ECO has not
-started.
+- Global route: no congested gcell; setup after the stage's repair -1.400 ns (TNS -11.735 ns) on its
+  parasitics, a pixel-intake path that the router's detours lengthen by 2.8 ns.
+- Detailed route: 125,558, 81,997, 79,487, 30,995, 20,071 and 17,028 violations after iterations 0 to 5
+  (47 minutes, 14 threads). The router does not stall at iteration 2, as the stopped probes of runs 012 and
+  015 had suggested, but the last violations sit in two hot spots of the logic band (picture above;
+  `runs/016-padding-probe.rst`).
+- Sign-off: lvs matches every cell and net but the routed shorts, ir passes (0.46%), and function, logic,
+  placement, macros, grid, power, corners, parasitics and the constraint checks pass. Routing, antenna,
+  slack, clocks, electrical, drc and lvs fail, each on its pending row with its figure.
+- Project checks: scan shift through all eight chains and the four-state reset checks pass on the final
+  netlist; clock insertion (6.289 ns at ss) and skew, and idle power (16.47%), fail.
 
-The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 013
-is the flow of commit 9f628a8 run to the end of the global-route stage from a copy of its working tree, 7
-threads; run 014 is the same database's global-route stage again with met1's adjustment at 0.30, as the
-flow now sets it, 4 threads. Figures before routing rest on estimated
-wires and the SRAMs' typical-only timing view.
+The flight-revision ECO has not started.
+
+The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 017's
+stages ran on the commits 6530835 to 54015af named in its record, each stage once; later commits changed no
+input of a stage that had run. Figures before routing rest on estimated wires, and all timing rests on the
+SRAMs' typical-only timing view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.910 ns (TNS -1.564 ns) on global-route parasitics after the stage's repair, -3.447 ns before it (014); +0.370 ns after the clock tree, +0.820 ns after placement (013) | 014 |
-| Hold at ff_n40C_1v95, 0.04 ns uncertainty (base) | slack >= 0 | -0.453 ns (TNS -24.62 ns) on global-route parasitics after repair (014); +0.100 ns after the clock tree (013) | 014 |
-| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | B06 |
-| Maximum transition on core nets (base) | 1.5 ns | 197 misses on global-route parasitics after repair (014); 4 after the clock tree (013) | 014 |
-| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc and constrained checks pass (early) | B04 |
-| Outline and starting utilization | 3:2, 45% | 3,339.14 x 2,224.96 um (1.501), 45.0% | 006 |
-| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 82,001 cells, 0.537 mm2 flat; corrected in the specification | 013 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | B06 |
-| Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | B06 |
-| Clock insertion at every corner | 3.5 ns | 3.335 ns at ss, 1.856 tt, 1.249 ff; ring_clk 2.902, 1.618, 1.092 (density 0.50); at density 0.35 the tree builder's latest sink is 3.75 ns at ss with derates (run 013), clock report not run | 007 |
-| Clock skew at every corner | 0.7 ns | 0.252 ns at ss, 0.166 tt, 0.122 ff; ring_clk 0.159, 0.091, 0.063 | 007 |
-| Static IR drop, 5 mW per SRAM | 3% per rail | not measured (no routed database) | - |
-| Idle standard-cell power | 15% of full load | 14.3% on an earlier stock clock-tree trial; not rerun on the present tree | - |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.73 m after the stage's second route (19,858 gcells in run 011 with per-lane multiplexers) | 014 |
-| Detailed route | no violation | 69,997 violations after three iterations of a probe on run 014's database, most of them met1 shorts (57,783 after four in run 012, at met1 0.15) | 015 |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -5.246 ns at sign-off (207 endpoints), on a route with violations; -1.400 ns after the global-route stage's repair; +0.351 ns after the clock tree | 017 |
+| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | -1.462 ns at ss, -0.937 tt, -0.504 ff at sign-off; -0.193 ns at ff after the global-route stage | 017 |
+| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); 275 per window, first read to write-back | 017 |
+| Maximum transition on core nets (base) | 1.5 ns | 3,129 pins over at ss at sign-off (worst 6.838 ns) | 017 |
+| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained and exceptions pass | 017 |
+| Outline and starting utilization | 3:2, 45% | 3,337.30 x 2,222.24 um (1.502), 45.1% at the floorplan; 51.0% at sign-off | 017 |
+| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 81,991 cells, 0.537 mm2 flat (size passes); corrected in the specification | 017 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 017 |
+| Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | 017 |
+| Clock insertion at every corner | 3.5 ns | clk 6.289 ns at ss, 3.536 tt, 2.203 ff; ring_clk 3.859, 2.174, 1.424 (on a route with violations) | 017 |
+| Clock skew at every corner | 0.7 ns | clk 2.725 ns at ss, 1.551 tt, 0.882 ff; ring_clk 0.993, 0.587, 0.369 | 017 |
+| Static IR drop, 5 mW per SRAM | 3% per rail | 0.46% (8.31 mV) | 017 |
+| Idle standard-cell power | 15% of full load | 16.47% (9.761 of 59.263 mW) | 017 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.90 m after the stage's second route | 017 |
+| Detailed route | no violation | 17,028 after six iterations; sign-off finds 5,722 shorts and no open net | 017 |
+| DRC and LVS of the GDS | clean | lvs: all cells and nets match but 240 shorts; drc: see `signoff/pending` | 017 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: the last setup paths after the global-route stage (a template tile to a lane at
--0.910 ns, and the peak unit's candidate stage, run 014) and hold after its second route; a detailed route
-that converges (met1 carried 42% of the wire in run 012 and 37% in run 015, and its shorts stay most of
-the violations); clock insertion at density 0.35; antenna repair, fill and GDS; the first whole `make signoff`
-with its verdict; and the flight-revision ECO.
+Open items, in order: the two routing hot spots (the scheduler's cells and the column between the
+catalog and window-list macros), so that detailed routing converges; setup after the global-route stage
+(the pixel-intake path's detours, the peak unit's candidate stage) and hold; clock insertion and skew,
+which the unfinished route inflates; idle power; a routed database to which the post-route repair and
+antenna rounds can be applied; and the flight-revision ECO.
 
 ## Documents
 
@@ -101,7 +99,7 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 |---|---|
 | `bash scripts/ci.sh` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the flow through placement, the floorplan check and its bad input, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
-| `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record`, and beside it every project check below |
+| `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record`, and beside it every project check below; `GROUTE_SETUP_FLOOR` and `FLOW_DROUTE_ITERS` in the environment lower the global-route stage's setup floor and bound the detailed router's iterations for one pass |
 | `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
 | `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
 | `make clock-report`, `clock-report-bad` | Largest clock insertion delay and skew over all sinks, one corner a session, against 3.5 and 0.7 ns |
