@@ -92,3 +92,44 @@ works on the violations: 17,025, 17,026, 17,034, 15,582, 15,007, 14,438, 13,926 
 iterations 0 to 7, in 39 minutes, when it was stopped. It gains about 3% an iteration on what is left in
 the two hot spots, so more iterations alone will not clear them within a session; the hot spots need
 room or fewer wires.
+
+Sign-off
+========
+
+The sign-off groups ran first one beside another (``signoff run --only GROUP``), to learn which pending
+rows still stand; the GDS stream fix, the power feed points (``ir`` named a VPWR strap at 2,214.08 um
+that the present grid no longer has) and ``idle-power-bad`` (which waited for ``idle-power`` to pass)
+came from that. Then ``make signoff`` ran in the same clone at commit 8bf0f95: the flow found every stage
+up to date (``GDS in 0 min``), and the sign-off command took 36 minutes, its drc check 2,157 s of them.
+
+::
+
+    SIGNOFF OPEN cdm (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=============  ======================================================================================
+Check          Result
+=============  ======================================================================================
+function       design, bench (window_cycles 257), coverage (99.94% of lines, 99.46% of branches),
+               mutants (93.3%, 90%) and gatesim on the synthesized and final netlists pass
+logic          size (81,991 cells), equiv, rtl, structure and crossings pass
+layout         placement, macros, grid, power (139.8 mW at the workload, 80.7 of it the SRAMs'
+               stated power) and ir (0.46%, 8.31 mV) pass; routing: 5,722 shorts, no open net of
+               93,160; antenna: 329 nets
+decks          lvs: every cell and every other net matches, 240 shorts (VPWR with VGND among them);
+               drc, 10 rules: m1.2 spacing 1,125, m2.2 990, m3.2 258, m1.7 84, m2.7 58, via2.2 15,
+               ct.2 7, m1.1 7, m3.7 4, via.1a_b 2
+timing         corners, parasitics, sdc, constrained and exceptions pass; setup -5.246 ns and hold
+               -1.462 ns at ss; 3,129 slew and 164 capacitance misses; port-register clock spread
+               0.763 ns
+project        lock and goals pass; the run wrote 16 figures to ``runs/signoff.csv``
+=============  ======================================================================================
+
+The project's checks beside it: scan shift through all eight chains, its damaged copy, the four-state
+reset checks, utilization and every bad-input check pass; the clock report (clk insertion 6.289 ns at ss,
+skew 2.725 ns) and idle power (16.47%) fail, each on its pending row. ``make signoff`` therefore exits
+non-zero with the verdict OPEN.
+
+Every figure of the routed block here rests on a route that still has violations: the shorts and detours
+also lengthen the clock and data nets that sign-off extracts, so the clock, slack and slew figures are
+worse than the design's own.

@@ -77,6 +77,9 @@ B05    e90b9bd         signoff run --only structure,equiv,crossings,     structu
 B06    9f628a8         signoff run --only lock,design,bench,coverage,    all five pass; window_cycles 257, lines
                        mutants (after the replica registers)             99.94%, branches 99.46%, mutants 93.3%
                                                                          and 90% (the same four survivors)
+017    9f628a8         make signoff (signoff run signoff/cdm.toml        SIGNOFF OPEN: 22 pass; routing, antenna,
+                       --record and the project checks) at 8bf0f95       drc, lvs, slack, clocks, electrical open;
+                                                                         clock report and idle power fail
 =====  ==============  ================================================  ==========================================
 
 2 Records

@@ -37,9 +37,12 @@ that the pass ended inside a working session.
   (47 minutes, 14 threads). The router does not stall at iteration 2, as the stopped probes of runs 012 and
   015 had suggested, but the last violations sit in two hot spots of the logic band (picture above;
   `runs/016-padding-probe.rst`).
-- Sign-off: lvs matches every cell and net but the routed shorts, ir passes (0.46%), and function, logic,
-  placement, macros, grid, power, corners, parasitics and the constraint checks pass. Routing, antenna,
-  slack, clocks, electrical, drc and lvs fail, each on its pending row with its figure.
+- Sign-off: `make signoff` at commit 8bf0f95, in the same clone with every stage up to date, gave
+  `SIGNOFF OPEN cdm (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
+  electrical`. lvs matches every cell and net but the routed shorts, ir passes (0.46%), and function,
+  logic, placement, macros, grid, power, corners, parasitics and the constraint checks pass. Each open
+  check fails only on its row of `signoff/pending`, with its figure; `runs/signoff.csv` holds the run's
+  figures.
 - Project checks: scan shift through all eight chains and the four-state reset checks pass on the final
   netlist; clock insertion (6.289 ns at ss) and skew, and idle power (16.47%), fail.
 
@@ -67,7 +70,7 @@ SRAMs' typical-only timing view, so paths through the SRAMs are estimates.
 | Idle standard-cell power | 15% of full load | 16.47% (9.761 of 59.263 mW) | 017 |
 | Global-route overflow, at the macros too | 0 | 0 congested gcells, 8.90 m after the stage's second route | 017 |
 | Detailed route | no violation | 17,028 after six iterations; sign-off finds 5,722 shorts and no open net | 017 |
-| DRC and LVS of the GDS | clean | lvs: all cells and nets match but 240 shorts; drc: see `signoff/pending` | 017 |
+| DRC and LVS of the GDS | clean | lvs: all cells and nets match but 240 shorts; drc: 10 rules, m1.2 spacing 1,125, m2.2 990, m3.2 258 and 7 more | 017 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
 Open items, in order: the two routing hot spots (the scheduler's cells and the column between the
@@ -108,8 +111,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`, about 30 minutes on 15 cores, most of it the
-placement and the mutants. A whole `make signoff` from a clean checkout takes some
-hours.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 14 minutes on 15 cores for commit f89ecb4, most
+of it the placement and the mutants. Run 017 took about 13 minutes to the clock tree, 13 for the
+global-route stage, 47 for six iterations of detailed routing and 36 for the sign-off command, at 14
+threads.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
