@@ -19,7 +19,10 @@ clock tree                  +0.351 ns, hold +0.100 ns, 149,639 cells; tap latenc
 global route    72d39af     stopped by its -1.0 ns setup floor at -1.400 ns after repair
 global route    67b9471     the same stage again with ``GROUTE_SETUP_FLOOR=-2.0``, identical figures
 to GDS                      (below); detailed route with ``FLOW_DROUTE_ITERS=5``
-GDS             see below   streamed again after the GDS stream was fixed (below); no other stage reran
+GDS             3c19639     streamed again after the GDS stream was fixed (below); at 54015af the first
+                            form of the stream's new guard stopped it, since KLayout's cells from a LEF have
+                            no outline; no other stage reran
+sign-off        8bf0f95     ``make signoff``, every stage up to date (below)
 ==============  ==========  =============================================================================
 
 Each later commit changed no input of the stages before it, which the content stamps confirm: the
@@ -81,7 +84,7 @@ Sign-off's lvs check failed first on ``gds/cells``: the four north strip macros 
 by relative paths, which KLayout reads from the DEF's folder; it found no LEF, made dummy macros without
 an outline, and mirrored them about their origin. The script now passes absolute paths and stops when a
 master of the DEF is in none of the LEFs read (without the SRAM LEFs it stops on both SRAM masters). Only
-the GDS stage ran again.
+the GDS stage ran again (3c19639).
 
 Run 019: the route continued
 ============================

@@ -49,8 +49,8 @@ that the pass ended inside a working session.
 The flight-revision ECO has not started.
 
 The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 017's
-stages ran on the commits 6530835 to 54015af named in its record, each stage once; later commits changed no
-input of a stage that had run. Figures before routing rest on estimated wires, and all timing rests on the
+stages ran on the commits 6530835 to 3c19639 named in its record, each stage once but the GDS stream,
+which ran again after its fix; later commits changed no input of a stage that had run. Figures before routing rest on estimated wires, and all timing rests on the
 SRAMs' typical-only timing view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
