@@ -34,9 +34,12 @@ log_stage scan
 # logic needed more horizontal tracks than met1 to met3 give there, and the global router's detours
 # cost 7.8 ns of setup (run 009); at 0.35 the same netlist reached -1.165 ns after the global-route
 # stage's repair, for 0.4 ns more clock insertion (run 010). The pins already stand in their regions,
-# so one pass places the cells and the pins are then ordered within their regions. A routability-
-# driven pass spread the logic and left fewer congested gcells at the south row's read face, but cost
-# 0.17 ns of setup, a quarter more wire and 0.3 ns of clock insertion, so it is left out. The timing-driven pass buffers
+# so one pass places the cells and the pins are then ordered within their regions. The pass is
+# routability-driven: it inflates the cells of its congested bins, which at this size are the
+# scheduler's and those around the catalog and window-list macros, where the detailed router had left
+# 17,028 violations after six iterations (run 017). Run 020, the same flow with this pass, left 2,080,
+# for 0.24 ns of setup after the clock tree; earlier, before any detailed route, it had been left out
+# for 0.17 ns of setup and more wire (run 007). The timing-driven pass buffers
 # every net again at each of its two steps and took about an hour at this size, against ten minutes
 # without it, and ended 0.14 ns worse after repair, so it runs only with PLACE_TIMING_DRIVEN=1.
 set place_density 0.35
@@ -45,7 +48,7 @@ set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE
 if {$timing_driven} {
     global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 } else {
-    global_placement -density $place_density
+    global_placement -routability_driven -density $place_density
 }
 source [file join [file dirname [info script]] pins.tcl]
 log_stage global
