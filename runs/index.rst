@@ -58,6 +58,12 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 018    9f628a8         groute       -4.02      -1188     -            0         -        -           -
 018    9f628a8         droute       -          -         -            -         59,171   -           -
 019    9f628a8         droute       -          -         -            -         13,605   -           -
+020    9f628a8         placement    +0.262     +0.000    +0.142       -         -        146,854     3,625,353
+020    9f628a8         clock tree   +0.109     +0.000    +0.100       -         -        149,713     3,676,490
+020    9f628a8         groute       -2.669     -431.0    -0.269       0         -        -           -
+020    9f628a8         repaired     -1.536     -28.82    -0.430       0         -        150,838     3,699,334
+020    9f628a8         droute       -1.921     -113.9    -0.556       -         2,080    161,679     3,726,463
+021    9f628a8         droute       -          -         -            -         220      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -105,3 +111,6 @@ B06    9f628a8         signoff run --only lock,design,bench,coverage,    all fiv
 - 017-first-full-pass.rst: the first pass from a clean checkout to GDS and a sign-off verdict, its
   detailed route of six iterations, the GDS stream's misplaced north strip row, and the route continued
   for eight more iterations (run 019).
+- 020-routability-placement.rst: routability-driven placement (run 020), 2,080 router violations after
+  six iterations in place of 17,028, the last hot spot at the middle north strip gap's mouth, and the
+  route continued (run 021).

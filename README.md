@@ -46,6 +46,15 @@ that the pass ended inside a working session.
 - Project checks: scan shift through all eight chains and the four-state reset checks pass on the final
   netlist; clock insertion (6.289 ns at ss) and skew, and idle power (16.47%), fail.
 
+Run 020 repeated run 017's flow with a routability-driven placement, which inflates the cells of
+congested bins (`runs/020-routability-placement.rst`). The detailed router then left 2,080 violations
+after six iterations in place of 17,028 (114,728, 67,111, 62,612, 13,302, 3,724, 2,080), the scheduler's
+hot spot was gone, and setup on the route's extracted parasitics was -1.921 ns in place of -5.134 ns.
+What is left lies at the mouth of the middle gap between the north strip macros, under the clock hub,
+where antenna repair stacks its diodes. Continued for 16 more iterations on a copy, that route fell to
+220 violations (run 021). The flow places routability-driven from commit 1781d76; no whole
+`make signoff` has run with it yet, so the table below still gives run 017.
+
 The flight-revision ECO has not started.
 
 The figures below come from the runs named in `runs/index.rst`, where each run's commit is given. Run 017's
@@ -73,11 +82,12 @@ SRAMs' typical-only timing view, so paths through the SRAMs are estimates.
 | DRC and LVS of the GDS | clean | lvs: all cells and nets match but 240 shorts; drc: 10 rules, m1.2 spacing 1,125, m2.2 990, m3.2 258 and 7 more | 017 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | not started | - |
 
-Open items, in order: the two routing hot spots (the scheduler's cells and the column between the
-catalog and window-list macros), so that detailed routing converges; setup after the global-route stage
-(the pixel-intake path's detours, the peak unit's candidate stage) and hold; clock insertion and skew,
-which the unfinished route inflates; idle power; a routed database to which the post-route repair and
-antenna rounds can be applied; and the flight-revision ECO.
+Open items, in order: a whole `make signoff` with the routability-driven placement; the last routing hot
+spot, at the mouth of the middle north strip gap under the clock hub, where antenna diodes and clock
+cells stand at up to 85% density (run 020), so that detailed routing converges; setup after the global-
+route stage (the peak unit's candidate stage, the correlator's score registers, the pixel-intake path's detours) and hold; clock insertion
+and skew, which the unfinished route inflates; idle power; a routed database to which the post-route
+repair and antenna rounds can be applied; and the flight-revision ECO.
 
 ## Documents
 
