@@ -34,7 +34,7 @@ log_time read
 # ------------------------------------------------------------------------------
 
 # The router takes its layers from set_routing_layers above. FLOW_DROUTE_ITERS bounds the iterations of
-# a pass whose route is known not to converge (runs 012 and 015), so that it ends inside a session.
+# a pass whose route is known not to converge (runs 012 and 015), so that it ends in bounded time.
 set route_iters [expr {[info exists ::env(FLOW_DROUTE_ITERS)] ? $::env(FLOW_DROUTE_ITERS) : 40}]
 set route_args [list \
     -droute_end_iter $route_iters \

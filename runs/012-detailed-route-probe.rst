@@ -82,7 +82,7 @@ to give met1 the adjustment that detailed routing can meet, not a lower adjustme
 
 Run 015 routed run 014's database in detail (the stage's repaired and rerouted database, written by its
 setup floor, without the stage's antenna repair), with ``flow/route.tcl`` of 80c8101 and 14 threads, as a
-second probe. It was stopped before the session's end, so it wrote no database.
+second probe. It was stopped after iteration 2, so it wrote no database.
 
 =========  ===========  ==================  =========================================================
 Iteration  Time (min)   Violations after    Largest kinds

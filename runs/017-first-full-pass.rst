@@ -93,7 +93,7 @@ A copy of run 017's routed database was routed again in detail (``-droute_end_it
 the sign-off runs), as a probe of how far the router gets from there. The router keeps the wires and
 works on the violations: 17,025, 17,026, 17,034, 15,582, 15,007, 14,438, 13,926 and 13,605 after its
 iterations 0 to 7, in 39 minutes, when it was stopped. It gains about 3% an iteration on what is left in
-the two hot spots, so more iterations alone will not clear them within a session; the hot spots need
+the two hot spots, so more iterations alone will not clear them in useful time; the hot spots need
 room or fewer wires.
 
 Sign-off

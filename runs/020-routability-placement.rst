@@ -71,7 +71,7 @@ Run 021: run 020's route continued
 
 A copy of run 020's routed database was routed again in detail (``-droute_end_iter 20``, 8 threads), as in
 run 019. Violations after its iterations 0 to 15: 2,079, 2,079, 2,071, 1,554, 1,441, 1,341, 1,115, 963,
-932, 597, 438, 317, 317, 317, 227 and 220, in 51 minutes, when it was stopped before the session's end
+932, 597, 438, 317, 317, 317, 227 and 220, in 51 minutes, when it was stopped
 without writing a database. Unlike run 019 (3% an iteration from 17,025), the route keeps converging, by
 about a fifth an iteration, though iterations 11 to 13 held at 317. A whole route with the flow's 40
 iterations is therefore expected to come close to clean; what it leaves, and the antenna rounds after

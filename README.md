@@ -29,7 +29,7 @@ Run 017 is the first pass from a clean checkout through every stage to GDS and t
 (`runs/017-first-full-pass.rst`). It ran two stages with settings for this pass only, which the record
 states: the global-route stage's setup floor lowered from -1.0 to -2.0 ns (`GROUTE_SETUP_FLOOR=-2.0`),
 since repair left -1.400 ns, and detailed routing bounded at six iterations (`FLOW_DROUTE_ITERS=5`), so
-that the pass ended inside a working session.
+that the pass ended in bounded time.
 
 - Global route: no congested gcell; setup after the stage's repair -1.400 ns (TNS -11.735 ns) on its
   parasitics, a pixel-intake path that the router's detours lengthen by 2.8 ns.
