@@ -27,7 +27,7 @@ met3 and 0.36 m on met4. The global router gives met1 1.47 million horizontal gc
 after its own derating, against 0.94 million on met3), so with an adjustment of 0.15 it plans 42% of all
 wire on met1, which cell pins, rails and cell obstructions leave mostly unusable. Most violations are
 met1 shorts along those planned paths. At about 30 to 45 minutes an iteration and 58,000 violations
-after four, the route would not end inside a working session.
+after four, the route would not end in useful time.
 
 Two global routes of the same clock-tree database with higher adjustments (15 extra iterations, 3
 threads, first route only) moved that demand up, but neither was free of overflow:
