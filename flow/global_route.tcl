@@ -94,9 +94,13 @@ log_time report
 # In incremental mode the router stopped repair_timing with GRT-0229 (an edge usage of 65535 at the
 # south read face), so the repaired design is routed again from the start. Sign-off times hold on
 # extracted wires, which read shorter at the fast corner than the global-route estimate, so hold is
-# repaired with a margin of 0.1 ns.
-repair_design
-repair_timing -setup -repair_tns 100
+# repaired with a margin of 0.1 ns. The route after the repair changes the nets around the new cells,
+# and the detailed route and extraction then read the long nets slower again: after the stage 188 pins
+# were over the slew limit (run 029), and 803 after extraction (run 022, which lost 0.43 ns of setup
+# from the stage to the route). Slew and capacitance are therefore repaired with a margin of 20% and
+# setup with 0.3 ns, and a second repair of slew and capacitance alone follows the second route.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
@@ -107,6 +111,14 @@ route_globally $reports/groute_repaired_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute_repaired
 log_time reroute
+
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+route_globally $reports/groute_final_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute_final
+log_time reroute2
 
 # Detailed routing starts only with setup nearly met. The router clears overflow by detours, which cost
 # up to 8 ns of setup in run 009, so the stage also stops on slack. The floor is 2.0 ns, 15% of the

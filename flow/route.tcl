@@ -44,11 +44,16 @@ set route_args [list \
 detailed_route {*}$route_args
 log_time droute
 
-# The global-route stage adds only jumpers, so the diodes go in here, on the nets that check_antennas
-# finds over the rule on the routed wires. Each round routes the whole block again (run 022: 106,779
-# violations at iteration 0, 5 minutes an iteration), so the rounds follow only a route without
-# violations and stop at the first round that leaves one. FLOW_ANTENNA_ROUNDS bounds them for a pass
-# that must end in bounded time; the run record then says so.
+# The global-route stage adds only jumpers, so the diodes go in here, on the pins that check_antennas
+# finds over the rule on the routed wires (antenna.tcl). The resizer's repair_antennas put 11,065
+# diodes on 1,139 nets in run 022 and moved their neighbours, so that the route started again from
+# 106,779 violations. Here each reported pin gets the diodes that the rule asks for (at most
+# FLOW_ANTENNA_DIODES), placed with every other cell locked. Only the nets that got diodes lose their
+# wires, and they are routed again inside their own guides, which the global-route stage wrote and
+# the database keeps, so that they take their former course and no global route runs. A round follows
+# only a route without violations and stops at the first round that leaves one; FLOW_ANTENNA_ROUNDS
+# bounds them, and the run record says so when a pass sets it.
+source [file join [file dirname [info script]] antenna.tcl]
 proc count_route_violations {report} {
     set channel [open $report]
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -57,17 +62,31 @@ proc count_route_violations {report} {
 }
 set route_violations [count_route_violations $reports/route_drc.rpt]
 set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
-set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 3}]
+file copy -force $reports/route_antenna.rpt $reports/route_antenna_0.rpt
+set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 2}]
+set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
 if {$route_violations > 0} {
     puts "route: $route_violations router violations, so no antenna round follows"
 }
 while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violations == 0} {
     incr antenna_round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    set diode_nets [insert_antenna_diodes $reports/route_antenna.rpt adiode_r$antenna_round 0.1 $antenna_max]
+    check_placement -verbose
+    set unwired 0
+    foreach net_name [dict keys $diode_nets] {
+        set net [[ord::get_db_block] findNet $net_name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "route: antenna round $antenna_round, wires taken off $unwired nets"
     detailed_route {*}$route_args
     set route_violations [count_route_violations $reports/route_drc.rpt]
     set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+    file copy -force $reports/route_antenna.rpt $reports/route_antenna_$antenna_round.rpt
     log_time antenna$antenna_round
 }
 puts "route: $antenna_round antenna rounds of $antenna_rounds, $antenna_count nets over the antenna rule"
