@@ -51,8 +51,8 @@ $(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/r
 $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/final:     $(FLOW)/5_route.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW)/5_3_post.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # The placement mode is an input of the stage too.
@@ -112,8 +112,8 @@ $(FLOW)/5_1_grt.odb: $(STAMPS)/groute
 $(FLOW)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
 
-# Post-route repair on extracted parasitics. The final stage does not read it yet: on run 020's route the
-# nets that it routed again detoured through the full middle gap and setup fell to -14.4 ns (run 026).
+# Post-route hold repair on extracted parasitics, and the final stage reads its database. With slew and
+# setup repair as well, the nets that it routed again detoured and setup fell (runs 026 and 026b).
 $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(STAMPS)/post
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
 

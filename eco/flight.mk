@@ -13,7 +13,7 @@ FLIGHT_OPENROAD := FLOW_DIR=$(FLIGHT) $(OPENROAD_2)
 flight:     $(FLIGHT)/6_flight.odb
 flight-gds: $(FLIGHT)/6_flight.gds
 
-$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
+$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/antenna.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
                       $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 

@@ -220,13 +220,22 @@ detailed_route {*}$route_args
 log_time droute
 
 # Rerouted long nets can break the antenna rule again, so diodes and another route follow, a bounded
-# number of rounds.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+# number of rounds, with the route stage's procedure (flow/antenna.tcl): the diodes that the rule asks
+# for beside each reported pin, legalized alone, and only their nets routed again inside their guides.
+source [file join [file dirname [info script]] .. flow antenna.tcl]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
 set antenna_round 0
 while {$antenna_count > 0 && $antenna_round < $antenna_rounds} {
     incr antenna_round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    set diode_nets [insert_antenna_diodes $reports/flight_antenna.rpt adiode_f$antenna_round 0.1 16]
+    check_placement -verbose
+    foreach net_name [dict keys $diode_nets] {
+        set wire [[$block findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     detailed_route {*}$route_args
     set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
     log_time antenna$antenna_round

@@ -101,18 +101,14 @@ log_time snapshot
 # the whole extraction by global-route estimates.
 est::set_parasitics_src placement
 
-repair_design
+# Hold only. In run 026b the slew and setup repairs here resized drivers of long nets, whose new routes
+# detoured and took setup from -1.963 to -8.559 ns, while none of the 305 hold-buffer nets detoured. Slew,
+# capacitance and setup are repaired at global route with margins instead. A hold buffer that would
+# take a path's setup slack below zero is refused. Sign-off times hold on its own extraction, so the
+# margin stays that of the earlier stages (0.1 ns).
 set area_design [expr {[rsz::design_area] * 1e12}]
-log_time repair_design
-
-# Buffer removal is left out. It merges the routes of two nets, and the global router stopped there with
-# GRT-0703 (no segment at a pin) where a net's route left a pin open (run 026).
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-set area_setup [expr {[rsz::design_area] * 1e12}]
-log_time repair_setup
-
-# Sign-off times hold on its own extraction, so the margin stays that of the earlier stages (0.1 ns).
-repair_timing -hold -hold_margin 0.10
+set area_setup  $area_design
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
 set area_hold [expr {[rsz::design_area] * 1e12}]
 log_time repair_hold
 
@@ -231,18 +227,27 @@ while {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}
 }
 log_time droute
 
-# Antenna rounds as in the route stage, and for the same reason only after a route without violations.
-# FLOW_ANTENNA_ROUNDS bounds them here too, so that a pass run without them stays without them.
+# Antenna rounds as in the route stage (antenna.tcl), and for the same reason only after a route without
+# violations. FLOW_ANTENNA_ROUNDS bounds them here too, so that a pass run without them stays without them.
+source [file join [file dirname [info script]] antenna.tcl]
 set route_violations [router_violations $reports/post_route_drc.rpt]
 set antenna_count [check_antennas -report_file $reports/post_route_antenna.rpt]
-set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 3}]
+set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 2}]
+set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
 if {$route_violations > 0} {
     puts "post_route: $route_violations router violations, so no antenna round follows"
 }
 while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violations == 0} {
     incr antenna_round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    set diode_nets [insert_antenna_diodes $reports/post_route_antenna.rpt adiode_p$antenna_round 0.1 $antenna_max]
+    check_placement -verbose
+    foreach net_name [dict keys $diode_nets] {
+        set wire [[$block findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     detailed_route {*}$route_args
     set route_violations [router_violations $reports/post_route_drc.rpt]
     set antenna_count [check_antennas -report_file $reports/post_route_antenna.rpt]
