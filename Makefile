@@ -292,3 +292,24 @@ clean-flow:
 
 -include eco/flight.mk
 -include flow/handoff.mk
+
+# ------------------------------------------------------------------------------
+# Antenna diode count
+# ------------------------------------------------------------------------------
+
+# The route stage's reading of a check_antennas report (flow/antenna.tcl), on an excerpt of run 022's
+# report, and on a copy with one ratio unreadable, which must stop it.
+.PHONY: antenna-count antenna-count-bad
+antenna-count:
+	@mkdir -p $(LOGS)
+	@ANTENNA_REPORT=tests/cases/antenna_sample.rpt $(OPENROAD_2) scripts/antenna_count.tcl | tee $(LOGS)/antenna_count.txt
+	@grep -q '^antenna-count: 3 pins, 3 diodes$$' $(LOGS)/antenna_count.txt || \
+	    { echo "antenna-count: the excerpt did not give 3 pins and 3 diodes"; exit 1; }
+
+antenna-count-bad:
+	@mkdir -p $(LOGS)
+	@if ANTENNA_REPORT=tests/cases/antenna_bad.rpt $(OPENROAD_2) scripts/antenna_count.tcl > $(LOGS)/antenna_count_bad.txt 2>&1; then \
+	    echo "antenna-count-bad: a report with an unreadable line passed"; exit 1; fi
+	@grep -q 'not read' $(LOGS)/antenna_count_bad.txt || \
+	    { echo "antenna-count-bad: the unread line was not named"; exit 1; }
+	@echo "antenna-count-bad: failed as expected"

@@ -41,6 +41,8 @@ step xcheck-bad make reset-xcheck-bad
 step place      make place
 step floorplan  make check-floorplan
 step bad-input  make check-floorplan-bad
+step antenna    make antenna-count
+step antenna-bad make antenna-count-bad
 step early      signoff run signoff/cdm.toml --early build/flow/3_place.odb --out build/signoff/ci-early
 
 # ------------------------------------------------------------------------------
