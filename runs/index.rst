@@ -80,6 +80,7 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 029    a26a19e         clock tree   +0.433     +0.000    +0.100       -         -        152,176     3,700,983
 029    a26a19e         groute       -3.356     -117.6    -0.016       0         -        -           -
 029    a26a19e         repaired     -0.339     -2.393    +0.011       0         -        152,947     3,716,437
+031    9f628a8         antenna      -2.009     -84.9     -            -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -153,3 +154,5 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
 - 028-rtl-timing.rst: the RTL changes for the peak unit's candidate stage, the lanes' accumulate controls
   and the scheduler's release multiplexers.
 - 029-head-to-global-route.rst: the present RTL, clock gate, clock tree and outline to global route.
+- 031-antenna-diodes.rst: antenna diodes by the rule's own count at the reported pins, legalized alone,
+  and their nets rerouted inside their guides, on a copy of run 022's route.
