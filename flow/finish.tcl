@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 read_physical
-read_db $build/5_3_post.odb
+read_db $build/5_route.odb
 
 # ------------------------------------------------------------------------------
 # Filler and supplies
