@@ -216,7 +216,34 @@ set route_args [list \
     -droute_end_iter $route_iters \
     -output_drc      $reports/flight_drc.rpt \
     -verbose         1]
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 on a pin of a net that the ECO never touched (run 030's
+# u_ring.status_copy_q[33] RESET_B, in every route after the route stage). That net's wire is taken
+# off as well and the route runs again, twice at most, as in the post-route stage.
+proc route_with_restarts {route_args log} {
+    global block
+    set attempt 0
+    while {[catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
+        incr attempt
+        set channel [open $log]
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {$attempt > 2 || ![llength $pins]} {
+            error "eco: detailed route stopped: $message"
+        }
+        foreach {line pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                puts "eco: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] taken off"
+            }
+        }
+    }
+    return $attempt
+}
+
+set route_restarts [route_with_restarts $route_args $reports/flight_droute.log]
 log_time droute
 
 # Rerouted long nets can break the antenna rule again, so diodes and another route follow, a bounded
@@ -236,7 +263,7 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds} {
             odb::dbWire_destroy $wire
         }
     }
-    detailed_route {*}$route_args
+    incr route_restarts [route_with_restarts $route_args $reports/flight_droute.log]
     set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
     log_time antenna$antenna_round
 }
@@ -244,8 +271,8 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds} {
 set channel [open $reports/flight_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-lappend figures [format "eco: router violations %d, antenna violations %d after %d rounds" \
-    $drc_count $antenna_count $antenna_round]
+lappend figures [format "eco: router violations %d, antenna violations %d after %d rounds, %d route restarts" \
+    $drc_count $antenna_count $antenna_round $route_restarts]
 
 # ------------------------------------------------------------------------------
 # Flight database
