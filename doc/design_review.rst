@@ -71,31 +71,30 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 6.061 ns and skew 2.607 ns at ss on run 022's extraction, from the  022,
-       former tree, whose legs the router lengthened. The tree of run 024 gives 2.986 to       024,
-       3.368 ns at ss after the clock tree and 3.847 ns on global-route parasitics.            029
-R10    Met. No congested gcell and a detailed route without violations.                        022
-R11    Open. 2 of 320 ``dout1`` nets over 27.56 fF (worst 28.44 fF).                           022
-R12    Open. Stages of 13.04 ns (peak unit), 12.67 ns (lanes) and 12.00 ns (scheduler) on      022,
-       run 022's extraction; the RTL of run 028 splits them, and the head reaches -0.339 ns    029
-       after the global-route stage.
-C1     Partly met. The global-route stage adds no diode (run 020: 10,841), and the detailed    022
-       route ends without violations; the 100 um square at the gap's mouth holds no diode
-       (run 020: 227), but its column x 1,650 um stands at up to 96% with the former tree's
-       clock cells. The antenna round after the route added 11,065 diodes and routed the
-       whole block again without converging in bounded time, so 1,139 nets stay open.
+R4     Open at ss. clk insertion 4.015 ns and skew 0.972 ns at ss on run 030's extraction;     030
+       tt (2.222 and 0.546 ns), ff (1.442 and 0.338 ns) and ring_clk at every corner meet.
+R10    Met. No congested gcell and a detailed route without violations.                        030
+R11    Met. The worst ``dout1`` net is 26.45 fF on the route's extraction (limit 27.56 fF).    030
+R12    Open. The peak unit and the lanes meet after routing (+1.261 and +0.404 ns); setup      030
+       misses by 1.131 ns at sign-off on the scheduler's insertion, through weak drivers of
+       long routed nets, and by 0.787 ns on the enable of ``u_cg_status``.
+C1     Partly met. No diode before the route; the route ends clean after 20 iterations, and    030,
+       two diode rounds of the rule's own count (7,011 diodes, against 11,065 in run 022)      031
+       end clean and leave 63 nets over the rule. The gap mouth's density was not measured
+       again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
-C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends, and    024
-       the gap-mouth square holds 7 clock buffers in place of 74. Not yet routed.
-C4     Open, as R4.                                                                            024
-C5     Port registers' arrival passes at sign-off; clock slew 262.5 ps at tt on 7 pins.        022
-C6     Calibrated wire values read the placed design at -2.192 ns against -1.921 ns routed;    027
-       not yet used by the flow.
-C7     RTL changes made (run 028); the post-route stage lost setup on rerouted nets.           028,
-                                                                                               026
-C8     Breakdown made; the gate ``u_cg_status`` is in the RTL, estimated 10.8%. Run 022        025,
-       (without it) gives 18.31%.                                                              022
+C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends. The    024
+       routed legs were not counted by gap.
+C4     Open at ss, as R4; met at tt and ff.                                                    030
+C5     Met. Port registers' arrival and the clock slew at registers pass at sign-off.          030
+C6     Open. The global-route stage reads -0.155 ns and the route -1.115 ns on the same        030
+       paths; calibrated wire values exist (run 027) but the flow does not use them.
+C7     Partly met. The RTL changes of run 028 took setup at sign-off from -2.072 to -1.131     030,
+       ns. The post-route stage (hold) and a trial that upsizes for setup left routes that      032
+       did not converge, so the final stage reads the route stage's database.
+C8     Met. Idle standard-cell power 9.14% (5.112 of 55.906 mW) with ``u_cg_status``; the      030
+       ungated tree is half of it (2.593 mW) and the ring_clk domain 1.434 mW.
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -118,10 +117,10 @@ C-R3    Table 9 counts the clock wires of the former tree; the      Medium    Op
         outer gaps that now take legs were three quarters full.               new tree.
 C-R4    Section 9 placed the peak unit in the central channel,      Medium    Section 9 states the placement and its reason.
         against section 9.1 and the placement.
-C-R5    Crossings and equivalence have not run with                 Medium    Open: they need a final database of this RTL.
+C-R5    Crossings and equivalence have not run with                 Medium    Closed: both pass on run 030's final database.
         ``config_core_q`` and ``status_hold_q`` on ``clk_status``.            The crossing reasons name the gate.
-C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: timed in the next clock-tree stage.
-        timed to the gate at the hub.
+C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.787 ns
+        timed to the gate at the hub.                                         at ss at run 030's sign-off.
 C-R7    Section 1 left out a26a19e; section 9 said the die is       Low       Both corrected.
         sized from the netlist.
 C-R8    Routed stage delays of run 028 were given as measured;      Low       Run 028 and 025 records state estimates and the

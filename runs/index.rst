@@ -80,7 +80,13 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 029    a26a19e         clock tree   +0.433     +0.000    +0.100       -         -        152,176     3,700,983
 029    a26a19e         groute       -3.356     -117.6    -0.016       0         -        -           -
 029    a26a19e         repaired     -0.339     -2.393    +0.011       0         -        152,947     3,716,437
+030    a26a19e         groute       -3.356     -117.6    -0.016       0         -        -           -
+030    a26a19e         repaired     -0.155     -0.476    -0.020       0         -        153,510     3,726,470
+030    a26a19e         droute       -1.115     -37.77    -0.050       -         0        160,521     3,744,015
+030    a26a19e         post-route   -1.322     -72.86    -0.146       -         200      160,622     3,745,025
+030    a26a19e         sign-off     -1.131     -38.98    -0.059       -         0        -           -
 031    9f628a8         antenna      -2.009     -84.9     -            -         0        -           -
+032    a26a19e         post-route   -          -         -            -         2,857    -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -154,5 +160,9 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
 - 028-rtl-timing.rst: the RTL changes for the peak unit's candidate stage, the lanes' accumulate controls
   and the scheduler's release multiplexers.
 - 029-head-to-global-route.rst: the present RTL, clock gate, clock tree and outline to global route.
+- 030-whole-pass.rst: the whole pass of the present RTL, flow and tree to sign-off, the post-route stage's
+  route that stopped at 200 violations, and the final stage on the route stage's database.
 - 031-antenna-diodes.rst: antenna diodes by the rule's own count at the reported pins, legalized alone,
   and their nets rerouted inside their guides, on a copy of run 022's route.
+- 032-post-route-sizing.rst: a post-route stage that upsizes for setup and repairs hold, with an
+  incremental global route, on run 030's route; stopped after ten iterations near 2,900 violations.
