@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# post_route.tcl       Timing repair on extracted parasitics, then reroute
+# post_route.tcl       Setup upsizing on extracted parasitics, then reroute
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -101,16 +101,24 @@ log_time snapshot
 # the whole extraction by global-route estimates.
 est::set_parasitics_src placement
 
-# Hold only. In run 026b the slew and setup repairs here resized drivers of long nets, whose new routes
-# detoured and took setup from -1.963 to -8.559 ns, while none of the 305 hold-buffer nets detoured. Slew,
-# capacitance and setup are repaired at global route with margins instead. A hold buffer that would
-# take a path's setup slack below zero is refused. Sign-off times hold on its own extraction, so the
-# margin stays that of the earlier stages (0.1 ns).
+# Setup by upsizing and pin swaps alone, so that every net keeps its pins and its global-route guides,
+# and the changed nets are routed again inside them with no global route, as the antenna rounds do. New
+# buffers would need new guides: with a global route after the repair the detailed route did not
+# converge, for hold buffers alone (run 030, 200 violations after 40 iterations) and with upsizing as
+# well (run 032). Hold is therefore not repaired here. The incremental start only sets up the global
+# router's callbacks, without which the first swapMaster crashed in GlobalRouter::addDirtyNet (run 032);
+# its end is never called, so no guide changes.
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+global_route -start_incremental
 set area_design [expr {[rsz::design_area] * 1e12}]
-set area_setup  $area_design
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
-set area_hold [expr {[rsz::design_area] * 1e12}]
-log_time repair_hold
+repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -repair_tns 100
+set area_setup [expr {[rsz::design_area] * 1e12}]
+set area_hold  $area_setup
+log_time repair_setup
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -182,17 +190,17 @@ foreach net [$block getNets] {
 puts [format "post_route: cells added %d, resized %d, removed %d, moved %d; wires taken off %d nets" \
     $added $resized $removed $moved $rerouted]
 
-# A plain global route gives guides to the nets without wires. It already counts every routed wire
-# against the gcell capacity, so the layer adjustments are set to zero here. With the global-route stage's
-# adjustments (met1 0.30, met2 0.10) the margin was taken twice, and nets along the north edge of the
-# north strip row were sent far around even where their own old route had been freed (run 026b).
-set_global_routing_layer_adjustment met1 0.0
-set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $reports/post_route_congestion.rpt
-log_time groute
+# Every net without a wire must still have its guides, since no global route follows.
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "post_route: [llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route
