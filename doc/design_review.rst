@@ -91,8 +91,10 @@ C5     Met. Port registers' arrival and the clock slew at registers pass at sign
 C6     Open. The global-route stage reads -0.155 ns and the route -1.115 ns on the same        030
        paths; calibrated wire values exist (run 027) but the flow does not use them.
 C7     Partly met. The RTL changes of run 028 took setup at sign-off from -2.072 to -1.131     030,
-       ns. The post-route stage (hold) and a trial that upsizes for setup left routes that      032
-       did not converge, so the final stage reads the route stage's database.
+       ns. The post-route stage (hold) and two that upsize for setup left routes that          032,
+       did not converge (run 033: a new session's router reads spacing violations on           033
+       the clock legs of the clean database), so the final stage reads the route stage's
+       database.
 C8     Met. Idle standard-cell power 9.14% (5.112 of 55.906 mW) with ``u_cg_status``; the      030
        ungated tree is half of it (2.593 mW) and the ring_clk domain 1.434 mW.
 =====  ======================================================================================  =======

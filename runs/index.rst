@@ -87,6 +87,9 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 030    a26a19e         sign-off     -1.131     -38.98    -0.059       -         0        -           -
 031    9f628a8         antenna      -2.009     -84.9     -            -         0        -           -
 032    a26a19e         post-route   -          -         -            -         2,857    -           -
+033    a26a19e         post-route   -          -         -            -         2,027    -           -
+033    a26a19e         droute       -          -         -            -         378      -           -
+034    a26a19e         flight ECO   -          -         -            -         24,166   -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -166,3 +169,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   and their nets rerouted inside their guides, on a copy of run 022's route.
 - 032-post-route-sizing.rst: a post-route stage that upsizes for setup and repairs hold, with an
   incremental global route, on run 030's route; stopped after ten iterations near 2,900 violations.
+- 033-post-route-in-guides.rst: the post-route stage's upsizing routed inside the old guides, and a
+  route of run 030's unchanged database in a new session, which reads 376 spacing violations on clock nets.
+- 034-flight-eco-on-030.rst: the flight ECO on run 030's final database; its route stopped near 24,000
+  violations.

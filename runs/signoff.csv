@@ -2,16 +2,16 @@ name,figure,value
 cdm,bench_idle_end_ns,284774
 cdm,bench_idle_start_ns,18132
 cdm,bench_window_cycles,257
-cdm,cell_area_um2,875697
+cdm,cell_area_um2,920378
 cdm,core_area_um2,7.29912e+06
 cdm,die_area_um2,7.41628e+06
-cdm,excepted_endpoints,2434
+cdm,excepted_endpoints,2496
 cdm,exceptions,9
-cdm,hold_slack_ns,-1.61658
+cdm,hold_slack_ns,-0.061883
 cdm,max_delays_ns,13.333
 cdm,period_ns,13.333
-cdm,power_mw,139.334
-cdm,setup_slack_ns,-2.07162
-cdm,synth_cells,81991
-cdm,timed_endpoints,40498
-cdm,wire_length_um,7.60552e+06
+cdm,power_mw,136.487
+cdm,setup_slack_ns,-1.13071
+cdm,synth_cells,83974
+cdm,timed_endpoints,41501
+cdm,wire_length_um,7.66406e+06

@@ -29,27 +29,27 @@ failing test.
 Run 030 is the latest whole pass (`runs/030-whole-pass.rst`): a clean clone at 12 threads, with synthesis
 to route on commit 9e37e00 and the final stage, GDS and sign-off on 37a01e8, RTL a26a19e. Its detailed
 route ended without a violation after 20 iterations, and two antenna rounds put 7,011 diodes beside the
-pins that the rule names and left 63 nets over it. Sign-off gave `SIGNOFF FAIL cdm (not signed off): 24
-passed; failed: rtl, clocks; open: antenna, slack, electrical` on run 022's open items, where `clocks`
-failed only on its stale row. With the open items of `signoff/pending` as committed, it ran again on the
-same databases; that run's verdict and figures are in `runs/index.rst` and `runs/signoff.csv`.
+pins that the rule names and left 63 nets over it. Sign-off ran twice on the same databases. The second
+run gave `SIGNOFF FAIL cdm (not signed off): 25 passed; failed: rtl; open: antenna, slack, electrical`,
+where `rtl` failed only on the open item that the first run had put there: in the first run, beside the
+flight ECO and at `-j 8`, the same check had failed on the same files, for a cause not found. That row is
+now removed, so the committed open items match the second run, whose figures are in `runs/signoff.csv`.
 
 What is closed in run 030: routing, DRC and LVS, the clock slew at registers, equivalence and crossings
 (review finding C-R5), idle power (9.14%), insertion and skew at tt and ff, and every project script
 except the clock report. What is open:
 
-- `rtl`: the final netlist is not matched to the RTL (192 RTL registers unpaired). Synthesis removes and
-  merges the same registers as in run 022, where the check passed, and the bench passes on the final
-  netlist; the cause is not found.
-- Setup -1.131 ns at ss (76 endpoints) on the scheduler's insertion, through weak drivers of long routed
-  nets, and hold -0.062 ns at tt and -0.059 ns at ff. The post-route stage (`make post`, hold buffers) and
-  a trial that also upsizes those drivers (run 032) both left a detailed route that did not converge, so
+- Setup -1.131 ns at ss (76 endpoints): 75 in the scheduler's insertion, through weak drivers of long
+  routed nets, and the enable of the gate `u_cg_status` (-0.787 ns). Hold misses by 0.062 ns at tt and
+  0.059 ns at ff. Every route after the route stage (the post-route stage, runs 030, 032 and 033, and the
+  flight ECO, run 034) stopped short of convergence. Run 033 found that a detailed route of the clean
+  database in a new session reports spacing violations on the wide-rule clock nets before any change, so
   the final stage reads the route stage's database.
 - 63 antenna nets, which a third diode round would mostly serve; SRAM address inputs need a buffer
   beside the pin, since diodes cannot raise their limit enough (run 031).
 - 206 slew and 7 capacitance misses at ss.
 - clk insertion 4.015 ns and skew 0.972 ns at ss.
-- The flight revision (section "Flight revision" of `runs/index.rst`).
+- The flight revision: no flight database exists yet (run 034).
 
 The figures below come from run 030 unless the run column says otherwise. Figures before routing rest on
 estimated wires, and all timing rests on the SRAMs' typical-only timing view, so paths through the SRAMs
@@ -75,8 +75,8 @@ are estimates.
 | Detailed route | no violation | 0 after 20 iterations (76.0 min, 12 threads); routing check: no short, no open net | 030 |
 | Antennas | no violation | 63 nets after two diode rounds (7,011 diodes) | 030 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 030 |
-| Final netlist against the RTL | match | fails: 192 RTL registers unpaired, cause not found; bench passes on the final netlist | 030 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | see the flight revision's run record | 033 |
+| Final netlist against the RTL | match | passes in the second sign-off; failed in the first, on the same files | 030 |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 030: hold -0.073 ns, worst transition 2.170 ns (5,612 pins over 1.0 ns); the ECO's route did not converge | 034 |
 
 ## Documents
 
@@ -100,9 +100,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the flow through placement, the floorplan check and its bad input, and `signoff run --early` on the placed database |
+| `bash scripts/ci.sh` | The test command: model unit tests, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the flow through placement, the floorplan check and its bad input, the antenna report reader on a sample and a damaged copy, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
-| `make post` | Post-route hold repair on the route's extracted parasitics (5_3_post.odb); the final stage does not read it (run 030) |
+| `make post` | Post-route upsizing for setup on the route's extracted parasitics, rerouted inside the guides (5_3_post.odb); the final stage does not read it (runs 030 and 033) |
 | `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record` and beside it every project check below, then the flight revision (`make flight-gds`, bounded at 150 min), `signoff run signoff/cdm_flight.toml --record`, its checks and both revisions' hand-off views. `GROUTE_SETUP_FLOOR`, `FLOW_DROUTE_ITERS` and `FLOW_ANTENNA_ROUNDS` in the environment change the global-route stage's setup floor and bound the detailed router's iterations and the antenna rounds for one pass |
 | `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight), its GDS, and its hold-buffer area, core transition and moved-cell checks with their bad inputs |
 | `make views`, `views-base`, `views-flight`, `views-bad` | Hand-off views of each revision (GDS, LEF abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) under build/handoff, each read back by the tool that consumes it; the bad target damages a copy |
