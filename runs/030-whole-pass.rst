@@ -134,6 +134,7 @@ idle-breakdown      pass    ungated tree 2.593 mW, ring_clk domain 1.434 mW, ung
 utilization         pass    45.3% at the floorplan, 51.3% final
 scan-shift          pass    9,676 flops on 8 chains
 reset-xcheck        pass    RTL and synthesised netlist
+views-base          pass    12 hand-off views written and read back, 9 minutes
 ==================  ======  =====================================================================
 
 Every damaged-input variant failed as it must. The first scan-shift run failed in one second because

@@ -51,6 +51,9 @@ except the clock report. What is open:
 - clk insertion 4.015 ns and skew 0.972 ns at ss.
 - The flight revision: no flight database exists yet (run 034).
 
+`make views-base` wrote the base revision's twelve hand-off views from run 030's final database and read
+each back (`check_views: build/handoff/base, 12 views, PASS`, 9 minutes). They carry the open items above.
+
 The figures below come from run 030 unless the run column says otherwise. Figures before routing rest on
 estimated wires, and all timing rests on the SRAMs' typical-only timing view, so paths through the SRAMs
 are estimates.
