@@ -42,7 +42,12 @@ The most are on ``clk_intake_tap40_r0_net`` (25), ``clk_intake_tap50_net`` (22) 
 (22), the legs that carry the 0.6 um ``clock_trunk`` rule on met3. With the rule taken off all 187 nets
 that carry it, the count was the same (378). At the marker of ``clk_sched_tap7_net`` near (1084.3, 713.5)
 um, the database holds three 0.6 um met3 segments that meet in jogs of 0.23 and 0.17 um, between
-(1084.22, 712.98) and (1084.45, 713.66) um. The route stage ended these nets with no violation in its
+(1084.22, 712.98) and (1084.45, 713.66) um, where the net reaches down to one of its antenna diodes.
+
+The route stage's antenna rounds put 2,732 of their 7,011 diodes on 137 of the 187 nets with the wide
+rule, whose wires they then took off and routed again. Of the 70 nets with markers, 67 carry the rule and
+59 of those have diodes. The wide-rule clock legs, and the diodes on them, are therefore where a new
+session's router disagrees with the one that routed them, though 8 marked legs have no diode. The route stage ended these nets with no violation in its
 own session, and sign-off's DRC deck passes the GDS, so the violations are the router's reading of the
 written database in a new session. Every later route of this database therefore starts from them: the
 post-route stage (runs 030, 032 and 033) and the flight ECO (run 034).
