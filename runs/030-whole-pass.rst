@@ -13,8 +13,9 @@ clock tree repeat run 029 exactly (83,984 cells, setup +0.433 ns and hold +0.100
 
 The stages ran on these commits: synthesis to route on 9e37e00, the post-route stage on 58e3492, and
 the final stage, GDS and sign-off on 37a01e8, where the final stage reads the route stage's database.
-The commits in between change only documents, CI and the post-route and final stages. Sign-off ran twice
-on the same databases: first on the open items of run 022, then on open items rewritten from the first.
+The commits in between change only documents, CI and the post-route and final stages. Sign-off ran three
+times on the same databases: first on the open items of run 022, then twice on open items rewritten from
+the first.
 
 1 Global route and route
 ========================
@@ -106,17 +107,21 @@ dates and the stage stamps are those of the first), and there ``rtl`` passed all
 
     note: not a full proof: 78 of 30254 compare points rest on 20000 random cycles
 
-The two runs differ in cores (``-j 8`` and ``-j 4``) and in load: the first ran beside the flight ECO at
-10 threads and the project checks. Why the same check on the same files gave two verdicts was not found.
-The second run's verdict was:
+Its verdict was ``SIGNOFF FAIL cdm (not signed off): 25 passed; failed: rtl; open: antenna, slack,
+electrical``, where ``rtl`` failed only on the row that the first run's failure had put on the open
+items. The third sign-off (``-j 6``, beside a route at 10 threads) ran on the same databases once more, with
+that row removed, and ``rtl`` failed again, with the same list of points as the first:
 
 ::
 
     SIGNOFF FAIL cdm (not signed off): 25 passed; failed: rtl; open: antenna, slack, electrical;
     not applicable: frozen, rebuilt, levels, faults, record
 
-where ``rtl`` failed only on the row that the first run's failure had put on the open items. That row is
-removed, and ``runs/signoff.csv`` holds the second run's figures.
+The command therefore gives different verdicts for ``rtl`` on the same netlists and RTL, and the item
+stays open as a fault of the command (``tool:`` on the open items). What stands in is what passed in all
+three runs: ``equiv`` (final netlist against the synthesised one) and the testbench on the final netlist
+(``gatesim``), with the project's scan shift through the final netlist and four-state reset check on the
+synthesised one. The recorded figures of the three runs are the same, and ``runs/signoff.csv`` holds the second run's.
 
 4 Project checks
 ================

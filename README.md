@@ -29,16 +29,19 @@ failing test.
 Run 030 is the latest whole pass (`runs/030-whole-pass.rst`): a clean clone at 12 threads, with synthesis
 to route on commit 9e37e00 and the final stage, GDS and sign-off on 37a01e8, RTL a26a19e. Its detailed
 route ended without a violation after 20 iterations, and two antenna rounds put 7,011 diodes beside the
-pins that the rule names and left 63 nets over it. Sign-off ran twice on the same databases. The second
-run gave `SIGNOFF FAIL cdm (not signed off): 25 passed; failed: rtl; open: antenna, slack, electrical`,
-where `rtl` failed only on the open item that the first run had put there: in the first run, beside the
-flight ECO and at `-j 8`, the same check had failed on the same files, for a cause not found. That row is
-now removed, so the committed open items match the second run, whose figures are in `runs/signoff.csv`.
+pins that the rule names and left 63 nets over it. Sign-off ran three times on the same databases. The
+third gave `SIGNOFF FAIL cdm (not signed off): 25 passed; failed: rtl; open: antenna, slack, electrical`.
+The `rtl` check failed in the first and third runs and passed in the second, on the same netlists and RTL,
+so it stands on the open items as a fault of the command (`tool:`). In its place stand `equiv` and the
+testbench on the final netlist (`gatesim`), which passed in all three runs, with the project's scan-shift
+and reset checks on the netlists. `runs/signoff.csv` holds the second run's figures, which the others
+repeat.
 
 What is closed in run 030: routing, DRC and LVS, the clock slew at registers, equivalence and crossings
 (review finding C-R5), idle power (9.14%), insertion and skew at tt and ff, and every project script
 except the clock report. What is open:
 
+- `rtl` (final netlist against the RTL): different verdicts on the same files (`tool:`).
 - Setup -1.131 ns at ss (76 endpoints): 75 in the scheduler's insertion, through weak drivers of long
   routed nets, and the enable of the gate `u_cg_status` (-0.787 ns). Hold misses by 0.062 ns at tt and
   0.059 ns at ff. Every route after the route stage (the post-route stage, runs 030, 032 and 033, and the
@@ -78,7 +81,7 @@ are estimates.
 | Detailed route | no violation | 0 after 20 iterations (76.0 min, 12 threads); routing check: no short, no open net | 030 |
 | Antennas | no violation | 63 nets after two diode rounds (7,011 diodes) | 030 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 030 |
-| Final netlist against the RTL | match | passes in the second sign-off; failed in the first, on the same files | 030 |
+| Final netlist against the RTL | match | failed in the first and third sign-off, passed in the second, on the same files (`tool:`); equiv and the testbench on the final netlist pass | 030 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 030: hold -0.073 ns, worst transition 2.170 ns (5,612 pins over 1.0 ns); the ECO's route did not converge | 034 |
 
 ## Documents
