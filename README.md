@@ -121,9 +121,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 18 minutes for commit df3155a beside a flow run,
-most of it the placement and the mutants. Run 022 took 16 minutes to the clock tree, 16 for the
-global-route stage, 76.5 for detailed routing, 8 for the finish and GDS, and 40 for the sign-off command,
-at 12 threads.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 20 minutes for commit 4e9c220 on a clean clone
+beside a route at 10 threads, most of it the placement and the mutants. Run 030 took 12 minutes for the
+global-route stage, 147 for the route stage (76 of them the first detailed route and 49 the two antenna
+rounds) and 1 for the finish and GDS, at 12 threads, and 44 to 51 for the sign-off command at `-j 4` to `-j 8`.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
