@@ -46,8 +46,16 @@ um, the database holds three 0.6 um met3 segments that meet in jogs of 0.23 and 
 
 The route stage's antenna rounds put 2,732 of their 7,011 diodes on 137 of the 187 nets with the wide
 rule, whose wires they then took off and routed again. Of the 70 nets with markers, 67 carry the rule and
-59 of those have diodes. The wide-rule clock legs, and the diodes on them, are therefore where a new
-session's router disagrees with the one that routed them, though 8 marked legs have no diode. The route stage ended these nets with no violation in its
+59 of those have diodes.
+
+To separate the diodes from the legs, the route stage ran again on run 030's global-route database with
+no antenna round (``FLOW_ANTENNA_ROUNDS=0``, 10 threads, run 035). Its detailed route repeated run 030's
+exactly (136,723 to 0 violations in 20 iterations, 98.9 min beside other work), with 990 nets over the
+antenna rule, setup -0.979 ns and hold -0.033 ns on its extraction. One iteration of the router on that
+database in a new session stopped with DRT-1231 on the same RESET_B pin and then reported 246 markers, 245
+of them met3 spacing on clock nets (55 nets, the most on ``clk_status_tap4_net``). The markers therefore
+come from the wide-rule clock legs as the first route leaves them, and the diode rounds add to them
+(378 against 246) without causing them. The route stage ended these nets with no violation in its
 own session, and sign-off's DRC deck passes the GDS, so the violations are the router's reading of the
 written database in a new session. Every later route of this database therefore starts from them: the
 post-route stage (runs 030, 032 and 033) and the flight ECO (run 034).
@@ -55,6 +63,6 @@ post-route stage (runs 030, 032 and 033) and the flight ECO (run 034).
 3 Not run
 =========
 
-No database was written and no timing was measured after the route. Why a new session reads the wide
-clock wires as spacing violations, and why RESET_B of ``u_ring.status_copy_q[33]`` has no access point
+No database of the post-route stage was written and no timing was measured after its route. Why a new
+session reads the wide clock wires as spacing violations, and why RESET_B of ``u_ring.status_copy_q[33]`` has no access point
 there, were not found. The final stage reads the route stage's database.

@@ -90,6 +90,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 033    a26a19e         post-route   -          -         -            -         2,027    -           -
 033    a26a19e         droute       -          -         -            -         378      -           -
 034    a26a19e         flight ECO   -          -         -            -         24,166   -           -
+035    a26a19e         droute       -0.979     -         -0.033       -         0        -           -
+035    a26a19e         droute       -          -         -            -         246      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -171,5 +173,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   incremental global route, on run 030's route; stopped after ten iterations near 2,900 violations.
 - 033-post-route-in-guides.rst: the post-route stage's upsizing routed inside the old guides, and a
   route of run 030's unchanged database in a new session, which reads 376 spacing violations on clock nets.
+- 033-post-route-in-guides.rst also holds run 035: run 030's route stage without antenna rounds, and a
+  route of its database in a new session (246 markers on the clock legs).
 - 034-flight-eco-on-030.rst: the flight ECO on run 030's final database; its route stopped near 24,000
   violations.

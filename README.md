@@ -46,8 +46,8 @@ except the clock report. What is open:
   routed nets, and the enable of the gate `u_cg_status` (-0.787 ns). Hold misses by 0.062 ns at tt and
   0.059 ns at ff. Every route after the route stage (the post-route stage, runs 030, 032 and 033, and the
   flight ECO, run 034) stopped short of convergence. Run 033 found that a detailed route of the clean
-  database in a new session reports spacing violations on the wide-rule clock nets before any change, so
-  the final stage reads the route stage's database.
+  database in a new session reports spacing violations on the wide-rule clock legs before any change,
+  with or without the antenna diodes (run 035), so the final stage reads the route stage's database.
 - 63 antenna nets, which a third diode round would mostly serve; SRAM address inputs need a buffer
   beside the pin, since diodes cannot raise their limit enough (run 031).
 - 206 slew and 7 capacitance misses at ss.
