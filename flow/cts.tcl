@@ -25,9 +25,12 @@ set max_sinks   160
 
 # A clkbuf_16 stage costs about 0.45 ns at ss, and 900 um legs made the farthest taps eight stages
 # deep, 3.76 ns (run 020). On met3 and met4 a 2,400 um leg adds only about 0.1 ns of wire, so most taps
-# are one leg from the hub. The legs run at double width, which halves their resistance, and the wider
-# met4 wire still fits one 0.92 um track, so the legs through the strip gaps take no extra tracks.
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6}
+# are one leg from the hub. The legs run at double width on met4, which halves their resistance there,
+# and the wider met4 wire still fits one 0.92 um track, so the legs through the strip gaps take no extra
+# tracks. On met3 they keep the default width: a 0.6 um wire does not fit the 0.68 um met3 pitch, and a
+# router in a later session read 376 met3 spacing markers on the wide legs of a route that its own
+# session had left clean (runs 033 and 035), so that no route after the route stage converged.
+create_ndr -name clock_trunk -width {met3 0.3 met4 0.6}
 set ndr_min_length 200.0
 
 # ------------------------------------------------------------------------------
