@@ -52,7 +52,7 @@ $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/final:     $(FLOW)/5_route.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_3_post.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # The placement mode is an input of the stage too.
@@ -112,10 +112,9 @@ $(FLOW)/5_1_grt.odb: $(STAMPS)/groute
 $(FLOW)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
 
-# Post-route hold repair on extracted parasitics. The final stage does not read it: with slew and setup
-# repair the nets that it routed again detoured and setup fell (runs 026 and 026b), and with hold repair
-# alone the detailed route after its full global route stopped at 200 violations (148 spacing, 52
-# shorts) and hold at ff went from -0.050 to -0.146 ns (run 030).
+# Post-route repair of slew, capacitance, setup and hold on extracted parasitics, with an incremental
+# route of the changed nets. The final stage reads its database when that route ended without a
+# violation, and the route stage's otherwise (flow/finish.tcl).
 $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(STAMPS)/post
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
 

@@ -6,7 +6,25 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 read_physical
-read_db $build/5_route.odb
+
+# The post-route stage's database is taken when its detailed route ended without a violation, and the
+# route stage's otherwise; the choice is printed and the stage's summary names it.
+set source $build/5_route.odb
+set summary $reports/post_route_summary.txt
+if {![file exists $summary] || ![file exists $build/5_3_post.odb]} {
+    error "final: the post-route stage's database or summary is missing"
+}
+set channel [open $summary]
+set text [read $channel]
+close $channel
+if {![regexp -line {^router violations\s+(\d+)$} $text line post_violations]} {
+    error "final: no router violation count in $summary"
+}
+if {$post_violations == 0} {
+    set source $build/5_3_post.odb
+}
+puts "final: post-route stage left $post_violations router violations, so the final stage reads [file tail $source]"
+read_db $source
 
 # ------------------------------------------------------------------------------
 # Filler and supplies

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# post_route.tcl       Setup upsizing on extracted parasitics, then reroute
+# post_route.tcl       Slew, setup and hold repair on extracted parasitics, then reroute
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -101,24 +101,48 @@ log_time snapshot
 # the whole extraction by global-route estimates.
 est::set_parasitics_src placement
 
-# Setup by upsizing and pin swaps alone, so that every net keeps its pins and its global-route guides,
-# and the changed nets are routed again inside them with no global route, as the antenna rounds do. New
-# buffers would need new guides: with a global route after the repair the detailed route did not
-# converge, for hold buffers alone (run 030, 200 violations after 40 iterations) and with upsizing as
-# well (run 032). Hold is therefore not repaired here. The incremental start only sets up the global
-# router's callbacks, without which the first swapMaster crashed in GlobalRouter::addDirtyNet (run 032);
-# its end is never called, so no guide changes.
+# The clock tree's nets and drivers are held, so that the repairs leave the tree as it was built.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![string match *clkp* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+}
+puts "post_route: [llength $held] clock nets and drivers held"
+
+# Slew and capacitance, setup, then hold, in the recipe of the flight ECO
+# (eco/flight.tcl): an incremental global route gives the new and changed nets their guides, and only
+# the nets of new, resized or moved cells are routed again. Before run 036 every route after the route
+# stage stopped short of convergence, because a new session's router read spacing markers on the wide
+# met3 clock legs (runs 033 and 035), which the clock tree no longer draws. The resizer times the nets
+# that it changes with no wire, so slew and capacitance take a 10% margin and setup 0.1 ns. Setup may
+# buffer: upsizing alone left 54 endpoints at -0.194 ns against the margin on run 030's route (trial in
+# run 036's record). Hold, which sign-off missed by up to 62 ps at tt and 59 ps at ff (run 030), takes
+# 0.05 ns at ff.
 set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 set area_design [expr {[rsz::design_area] * 1e12}]
-repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -repair_tns 100
+log_time repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 set area_setup [expr {[rsz::design_area] * 1e12}]
-set area_hold  $area_setup
 log_time repair_setup
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
+set area_hold [expr {[rsz::design_area] * 1e12}]
+log_time repair_hold
+foreach object $held {
+    $object setDoNotTouch 0
+}
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -170,7 +194,7 @@ foreach inst [$block getInsts] {
 
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set pins [net_pins $net]
     set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
@@ -190,7 +214,11 @@ foreach net [$block getNets] {
 puts [format "post_route: cells added %d, resized %d, removed %d, moved %d; wires taken off %d nets" \
     $added $resized $removed $moved $rerouted]
 
-# Every net without a wire must still have its guides, since no global route follows.
+# The incremental global route ends here and writes guides for the nets that the repairs changed.
+global_route -end_incremental -allow_congestion -congestion_iterations 2
+log_time groute
+
+# Every net without a wire must have guides before the detailed route.
 set unguided {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
