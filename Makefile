@@ -52,7 +52,8 @@ $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_3_post.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # The placement mode is an input of the stage too.
@@ -67,7 +68,7 @@ $(STAMPS)/place.mode: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: macro-views synth synth-units floorplan place cts groute route post final gds check-floorplan check-floorplan-bad ci clean-flow
+.PHONY: macro-views synth synth-units floorplan place cts groute route post post-clean final gds check-floorplan check-floorplan-bad ci clean-flow
 
 macro-views: $(VIEWS)
 synth:     $(FLOW)/1_synth.v
@@ -77,6 +78,7 @@ cts:       $(FLOW)/4_cts.odb
 groute:    $(FLOW)/5_1_grt.odb
 route:     $(FLOW)/5_route.odb
 post:      $(FLOW)/5_3_post.odb
+post-clean: $(FLOW)/5_4_clean.odb
 final:     $(FLOW)/6_final.odb
 gds:       $(FLOW)/6_final.gds
 
@@ -113,10 +115,14 @@ $(FLOW)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
 
 # Post-route repair of slew, capacitance, setup and hold on extracted parasitics, with an incremental
-# route of the changed nets. The final stage reads its database when that route ended without a
+# route of the changed nets, then a second route of its database in a new session with the antenna
+# rounds (flow/post_clean.tcl). The final stage reads that database when its route ended without a
 # violation, and the route stage's otherwise (flow/finish.tcl).
 $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(STAMPS)/post
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
+
+$(FLOW)/5_4_clean.odb $(FLOW)/5_4_clean_max.spef $(FLOW)/5_4_clean_min.spef &: $(STAMPS)/clean
+	$(OPENROAD) -log $(LOGS)/5_4_clean.log flow/post_clean.tcl
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(STAMPS)/final
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl

@@ -7,12 +7,12 @@ set_thread_count $threads
 
 read_physical
 
-# The post-route stage's database is taken when its detailed route ended without a violation, and the
-# route stage's otherwise; the choice is printed and the stage's summary names it.
+# The database of the second route of the post-route changes (post_clean.tcl) is taken when that route
+# ended without a violation, and the route stage's otherwise; the choice is printed.
 set source $build/5_route.odb
-set summary $reports/post_route_summary.txt
-if {![file exists $summary] || ![file exists $build/5_3_post.odb]} {
-    error "final: the post-route stage's database or summary is missing"
+set summary $reports/post_clean_summary.txt
+if {![file exists $summary] || ![file exists $build/5_4_clean.odb]} {
+    error "final: the post-route database or its summary is missing"
 }
 set channel [open $summary]
 set text [read $channel]
@@ -21,9 +21,9 @@ if {![regexp -line {^router violations\s+(\d+)$} $text line post_violations]} {
     error "final: no router violation count in $summary"
 }
 if {$post_violations == 0} {
-    set source $build/5_3_post.odb
+    set source $build/5_4_clean.odb
 }
-puts "final: post-route stage left $post_violations router violations, so the final stage reads [file tail $source]"
+puts "final: the post-route changes left $post_violations router violations, so the final stage reads [file tail $source]"
 read_db $source
 
 # ------------------------------------------------------------------------------
