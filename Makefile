@@ -52,7 +52,7 @@ $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
@@ -121,7 +121,7 @@ $(FLOW)/5_route.odb: $(STAMPS)/route
 $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(STAMPS)/post
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
 
-$(FLOW)/5_4_clean.odb $(FLOW)/5_4_clean_max.spef $(FLOW)/5_4_clean_min.spef &: $(STAMPS)/clean
+$(FLOW)/5_4_clean.odb: $(STAMPS)/clean
 	$(OPENROAD) -log $(LOGS)/5_4_clean.log flow/post_clean.tcl
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(STAMPS)/final

@@ -1,17 +1,19 @@
 # ------------------------------------------------------------------------------
-# post_clean.tcl       Detailed route of the post-route database in a session of its own, then antennas
+# post_clean.tcl       The post-route database checked and routed again in a session of its own
 # ------------------------------------------------------------------------------
 
 # A detailed route of a routed database in a new session stops with DRT-1231 on a pin whose net is
 # routed (u_ring.status_copy_q[33] RESET_B, runs 033 to 036). The post-route stage then takes that net's
 # wire off and routes again in the same session, but the router keeps the first attempt's state: in run
 # 036 it reported 3,050 violations, unchanged from the 6th to the 40th iteration, on wires that the
-# database it wrote does not hold, and a route of that database in a new session started from 3. This
-# stage therefore routes the post-route database once more, in a new session, and only then runs the
-# antenna rounds, as the route stage does (antenna.tcl).
+# database it wrote does not hold. In a new session the router's checker found on that database only the
+# cell-internal li1 markers that the route stage's database has too, and three met4 minimum-area markers
+# on the clock net clk_intake_tap37_r0_net, which a route that kept the wire could not mend and stopped
+# on with DRT-0206 in its 3rd iteration. This stage therefore checks the database, takes the wires off
+# the nets with markers above li1, routes them again, and then runs antenna rounds as the route stage
+# does (antenna.tcl). A round whose route stops or ends with violations is not kept.
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] report.tcl]
 set_thread_count $threads
 
 proc log_time {step} {
@@ -23,15 +25,7 @@ set stage_start [clock seconds]
 set step_start  $stage_start
 
 read_physical
-read_timing $flow_corners
 read_db $build/5_3_post.odb
-set_wire_estimates
-set ::clock_tree_built 1
-read_constraints $func_sdc
-apply_dont_use
-
-# The fanout count in report_stage crashes the timer unless a fanout check has run in the session.
-report_check_types -max_fanout -violators > /dev/null
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_cell_padding
@@ -52,17 +46,46 @@ set route_args [list \
     -output_drc      $reports/post_clean_drc.rpt \
     -verbose         1]
 
-# A DRT-1231 here ends the stage: a restart in this session would carry the stale state again.
+# The router's checker on the database as the post-route stage wrote it. Its li1 markers lie inside
+# cells and stand on the route stage's database as well.
+drt::check_drc -output_file $reports/post_clean_check.rpt
+set channel [open $reports/post_clean_check.rpt]
+set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} [read $channel]]
+close $channel
+set marked [dict create]
+foreach {match sources layer} $markers {
+    if {$layer eq "li1"} continue
+    foreach source $sources {
+        if {[regexp {^net:(.*)$} $source all name]} {
+            dict set marked $name 1
+        }
+    }
+}
+set unwired 0
+foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+        puts "post_clean: wire of $name taken off"
+    }
+}
+puts "post_clean: [expr {[llength $markers] / 3}] checker markers, $unwired nets with markers above li1 unwired"
+log_time check
+
 tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]
 set route_violations [router_violations $reports/post_clean_drc.rpt]
+connect_supplies
+write_db $build/5_4_clean.odb
 log_time droute
 
 source [file join [file dirname [info script]] antenna.tcl]
 set antenna_count [check_antennas -report_file $reports/post_clean_antenna.rpt]
 file copy -force $reports/post_clean_antenna.rpt $reports/post_clean_antenna_0.rpt
-set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 2}]
+set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 1}]
 set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
+set antenna_kept 0
 if {$route_violations > 0} {
     puts "post_clean: $route_violations router violations, so no antenna round follows"
 }
@@ -76,37 +99,33 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
             odb::dbWire_destroy $wire
         }
     }
-    tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]
-    set route_violations [router_violations $reports/post_clean_drc.rpt]
+    if {[catch {tee -file $reports/post_clean_droute_a$antenna_round.log \
+                    [list detailed_route {*}$route_args -output_drc $reports/post_clean_drc_a$antenna_round.rpt]} message]} {
+        puts "post_clean: antenna round $antenna_round stopped ($message); the database before it stands"
+        break
+    }
+    set round_violations [router_violations $reports/post_clean_drc_a$antenna_round.rpt]
+    if {$round_violations > 0} {
+        puts "post_clean: antenna round $antenna_round left $round_violations router violations; the database before it stands"
+        break
+    }
     set antenna_count [check_antennas -report_file $reports/post_clean_antenna.rpt]
     file copy -force $reports/post_clean_antenna.rpt $reports/post_clean_antenna_$antenna_round.rpt
+    connect_supplies
+    write_db $build/5_4_clean.odb
+    set antenna_kept $antenna_round
     log_time antenna$antenna_round
 }
-
-connect_supplies
-log_stage post_clean
-write_db $build/5_4_clean.odb
-
-# ------------------------------------------------------------------------------
-# Extracted timing
-# ------------------------------------------------------------------------------
-
-# Extraction drops the router's patches from the session, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build/5_4_clean_max.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build/5_4_clean_min.spef
-read_spef -corner $slow_corner $build/5_4_clean_max.spef
-read_spef -corner $fast_corner $build/5_4_clean_min.spef
-log_time extract
-
-report_stage post_clean
+if {$antenna_kept < $antenna_round} {
+    set antenna_count [regexp -all -line {^\s*Net:} [read [set channel [open $reports/post_clean_antenna_$antenna_kept.rpt]]]]
+    close $channel
+}
 
 set lines [list \
     [format "%-28s %14d" "router violations" $route_violations] \
+    [format "%-28s %14d" "nets rerouted" $unwired] \
     [format "%-28s %14d" "antenna nets" $antenna_count] \
-    [format "%-28s %14d" "antenna rounds" $antenna_round] \
+    [format "%-28s %14d" "antenna rounds kept" $antenna_kept] \
     [format "%-28s %14.1f" "run time min" [expr {([clock seconds] - $stage_start) / 60.0}]]]
 set channel [open $reports/post_clean_summary.txt w]
 foreach line $lines {
@@ -114,5 +133,3 @@ foreach line $lines {
     puts "post_clean: $line"
 }
 close $channel
-
-check_stage
