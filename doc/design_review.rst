@@ -71,32 +71,32 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open at ss. clk insertion 4.015 ns and skew 0.972 ns at ss on run 030's extraction;     030
-       tt (2.222 and 0.546 ns), ff (1.442 and 0.338 ns) and ring_clk at every corner meet.
-R10    Met. No congested gcell and a detailed route without violations.                        030
-R11    Met. The worst ``dout1`` net is 26.45 fF on the route's extraction (limit 27.56 fF).    030
-R12    Open. The peak unit and the lanes meet after routing (+1.261 and +0.404 ns); setup      030
-       misses by 1.131 ns at sign-off on the scheduler's insertion, through weak drivers of
-       long routed nets, and by 0.787 ns on the enable of ``u_cg_status``.
-C1     Partly met. No diode before the route; the route ends clean after 20 iterations, and    030,
-       two diode rounds of the rule's own count (7,011 diodes, against 11,065 in run 022)      031
-       end clean and leave 63 nets over the rule. The gap mouth's density was not measured
-       again.
+R4     Open. clk insertion 4.630 ns and skew 1.524 ns at ss, skew 0.882 ns at tt, on run 036's  036
+       extraction, with antenna diodes on the clock legs; ff and ring_clk at every corner
+       meet. Run 030 had 4.015 and 0.972 ns at ss and met tt.
+R10    Met. No congested gcell, and every detailed route of the pass ends without violation.   036
+R11    Met. The worst ``dout1`` net is 27.21 fF on the route's extraction (limit 27.56 fF).    036
+R12    Open. Setup misses by 0.605 ns at sign-off (22 endpoints), led by the enable of         036
+       ``u_cg_status``; the scheduler's insertion, which led at -1.131 ns in run 030, was
+       repaired after the route.
+C1     Partly met. No diode before the route; the route ends clean after 14 iterations, and    036
+       three diode rounds of the rule's own count end clean and leave 30 nets over the rule.
+       The diodes must stay off the clock nets (R4). The gap mouth's density was not
+       measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
 C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends. The    024
        routed legs were not counted by gap.
-C4     Open at ss, as R4; met at tt and ff.                                                    030
-C5     Met. Port registers' arrival and the clock slew at registers pass at sign-off.          030
-C6     Open. The global-route stage reads -0.155 ns and the route -1.115 ns on the same        030
+C4     Open at ss and at tt (skew), as R4; met at ff.                                          036
+C5     Open again. The clock slew at registers passes; the port registers' arrival spreads     036
+       0.556 ns from the mean at ss (limit 0.5 ns, 46 of 209), where run 030 passed.
+C6     Open. The global-route stage reads -0.235 ns and the route -0.790 ns on the same        036
        paths; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Partly met. The RTL changes of run 028 took setup at sign-off from -2.072 to -1.131     030,
-       ns. The post-route stage (hold) and two that upsize for setup left routes that          032,
-       did not converge (run 033: a new session's router reads spacing violations on           033
-       the clock legs of the clean database), so the final stage reads the route stage's
-       database.
-C8     Met. Idle standard-cell power 9.14% (5.112 of 55.906 mW) with ``u_cg_status``; the      030
-       ungated tree is half of it (2.593 mW) and the ring_clk domain 1.434 mW.
+C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           036
+       parasitics took setup at sign-off from -2.072 (run 022) through -1.131 (run 030) to
+       -0.605 ns.
+C8     Met. Idle standard-cell power 9.28% (5.249 of 56.558 mW); the ungated tree is half of   036
+       it (2.701 mW) and the ring_clk domain 1.459 mW.
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -121,15 +121,15 @@ C-R4    Section 9 placed the peak unit in the central channel,      Medium    Se
         against section 9.1 and the placement.
 C-R5    Crossings and equivalence have not run with                 Medium    Closed: both pass on run 030's final database.
         ``config_core_q`` and ``status_hold_q`` on ``clk_status``.            The crossing reasons name the gate.
-C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.787 ns
-        timed to the gate at the hub.                                         at ss at run 030's sign-off.
+C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.605 ns
+        timed to the gate at the hub.                                         at ss at run 036's sign-off (0.787 in run 030).
 C-R7    Section 1 left out a26a19e; section 9 said the die is       Low       Both corrected.
         sized from the netlist.
 C-R8    Routed stage delays of run 028 were given as measured;      Low       Run 028 and 025 records state estimates and the
         a26a19e's checks had no record; synthesis grew by 2,537               checks run; the growth is ABC's mapping, with the
         cells with no explanation.                                            sequential area unchanged.
-C-R9    The 0.6 um clock rule takes two met3 tracks in the          Low       Open: met3 use in the channel on the new tree's
-        central channel.                                                      global route.
+C-R9    The 0.6 um clock rule takes two met3 tracks in the          Low       Closed: the rule keeps met3 at the default width
+        central channel.                                                      from commit 1e65f98 (run 036).
 C-R10   Table 2 showed R4 met on estimated wires.                   Low       Table 2 updated.
 C-R11   The clock-tree stage once exited with status 1 and no       Low       Open: not reproduced in later runs of the stage.
         message (run 024).

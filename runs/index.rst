@@ -92,6 +92,11 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 034    a26a19e         flight ECO   -          -         -            -         24,166   -           -
 035    a26a19e         droute       -0.979     -         -0.033       -         0        -           -
 035    a26a19e         droute       -          -         -            -         246      -           -
+036    a26a19e         groute       -3.249     -133.7    -0.002       0         -        -           -
+036    a26a19e         repaired     -0.235     -0.732    -0.120       0         -        153,482     3,726,007
+036    a26a19e         droute       -0.790     -14.03    -0.207       -         0        161,034     3,744,905
+036    a26a19e         post-route   -0.525     -2.233    +0.051       -         3,050    161,143     3,746,405
+036    a26a19e         clean-up     -          -         -            -         0        161,742     3,747,904
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -177,3 +182,5 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   route of its database in a new session (246 markers on the clock legs).
 - 034-flight-eco-on-030.rst: the flight ECO on run 030's final database; its route stopped near 24,000
   violations.
+- 036-post-route-closure.rst: the whole pass with the met3 clock legs at default width, the post-route
+  repair of slew, setup and hold, the clean-up stage in a new session, and sign-off.
