@@ -78,8 +78,8 @@ strap ends.
 =====  =====================  ====================  ==================================
 Rail   Block drop             Left for the parent   Run
 =====  =====================  ====================  ==================================
-VPWR   0.46% (8.31 mV)        2.54% (45.7 mV)       017, 139.8 mW at tt_025C_1v80
-VGND   0.46% (8.25 mV)        2.54% (45.8 mV)       017, 139.8 mW at tt_025C_1v80
+VPWR   0.51% (9.16 mV)        2.49% (44.8 mV)       036, 137.1 mW at tt_025C_1v80
+VGND   0.50% (9.05 mV)        2.50% (45.0 mV)       036, 137.1 mW at tt_025C_1v80
 =====  =====================  ====================  ==================================
 
 A feed at one end of the straps only was not measured and will give a larger block drop.
@@ -251,22 +251,22 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow has run on run 017's final database only, which is not signed off (17,028 router
-violations, setup -5.246 ns and hold -1.462 ns at sign-off). ``make views-base`` took 11.5 min at one
-thread, of which the check took 2.2 min, and every view passed the check. Table 11 gives the views' sizes
-and the session that writes each.
+The hand-off flow last ran on run 036's final database, which is not signed off (setup -0.605 ns, hold
+-0.079 ns at tt, clk insertion 4.630 ns at ss). ``make views-base`` took 12 min there, and every view
+passed the check. Table 11 gives the views' sizes on run 036's database and the session that writes each,
+with the session times of the first trial on run 017's.
 
 =========================  ==============  ======================================
 File                       Size            Session
 =========================  ==============  ======================================
-``cdm.gds``                199.4 MB        copied
+``cdm.gds``                198.1 MB        copied
 ``cdm.lef``                39 kB           layout, 2.3 min with the netlists and
                                            SPEFs
-``cdm.v``                  12.2 MB         layout
-``cdm_pwr.v``              77.6 MB         layout
-``cdm_CORNER.spef``        148 to 154 MB   layout
+``cdm.v``                  12.3 MB         layout
+``cdm_pwr.v``              77.3 MB         layout
+``cdm_CORNER.spef``        147 to 154 MB   layout
 ``cdm_CORNER.lib``         126 kB          one a corner, 40 to 46 s each
-``cdm_MODE.sdc``           72 kB           one a mode, 2 min each
+``cdm_MODE.sdc``           71 kB           one a mode, 2 min each
 =========================  ==============  ======================================
 
 The flight constraints were run through the same steps on run 017's database as well, to try the flight
