@@ -147,7 +147,21 @@ delay cell after it (``clk_delay_138``) then takes 0.81 ns for 0.62. The extra p
 which reach the leg over met2. The antenna rounds must leave the clock nets alone, and a clock leg over
 the rule needs a jumper or a repeater instead.
 
-6 What the run decided
+6 Flight ECO on run 036
+=======================
+
+The flight ECO (``make flight-gds``, ``eco/flight.tcl`` at 6 threads) ran on a copy of run 036's final
+database in a second clone, beside the sign-off. Before the ECO, on its own extraction, setup was -0.531
+ns at ss, hold +0.094 ns at ss, -0.061 ns at tt (TNS -0.096 ns) and +0.009 ns at ff against the flight's
+0.06 ns, with three endpoints below zero, and the worst transition 2.539 ns with 5,829 pins over 1.0 ns.
+The ECO added 409 cells, resized 642 and moved 340 (0.21% of the standard cells), and took the wires off
+2,280 nets; the incremental global route took 10.3 minutes. No DRT-1231 came up. The detailed route went
+49,938 / 12,208 / 10,084 / 2,615 / 1,334 / 1,000 / 815 / 676 / 629 / 593 / 472 / 447 / 433 / 421 / 414 /
+385 / 328 / 517 / 372 in its first 19 iterations (run 034 on run 030: 70,477 to 24,166 after 9) and was
+stopped there, about 80 minutes in, to leave time for the records; no flight database exists. The
+clean-up stage's recipe (the checker in a new session, the marked nets routed again) was not tried on it.
+
+7 What the run decided
 ======================
 
 - With met3 legs at the default width, the route stage converged in 14 iterations in place of 20, and
@@ -158,4 +172,5 @@ the rule needs a jumper or a repeater instead.
 - A route restarted in the same session after DRT-1231 reports markers that its database does not hold;
   the database is checked and routed again in a new session instead (commit 1d52e75).
 - Open, for the next pass: diodes off the clock nets (clock report, port skew), slew repair after the last
-  antenna round, hold at tt, the gate ``u_cg_status``'s enable (review finding C-R6).
+  antenna round, hold repair at tt as well (the flight ECO times tt and the base flow does not), the gate
+  ``u_cg_status``'s enable (review finding C-R6), and the flight ECO's route (section 6).

@@ -97,6 +97,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 036    a26a19e         droute       -0.790     -14.03    -0.207       -         0        161,034     3,744,905
 036    a26a19e         post-route   -0.525     -2.233    +0.051       -         3,050    161,143     3,746,405
 036    a26a19e         clean-up     -          -         -            -         0        161,742     3,747,904
+036    a26a19e         sign-off     -0.605     -2.71     -0.001       -         0        -           -
+036    a26a19e         flight ECO   -          -         -            -         372      -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.

@@ -55,7 +55,9 @@ goals, and the scan-shift, reset, utilization and idle-power scripts. What is op
   wire delay at ss. Diodes belong off the clock nets.
 - `rtl` (final netlist against the RTL): it pairs no register for the same 192 RTL registers in four of
   five runs and passed in one, on the same files (`tool:`); `equiv` and `gatesim` stand in.
-- The flight revision: no flight database exists at this commit (run 034 on run 030's database did not converge).
+- The flight revision: no flight database exists. The flight ECO on run 036's final database (409 cells
+  added, 642 resized, 340 moved) routed from 49,938 violations down to 372 in 19 iterations and was
+  stopped there; its route needs the clean-up stage's recipe, which was not tried on it (run 036).
 
 `make views-base` wrote the base revision's twelve hand-off views from run 036's final database and read
 each back (`check_views: build/handoff/base, 12 views, PASS`, 12 minutes). They carry the open items above.
@@ -85,7 +87,7 @@ are estimates.
 | Antennas | no violation | 30 nets after three diode rounds (8,151 diodes) | 036 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 036 |
 | Final netlist against the RTL | match | the same 192 RTL registers unpaired in four of five runs, passed in one, on the same files (`tool:`); equiv and the testbench on the final netlist pass | 036 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 030: hold -0.073 ns, worst transition 2.170 ns (5,612 pins over 1.0 ns); the ECO's route did not converge | 034 |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 036: hold -0.061 ns at tt, worst transition 2.539 ns (5,829 pins over 1.0 ns); the ECO's route was stopped at 372 violations, so no figure after it exists | 036 |
 
 ## Documents
 
@@ -124,8 +126,8 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 20 minutes for commit 4e9c220 on a clean clone
-beside a route at 10 threads, most of it the placement and the mutants. Run 036 took about 20 minutes
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 21 minutes for commit 5e51ffc on a clean clone
+beside a flight ECO at 6 threads, most of it the placement and the mutants. Run 036 took about 20 minutes
 for the global-route stage, 85 for the route stage (43 of them the first detailed route and 39 the two
 antenna rounds), 24 for the post-route stage, 19 for the clean-up stage and a few for the finish and GDS,
 at 12 threads, and 49 for the sign-off command at `-j 6`, beside the project checks.
