@@ -71,10 +71,10 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 4.630 ns and skew 1.524 ns at ss, skew 0.882 ns at tt, on run 036's  036
-       extraction, with antenna diodes on the clock legs; ff and ring_clk at every corner
-       meet. Run 030 had 4.015 and 0.972 ns at ss and met tt.
-R10    Met. No congested gcell, and every detailed route of the pass ends without violation.   036
+R4     Open. clk insertion 4.630 ns and skew 1.524 ns at ss, skew 0.882 ns at tt, on run       036
+       036's extraction, with antenna diodes on the clock legs; ff and ring_clk at every
+       corner meet. Run 030 had 4.015 and 0.972 ns at ss and met tt.
+R10    Met. No congested gcell; the route and clean-up stages' routes end without violation.   036
 R11    Met. The worst ``dout1`` net is 27.21 fF on the route's extraction (limit 27.56 fF).    036
 R12    Open. Setup misses by 0.605 ns at sign-off (22 endpoints), led by the enable of         036
        ``u_cg_status``; the scheduler's insertion, which led at -1.131 ns in run 030, was

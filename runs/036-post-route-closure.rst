@@ -164,8 +164,9 @@ clean-up stage's recipe (the checker in a new session, the marked nets routed ag
 7 What the run decided
 ======================
 
-- With met3 legs at the default width, the route stage converged in 14 iterations in place of 20, and
-  every later route ended clean.
+- With met3 legs at the default width, the route stage converged in 14 iterations in place of 20, and the
+  clean-up stage's routes ended clean; a new session's checker found no met3 marker on the route stage's
+  database.
 - The post-route repair works on extracted parasitics with an incremental global route: setup at
   sign-off went from -1.131 to -0.605 ns and the scheduler's insertion no longer leads; hold at ff went
   from -0.059 to -0.001 ns.

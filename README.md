@@ -31,8 +31,10 @@ a26a19e, with synthesis to route on commit 1e65f98, the post-route stage on 954c
 stage, final stage, GDS and sign-off on 1d52e75. Against run 030 it keeps the clock legs at the default
 width on met3, which ended the spacing markers that a new session's router read on them, and it repairs
 slew, setup and hold after the route on extracted parasitics, then checks and routes the result again in a
-new session with one more antenna round. Every route of the pass ended without a violation, and the
-final stage read the clean-up stage's database. Its sign-off gave
+new session with one more antenna round. The route stage and the clean-up stage ended without a
+violation; the post-route stage's own route, restarted in its session after DRT-1231, reported 3,050
+markers that its database does not hold (a new session's checker found three, on one clock net, which the
+clean-up stage routed again). The final stage read the clean-up stage's database. Its sign-off gave
 `SIGNOFF FAIL cdm (not signed off): 23 passed; failed: clocks; open: rtl, antenna, slack, electrical`.
 `runs/signoff.csv` holds its figures.
 
@@ -83,7 +85,7 @@ are estimates.
 | Static IR drop, 5 mW per SRAM | 3% per rail | 0.51% on VPWR (9.16 mV), 0.50% on VGND (9.05 mV) | 036 |
 | Idle standard-cell power | 15% of full load | 9.28% (5.249 of 56.558 mW) | 036 |
 | Global-route overflow, at the macros too | 0 | 0 congested gcells | 036 |
-| Detailed route | no violation | 0 after 14 iterations (42.9 min, 12 threads), and every later route clean; routing check: no marker, short or open net | 036 |
+| Detailed route | no violation | 0 after 14 iterations (42.9 min, 12 threads), and 0 after the clean-up stage's routes; routing check: no marker, short or open net | 036 |
 | Antennas | no violation | 30 nets after three diode rounds (8,151 diodes) | 036 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 036 |
 | Final netlist against the RTL | match | the same 192 RTL registers unpaired in four of five runs, passed in one, on the same files (`tool:`); equiv and the testbench on the final netlist pass | 036 |
