@@ -49,6 +49,10 @@ The detailed route went 108,858 / 63,598 / 59,485 / 11,768 / 3,386 / 1,451 / 872
 2 Post-route stage
 ==================
 
+A trial of the repairs alone on run 030's route, in a scratch folder, chose the setup repair: upsizing
+and pin swaps alone (the stage of commit 6631fc7) left 54 endpoints at -0.194 ns against the 0.1 ns margin,
+and with buffering allowed the same repair ended at +0.111 ns with one buffer removed and 16 cells upsized.
+
 On the route stage's extraction, ``repair_design`` (10% margin) resized 22 cells and put 15 buffers on 82
 nets, ``repair_timing -setup`` (0.1 ns margin) upsized 17 cells and removed 2 buffers, and hold repair
 (0.05 ns margin) added 96 buffers: 111 cells added, 39 resized, 2 removed and 18 moved, and 194 nets lost
