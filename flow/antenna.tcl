@@ -34,11 +34,35 @@ proc antenna_limit {kind diff} {
     return [lindex $table end 1]
 }
 
-# Diodes for one pin: the fewest that bring the partial ratio under the limit less the margin (a
-# fraction), at most max_count.
-proc antenna_diode_count {kind ratio margin max_count} {
+# Diffusion area that a pin already has on its net at the layer, from the limit that check_antennas
+# gives it (the inverse of antenna_limit on the rising part of the table). A limit on the table's flat
+# start reads as no diffusion. Run 036's second and third rounds counted the diodes that a pin needed
+# from no diffusion, so that a clock leg that the first round had given 16 diodes got 16 more in each
+# later round (48 on clk_sched_tap6, where the rule asked for 43 in all), and the driver's own
+# diffusion, which a met4 leg reaches, was left out of the count.
+proc antenna_diffusion {kind required} {
+    if {$kind eq "side"} {
+        set table {{0 400} {0.0125 400} {0.0225 2609} {22.5 11600}}
+    } else {
+        set table {{0 6} {0.0125 6} {0.0225 6.81} {22.5 816}}
+    }
+    set previous [lindex $table 0]
+    foreach point [lrange $table 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        if {$required <= $y1 && $y1 > $y0} {
+            return [expr {max(0.0, $x0 + ($required - $y0) * ($x1 - $x0) / ($y1 - $y0))}]
+        }
+        set previous $point
+    }
+    return [lindex $table end 0]
+}
+
+# Diodes for one pin: the fewest that, added to the diffusion that the pin has (diff, um2), bring the
+# partial ratio under the limit less the margin (a fraction), at most max_count.
+proc antenna_diode_count {kind ratio margin max_count {diff 0.0}} {
     for {set count 1} {$count < $max_count} {incr count} {
-        set limit [antenna_limit $kind [expr {$count * $::antenna_diode_area}]]
+        set limit [antenna_limit $kind [expr {$diff + $count * $::antenna_diode_area}]]
         if {$ratio <= $limit * (1.0 - $margin)} {
             return $count
         }
@@ -46,8 +70,9 @@ proc antenna_diode_count {kind ratio margin max_count} {
     return $max_count
 }
 
-# Pins over the rule in a check_antennas report, as a dict: pin name -> {net kind ratio}, where kind is
-# side or area and ratio the worst partial ratio that breaks a limit. A report line that none of the
+# Pins over the rule in a check_antennas report, as a dict: pin name -> {net kind ratio required},
+# where kind is side or area, ratio the worst partial ratio that breaks a limit and required that
+# limit. A report line that none of the
 # patterns reads stops the procedure, so that an unread report is never taken for a clean one.
 proc antenna_report_pins {report} {
     set pins [dict create]
@@ -72,7 +97,7 @@ proc antenna_report_pins {report} {
             if {$violated ne "" && ![string match Cumulative* $what]} {
                 set kind [expr {[string match "*Side*" $what] ? "side" : "area"}]
                 if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 2] < $par} {
-                    dict set pins $pin [list $net $kind $par]
+                    dict set pins $pin [list $net $kind $par $required]
                 }
             } elseif {$violated ne ""} {
                 close $channel
@@ -90,6 +115,15 @@ proc antenna_report_pins {report} {
 
 # Put the diodes beside each pin of the report, connect them, and legalize them alone. Returns the
 # dict of nets that got diodes (net name -> diode count). max_count bounds the diodes of one pin.
+#
+# A clock net gets diodes only where at most antenna_clock_diodes of them meet the rule. In run 036 the
+# three rounds put 3,002 diodes on 146 clock nets, 48 on each of the long trunk legs into a delay cell's
+# 0.213 um2 gate (met4 side ratio 11,543 against 3,872), legalized over up to 40 um and joined to the
+# leg by met2 and met3: clk_sched_tap6 went from 34 pins and 90 um of met2 (run 030) to 50 pins with
+# 636 um of met2 and 1,678 um of met3, its slew to 2.6 ns, the clock's insertion at ss from 4.015 to
+# 4.630 ns, and the port registers' arrival over its limit. A leg that needs more diodes than that is
+# left over the rule and listed; its fix is in the tree (a larger gate at the leg's end).
+set antenna_clock_diodes 2
 proc insert_antenna_diodes {report prefix margin max_count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode_master]
@@ -104,8 +138,10 @@ proc insert_antenna_diodes {report prefix margin max_count} {
     while {[$block findInst ${prefix}_$index] ne "NULL"} {
         incr index
     }
+    set clock_left {}
+    set clock_pins 0
     dict for {pin_name entry} $pins {
-        lassign $entry net_name kind par
+        lassign $entry net_name kind par required
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL"} {
             error "antenna: pin $pin_name of the report is not in the design"
@@ -114,8 +150,16 @@ proc insert_antenna_diodes {report prefix margin max_count} {
         if {$net eq "NULL" || [$net getName] ne $net_name} {
             error "antenna: pin $pin_name is not on net $net_name"
         }
-        set count [antenna_diode_count $kind $par $margin $max_count]
-        set needed [antenna_diode_count $kind $par $margin 1000]
+        set diff [antenna_diffusion $kind $required]
+        set count [antenna_diode_count $kind $par $margin $max_count $diff]
+        set needed [antenna_diode_count $kind $par $margin 1000 $diff]
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_pins
+            if {$needed > $::antenna_clock_diodes} {
+                lappend clock_left [format "%s %s %.0f/%.0f %d" $net_name $pin_name $par $required $needed]
+                continue
+            }
+        }
         if {$needed > $count} {
             incr capped
         }
@@ -171,5 +215,10 @@ proc insert_antenna_diodes {report prefix margin max_count} {
     set mean [expr {$diode_count ? $total / $diode_count : 0.0}]
     puts [format "antenna: %d pins on %d nets, %d diodes (%d pins capped at %d), nearest pin %.1f um mean, %.1f um worst" \
         [dict size $pins] [dict size $nets] $diode_count $capped $max_count $mean $worst]
+    puts [format "antenna: %d clock pins, %d left without diodes (more than %d needed)" \
+        $clock_pins [llength $clock_left] $::antenna_clock_diodes]
+    foreach line $clock_left {
+        puts "antenna: clock pin left (net pin ratio/limit diodes): $line"
+    }
     return $nets
 }
