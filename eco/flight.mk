@@ -13,8 +13,10 @@ FLIGHT_OPENROAD := FLOW_DIR=$(FLIGHT) $(OPENROAD_2)
 flight:     $(FLIGHT)/6_flight.odb
 flight-gds: $(FLIGHT)/6_flight.gds
 
-$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/antenna.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
+$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
                       $(VIEWS) FORCE ; $(stamp)
+$(STAMPS)/flight_clean: $(FLIGHT)/5_flight_route.odb eco/flight_clean.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------
@@ -23,14 +25,25 @@ $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORC
 
 # The base database is copied before anything reads it, so that the base stages never see the ECO.
 # Its parasitics are extracted in a session of their own, because extraction drops the router's
-# patches from the session that runs it.
-$(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight
+# patches from the session that runs it. The ECO ends with a bounded route of the nets that it
+# touched (5_flight_route.odb); a new session checks that database and routes its marked nets again,
+# with the antenna rounds (5_flight_clean.odb); the last session adds filler, writes the flight
+# database and extracts it.
+$(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@mkdir -p $(FLIGHT_LOGS)
 	ln -sfn ../flow/views $(FLIGHT)/views
 	cp $(FLOW)/6_final.odb $(FLIGHT)/0_base.odb
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/0_extract.log eco/extract.tcl
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight.log eco/flight.tcl
 	@grep '^eco:' $(FLIGHT_LOGS)/1_flight.log
+
+$(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
+	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean.log eco/flight_clean.tcl
+	@grep '^eco:' $(FLIGHT_LOGS)/2_flight_clean.log
+
+$(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight_final
+	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/3_flight_final.log eco/flight_final.tcl
+	@cat $(FLIGHT)/reports/flight_figures.txt
 
 $(FLIGHT)/6_flight.gds: $(STAMPS)/flight_gds
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLIGHT)/6_flight.def --top cdm \

@@ -211,7 +211,11 @@ if {$groute_mode eq "incremental"} {
 }
 log_time groute
 
-set route_iters [expr {[info exists ::env(FLOW_DROUTE_ITERS)] ? $::env(FLOW_DROUTE_ITERS) : 40}]
+# The first route is bounded: in run 036's trial it went from 49,938 violations to 1,000 in six
+# iterations and then swung between 328 and 520 up to the 19th, where it was stopped. ECO_DROUTE_ITERS
+# sets the bound; the database is then checked and its marked nets routed again in a new session
+# (eco/flight_clean.tcl), as the base flow's clean-up stage does.
+set route_iters [expr {[info exists ::env(ECO_DROUTE_ITERS)] ? $::env(ECO_DROUTE_ITERS) : 12}]
 set route_args [list \
     -droute_end_iter $route_iters \
     -output_drc      $reports/flight_drc.rpt \
@@ -246,85 +250,25 @@ proc route_with_restarts {route_args log} {
 set route_restarts [route_with_restarts $route_args $reports/flight_droute.log]
 log_time droute
 
-# Rerouted long nets can break the antenna rule again, so diodes and another route follow, a bounded
-# number of rounds, with the route stage's procedure (flow/antenna.tcl): the diodes that the rule asks
-# for beside each reported pin, legalized alone, and only their nets routed again inside their guides.
-source [file join [file dirname [info script]] .. flow antenna.tcl]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
-set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
-set antenna_round 0
-while {$antenna_count > 0 && $antenna_round < $antenna_rounds} {
-    incr antenna_round
-    set diode_nets [insert_antenna_diodes $reports/flight_antenna.rpt adiode_f$antenna_round 0.1 16]
-    check_placement -verbose
-    foreach net_name [dict keys $diode_nets] {
-        set wire [[$block findNet $net_name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    incr route_restarts [route_with_restarts $route_args $reports/flight_droute.log]
-    set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
-    log_time antenna$antenna_round
-}
-
 set channel [open $reports/flight_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-lappend figures [format "eco: router violations %d, antenna violations %d after %d rounds, %d route restarts" \
-    $drc_count $antenna_count $antenna_round $route_restarts]
+lappend figures [format "eco: first route %d router violations after at most %d iterations, %d route restarts" \
+    $drc_count $route_iters $route_restarts]
+puts [lindex $figures end]
 
 # ------------------------------------------------------------------------------
-# Flight database
+# Routed ECO database
 # ------------------------------------------------------------------------------
 
 foreach object $held {
     $object setDoNotTouch 0
 }
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 connect_supplies
-check_placement -verbose
-log_stage flight
+write_db $build/5_flight_route.odb
+lappend figures [format "eco: ECO and first route %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
 
-write_db  $build/6_flight.odb
-write_def $build/6_flight.def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $build/6_flight.v
-log_time write
-
-# ------------------------------------------------------------------------------
-# Extracted timing
-# ------------------------------------------------------------------------------
-
-# Extraction drops the router's patches from the session, so it follows the write.
-set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-define_process_corner -ext_model_index 0 X
-dict for {corner rules} $rc_rules {
-    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build/flight_$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $build/flight_$corner.spef
-}
-log_time extract
-
-lappend figures {*}[report_figures after]
-lappend figures [format "eco: run time %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
-
-report_checks -path_delay min -group_path_count 10 -fields {slew capacitance} > $reports/flight_hold.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance} > $reports/flight_setup.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/flight_drv.txt
-
-set channel [open $reports/flight_figures.txt w]
+set channel [open $reports/flight_eco_figures.txt w]
 puts $channel [join $figures \n]
 close $channel
 puts [join $figures \n]

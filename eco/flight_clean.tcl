@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------------------
+# flight_clean.tcl     The flight ECO's route checked and finished in a session of its own
+# ------------------------------------------------------------------------------
+
+# The ECO (eco/flight.tcl) ends with a bounded route of the nets that it touched. This session reads
+# that database, takes the wires off every net on which the router's checker puts a marker above li1
+# (the li1 markers lie inside cells and stand on the base database too), and routes those nets again
+# from their guides, as the base flow's clean-up stage does (flow/post_clean.tcl). Antenna rounds follow
+# a clean route, and a round is kept only when its own route ends clean. The stage writes
+# 5_flight_clean.odb; filler, the flight database and its timing follow in eco/flight_final.tcl.
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+set_thread_count $threads
+
+proc log_time {step} {
+    set now [clock seconds]
+    puts [format "time %-12s %6.1f min" $step [expr {($now - $::step_start) / 60.0}]]
+    set ::step_start $now
+}
+set stage_start [clock seconds]
+set step_start  $stage_start
+
+read_physical
+read_db $build/5_flight_route.odb
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_cell_padding
+file mkdir $reports
+log_time read
+
+proc router_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+set block [ord::get_db_block]
+set route_iters [expr {[info exists ::env(FLOW_DROUTE_ITERS)] ? $::env(FLOW_DROUTE_ITERS) : 40}]
+set route_args [list \
+    -droute_end_iter $route_iters \
+    -output_drc      $reports/flight_clean_drc.rpt \
+    -verbose         1]
+
+# ------------------------------------------------------------------------------
+# Check, and route the marked nets again
+# ------------------------------------------------------------------------------
+
+proc marked_nets {report} {
+    set channel [open $report]
+    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} [read $channel]]
+    close $channel
+    set marked [dict create]
+    foreach {match sources layer} $markers {
+        if {$layer eq "li1"} continue
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source all name]} {
+                dict set marked $name 1
+            }
+        }
+    }
+    return [list [expr {[llength $markers] / 3}] [dict keys $marked]]
+}
+
+proc unwire {names} {
+    global block
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Each pass checks the database, unwires the marked nets and routes them; ECO_CLEAN_PASSES bounds the
+# passes, and the stage goes on with what the last one left.
+set clean_passes [expr {[info exists ::env(ECO_CLEAN_PASSES)] ? $::env(ECO_CLEAN_PASSES) : 2}]
+set figures {}
+set route_violations -1
+set pass 0
+set unwired_total 0
+while {$pass < $clean_passes && $route_violations != 0} {
+    incr pass
+    drt::check_drc -output_file $reports/flight_clean_check_$pass.rpt
+    lassign [marked_nets $reports/flight_clean_check_$pass.rpt] marker_count names
+    set unwired [unwire $names]
+    incr unwired_total $unwired
+    puts "flight_clean: pass $pass, $marker_count checker markers, $unwired nets with markers above li1 unwired"
+    lappend figures [format "eco: clean-up pass %d, %d checker markers, %d nets routed again" $pass $marker_count $unwired]
+    log_time check$pass
+    if {$unwired == 0} {
+        set route_violations 0
+        break
+    }
+    tee -file $reports/flight_clean_droute_$pass.log [list detailed_route {*}$route_args]
+    set route_violations [router_violations $reports/flight_clean_drc.rpt]
+    puts "flight_clean: pass $pass route left $route_violations violations"
+    log_time droute$pass
+}
+connect_supplies
+write_db $build/5_flight_clean.odb
+
+# ------------------------------------------------------------------------------
+# Antenna rounds
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow antenna.tcl]
+set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
+file copy -force $reports/flight_antenna.rpt $reports/flight_antenna_0.rpt
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_round 0
+set antenna_kept 0
+if {$route_violations != 0} {
+    puts "flight_clean: $route_violations router violations, so no antenna round follows"
+}
+while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violations == 0} {
+    incr antenna_round
+    set diode_nets [insert_antenna_diodes $reports/flight_antenna.rpt adiode_f$antenna_round 0.1 16]
+    check_placement -verbose
+    unwire [dict keys $diode_nets]
+    if {[catch {tee -file $reports/flight_clean_droute_a$antenna_round.log \
+                    [list detailed_route {*}$route_args -output_drc $reports/flight_clean_drc_a$antenna_round.rpt]} message]} {
+        puts "flight_clean: antenna round $antenna_round stopped ($message); the database before it stands"
+        break
+    }
+    set round_violations [router_violations $reports/flight_clean_drc_a$antenna_round.rpt]
+    if {$round_violations > 0} {
+        puts "flight_clean: antenna round $antenna_round left $round_violations router violations; the database before it stands"
+        break
+    }
+    set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
+    file copy -force $reports/flight_antenna.rpt $reports/flight_antenna_$antenna_round.rpt
+    connect_supplies
+    write_db $build/5_flight_clean.odb
+    set antenna_kept $antenna_round
+    log_time antenna$antenna_round
+}
+if {$antenna_kept < $antenna_round} {
+    set channel [open $reports/flight_antenna_$antenna_kept.rpt]
+    set antenna_count [regexp -all -line {^\s*Net:} [read $channel]]
+    close $channel
+}
+lappend figures [format "eco: router violations %d, antenna violations %d, %d antenna rounds kept" \
+    $route_violations $antenna_count $antenna_kept]
+lappend figures [format "eco: clean-up stage %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
+set channel [open $reports/flight_clean_figures.txt w]
+puts $channel [join $figures \n]
+close $channel
+puts [join $figures \n]
