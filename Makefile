@@ -51,7 +51,8 @@ $(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/r
 $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/slew_repair.tcl flow/antenna.tcl flow/report.tcl \
+                     eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
@@ -118,7 +119,11 @@ $(FLOW)/5_route.odb: $(STAMPS)/route
 # route of the changed nets, then a second route of its database in a new session with the antenna
 # rounds (flow/post_clean.tcl). The final stage reads that database when its route ended without a
 # violation, and the route stage's otherwise (flow/finish.tcl).
+# The route stage's parasitics at tt come from a session of their own, since extraction drops the
+# router's patches from the session that runs it.
 $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(STAMPS)/post
+	EXTRACT_DB=$(FLOW)/5_route.odb EXTRACT_SPEF='$(FLOW)/5_route_{corner}.spef' EXTRACT_CORNERS=tt_025C_1v80 \
+	    $(OPENROAD) -log $(LOGS)/5_3_extract.log eco/extract.tcl
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
 
 $(FLOW)/5_4_clean.odb: $(STAMPS)/clean

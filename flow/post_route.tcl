@@ -14,8 +14,12 @@ proc log_time {step} {
 set stage_start [clock seconds]
 set step_start  $stage_start
 
+# Hold is repaired at tt as well: at run 036's sign-off it missed by 79 ps at tt and 1 ps at ff, on
+# the scheduler's scan path, since the clock's skew at tt (0.882 ns) exceeds that at ff (0.511 ns) and
+# the flow had loaded ss and ff only. The tt parasitics come from a session of their own (the stage's
+# recipe runs eco/extract.tcl on the route stage's database first).
 read_physical
-read_timing $flow_corners
+read_timing $corners
 read_db $build/5_route.odb
 set_wire_estimates
 set ::clock_tree_built 1
@@ -30,6 +34,7 @@ set_cell_padding
 file mkdir $reports
 
 read_spef -corner $slow_corner $build/5_route_max.spef
+read_spef -corner tt_025C_1v80 $build/5_route_tt_025C_1v80.spef
 read_spef -corner $fast_corner $build/5_route_min.spef
 log_time read
 
@@ -38,9 +43,9 @@ log_time read
 # ------------------------------------------------------------------------------
 
 proc timing_figures {} {
-    global flow_corners
+    global corners
     set figures [dict create]
-    foreach corner $flow_corners {
+    foreach corner $corners {
         dict set figures "setup wns $corner" [expr {[sta::worst_slack_scene $corner max] * 1e9}]
         dict set figures "setup tns $corner" [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}]
         dict set figures "hold wns $corner"  [expr {[sta::worst_slack_scene $corner min] * 1e9}]
@@ -131,6 +136,16 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 global_route -start_incremental
+
+# Loads over the slew limit on the extracted wires get a buffer halfway from their driver
+# (slew_repair.tcl) before repair_design, which judges a net by its Steiner tree and left 118 pins over
+# the limit in run 036. On run 036's post-route database this put 62 buffers on nets whose loads lay 176
+# to 1,889 um from their driver, and the count under the limit with 10% margin fell from 118 to 33
+# (the rest on the clock nets, which are held).
+source [file join [file dirname [info script]] slew_repair.tcl]
+set slew_buffers [buffer_slew_violators [slew_violators 1.5 0.1] sky130_fd_sc_hd__buf_8 slewbuf 400]
+set area_slew [expr {[rsz::design_area] * 1e12}]
+log_time slew_buffers
 repair_design -slew_margin 10 -cap_margin 10
 set area_design [expr {[rsz::design_area] * 1e12}]
 log_time repair_design
@@ -302,9 +317,12 @@ write_db $build/5_3_post.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
 write_spef $build/5_3_post_max.spef
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.nom.calibre
+write_spef $build/5_3_post_nom.spef
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
 write_spef $build/5_3_post_min.spef
 read_spef -corner $slow_corner $build/5_3_post_max.spef
+read_spef -corner tt_025C_1v80 $build/5_3_post_nom.spef
 read_spef -corner $fast_corner $build/5_3_post_min.spef
 log_time extract
 
@@ -330,7 +348,9 @@ lappend lines "" \
     [format "%-28s %14d" "cells removed" $removed] \
     [format "%-28s %14d" "cells moved" $moved] \
     [format "%-28s %14d" "nets rerouted" $rerouted] \
-    [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - [dict get $before "cell area um2"]}]] \
+    [format "%-28s %14d" "slew buffers" $slew_buffers] \
+    [format "%-28s %14.1f" "area slew buffers um2" [expr {$area_slew - [dict get $before "cell area um2"]}]] \
+    [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - $area_slew}]] \
     [format "%-28s %14.1f" "area repair setup um2" [expr {$area_setup - $area_design}]] \
     [format "%-28s %14.1f" "area repair hold um2" [expr {$area_hold - $area_setup}]] \
     [format "%-28s %14d" "router violations" $route_violations] \
