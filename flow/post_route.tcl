@@ -144,6 +144,9 @@ global_route -start_incremental
 # (the rest on the clock nets, which are held).
 source [file join [file dirname [info script]] slew_repair.tcl]
 set slew_buffers [buffer_slew_violators [slew_violators 1.5 0.1] sky130_fd_sc_hd__buf_8 slewbuf 400]
+# The SRAM inputs that the route stage's antenna rounds left over the rule get a buffer beside the pin.
+source [file join [file dirname [info script]] antenna.tcl]
+incr slew_buffers [buffer_macro_antenna_pins $reports/route_antenna.rpt sky130_fd_sc_hd__buf_8]
 set area_slew [expr {[rsz::design_area] * 1e12}]
 log_time slew_buffers
 repair_design -slew_margin 10 -cap_margin 10

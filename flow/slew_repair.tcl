@@ -111,3 +111,41 @@ proc buffer_slew_violators {nets buffer_cell prefix max_nets} {
     puts "slew_repair: $inserted buffers on [dict size $nets] nets with violating loads, $skipped nets left"
     return $inserted
 }
+
+# ------------------------------------------------------------------------------
+# Buffers beside macro inputs over the antenna rule
+# ------------------------------------------------------------------------------
+
+# The SRAMs' run-time LEFs give each input a gate area of 0.06 um2, so a long wire into one breaks the
+# rule by up to 30 times, which no count of diodes mends (run 031): nine SRAM inputs stayed over it
+# after run 036's three rounds, with partial ratios of 13,543 to 32,471. A buffer beside the pin leaves
+# the macro a short wire, and the long wire ends on the buffer's 0.74 um2 gate, where the diode rounds
+# can serve. Reads a check_antennas report with antenna.tcl's reader; returns the number of buffers.
+proc buffer_macro_antenna_pins {report buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set inserted 0
+    dict for {pin_name entry} [antenna_report_pins $report] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "slew_repair: pin $pin_name of the antenna report is not in the design"
+        }
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set pin [get_pins -quiet [string map {\\ {}} $pin_name]]
+        if {$pin eq ""} {
+            error "slew_repair: the timer has no pin $pin_name"
+        }
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name macrobuf -net_name macrobuf_net
+        puts [format "slew_repair: buffer beside %s (net %s) at (%.1f, %.1f)" $pin_name [$net getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr inserted
+    }
+    puts "slew_repair: $inserted buffers beside macro inputs over the antenna rule"
+    return $inserted
+}
