@@ -36,7 +36,7 @@ proc router_violations {report} {
 }
 
 set block [ord::get_db_block]
-set route_iters [expr {[info exists ::env(FLOW_DROUTE_ITERS)] ? $::env(FLOW_DROUTE_ITERS) : 40}]
+set route_iters [expr {[info exists ::env(ECO_CLEAN_ITERS)] ? $::env(ECO_CLEAN_ITERS) : 12}]
 set route_args [list \
     -droute_end_iter $route_iters \
     -output_drc      $reports/flight_clean_drc.rpt \
@@ -76,8 +76,15 @@ proc unwire {names} {
 }
 
 # Each pass checks the database, unwires the marked nets and routes them; ECO_CLEAN_PASSES bounds the
-# passes, and the stage goes on with what the last one left.
-set clean_passes [expr {[info exists ::env(ECO_CLEAN_PASSES)] ? $::env(ECO_CLEAN_PASSES) : 2}]
+# passes and ECO_CLEAN_ITERS each route's iterations, and the stage goes on with what the last pass left.
+# In the trial on run 036's final database the first route left 433 violations, 324 of them shorts with
+# the strip macros of banks 1 and 5 on nets whose global-route guides cross those macros on met1 and met2
+# (net8643 up to 90 um inside). The 21 nets that the checker marked, routed again inside the same guides,
+# went 531, 519, 506, 497, 444, 426 and 415 in iterations 6 to 12; disconnecting and connecting a pin of
+# each between the incremental global route's start and end gave the same sequence, so the router kept
+# their guides. One pass of 12 iterations is therefore the default, and a flight database with router
+# violations is written as such and fails sign-off's routing check.
+set clean_passes [expr {[info exists ::env(ECO_CLEAN_PASSES)] ? $::env(ECO_CLEAN_PASSES) : 1}]
 set figures {}
 set route_violations -1
 set pass 0
