@@ -66,7 +66,8 @@ esac
 # Flight revision and hand-off views
 # ------------------------------------------------------------------------------
 
-# The ECO's incremental route has not yet been seen to end (run 023), so the flight build is bounded.
+# The ECO's routes are bounded (eco/flight.tcl, eco/flight_clean.tcl), and the flight build as a whole
+# is bounded too, since its routes have not yet been seen to end clean (runs 023, 034, 036).
 start=$(date +%s)
 if timeout 150m make flight-gds > "$LOG/flight.log" 2>&1; then
     record flight PASS "ECO and GDS in $(( ($(date +%s) - start) / 60 )) min"
