@@ -130,25 +130,19 @@ puts "post_route: [llength $held] clock nets and drivers held"
 # that it changes with no wire, so slew and capacitance take a 10% margin and setup 0.1 ns. Setup may
 # buffer: upsizing alone left 54 endpoints at -0.194 ns against the margin on run 030's route (trial in
 # run 036's record). Hold, which sign-off missed by up to 62 ps at tt and 59 ps at ff (run 030), takes
-# 0.05 ns at ff.
+# 0.05 ns at ss, tt and ff.
 set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 global_route -start_incremental
 
-# Loads over the slew limit on the extracted wires get a buffer halfway from their driver
-# (slew_repair.tcl) before repair_design, which judges a net by its Steiner tree and left 118 pins over
-# the limit in run 036. On run 036's post-route database this put 62 buffers on nets whose loads lay 176
-# to 1,889 um from their driver, and the count under the limit with 10% margin fell from 118 to 33
-# (the rest on the clock nets, which are held).
-source [file join [file dirname [info script]] slew_repair.tcl]
-set slew_buffers [buffer_slew_violators [slew_violators 1.5 0.1] sky130_fd_sc_hd__buf_8 slewbuf 400]
-# The SRAM inputs that the route stage's antenna rounds left over the rule get a buffer beside the pin.
-source [file join [file dirname [info script]] antenna.tcl]
-incr slew_buffers [buffer_macro_antenna_pins $reports/route_antenna.rpt sky130_fd_sc_hd__buf_8]
-set area_slew [expr {[rsz::design_area] * 1e12}]
-log_time slew_buffers
+# A buffer halfway from the driver for each net's loads over the slew limit on the extracted wires,
+# and a buffer beside each SRAM input over the antenna rule, were tried here in run 037 (commits
+# 6412f13 and bcf3f5b) and taken out again: the violating loads of the scheduler's nets lie spread over
+# up to 500 um, so one buffer drove up to 0.6 pF and added a nanosecond to paths that were near their
+# limit, and setup on the stage's own extraction fell from -0.781 to -3.146 ns with 306 slew misses
+# in place of 120 (run 037's record).
 repair_design -slew_margin 10 -cap_margin 10
 set area_design [expr {[rsz::design_area] * 1e12}]
 log_time repair_design
@@ -351,9 +345,7 @@ lappend lines "" \
     [format "%-28s %14d" "cells removed" $removed] \
     [format "%-28s %14d" "cells moved" $moved] \
     [format "%-28s %14d" "nets rerouted" $rerouted] \
-    [format "%-28s %14d" "slew buffers" $slew_buffers] \
-    [format "%-28s %14.1f" "area slew buffers um2" [expr {$area_slew - [dict get $before "cell area um2"]}]] \
-    [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - $area_slew}]] \
+    [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - [dict get $before "cell area um2"]}]] \
     [format "%-28s %14.1f" "area repair setup um2" [expr {$area_setup - $area_design}]] \
     [format "%-28s %14.1f" "area repair hold um2" [expr {$area_hold - $area_setup}]] \
     [format "%-28s %14d" "router violations" $route_violations] \
