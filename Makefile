@@ -53,7 +53,7 @@ $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(S
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl \
                      eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/post_verify.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
@@ -128,6 +128,8 @@ $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(ST
 
 $(FLOW)/5_4_clean.odb: $(STAMPS)/clean
 	$(OPENROAD) -log $(LOGS)/5_4_clean.log flow/post_clean.tcl
+	VERIFY_PASS=1 $(OPENROAD) -log $(LOGS)/5_4_verify_1.log flow/post_verify.tcl
+	VERIFY_PASS=2 $(OPENROAD) -log $(LOGS)/5_4_verify_2.log flow/post_verify.tcl
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(STAMPS)/final
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
