@@ -71,32 +71,33 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 4.630 ns and skew 1.524 ns at ss, skew 0.882 ns at tt, on run       036
-       036's extraction, with antenna diodes on the clock legs; ff and ring_clk at every
-       corner meet. Run 030 had 4.015 and 0.972 ns at ss and met tt.
-R10    Met. No congested gcell; the route and clean-up stages' routes end without violation.   036
-R11    Met. The worst ``dout1`` net is 27.21 fF on the route's extraction (limit 27.56 fF).    036
-R12    Open. Setup misses by 0.605 ns at sign-off (22 endpoints), led by the enable of         036
-       ``u_cg_status``; the scheduler's insertion, which led at -1.131 ns in run 030, was
-       repaired after the route.
-C1     Partly met. No diode before the route; the route ends clean after 14 iterations, and    036
-       three diode rounds of the rule's own count end clean and leave 30 nets over the rule.
-       The diodes must stay off the clock nets (R4). The gap mouth's density was not
-       measured again.
+R4     Open. clk insertion 4.441 ns and skew 1.355 ns at ss, skew 0.781 ns at tt, on run       037
+       037's extraction, with no diode on the clock legs; ff and ring_clk at every corner
+       meet. The longest leg carries 1,678 um of met3 at default width (1.06 ns of wire).
+R10    Met. No congested gcell; the route stage, the clean-up stage and its two checks in      037
+       new sessions end without a marker above li1.
+R11    Met. The worst ``dout1`` net is 27.08 fF on the route's extraction (limit 27.56 fF).    037
+R12    Open. Setup misses by 0.585 ns at sign-off (28 endpoints), led by the enable of         037
+       ``u_cg_status``; hold is met at every corner.
+C1     Partly met. No diode before the route; the route ends clean after 14 iterations, and    037
+       three diode rounds counted from each pin's diffusion (3,521, 660 and 313 diodes) end
+       clean and leave 134 nets over the rule: 111 clock legs, which get no diodes, and 23
+       others. The gap mouth's density was not measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
 C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends. The    024
        routed legs were not counted by gap.
-C4     Open at ss and at tt (skew), as R4; met at ff.                                          036
-C5     Open again. The clock slew at registers passes; the port registers' arrival spreads     036
-       0.556 ns from the mean at ss (limit 0.5 ns, 46 of 209), where run 030 passed.
-C6     Open. The global-route stage reads -0.235 ns and the route -0.790 ns on the same        036
+C4     Open at ss and at tt (skew), as R4; met at ff.                                          037
+C5     Open. The clock slew at registers passes; the port registers' arrival spreads           037
+       0.505 ns from the mean at ss (limit 0.5 ns, 37 of 209; run 036: 0.556 ns, 46), where
+       run 030 passed.
+C6     Open. The global-route stage reads -0.235 ns and the route -0.781 ns on the same        037
        paths; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           036
+C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           037
        parasitics took setup at sign-off from -2.072 (run 022) through -1.131 (run 030) to
-       -0.605 ns.
-C8     Met. Idle standard-cell power 9.28% (5.249 of 56.558 mW); the ungated tree is half of   036
-       it (2.701 mW) and the ring_clk domain 1.459 mW.
+       -0.585 ns.
+C8     Met. Idle standard-cell power 9.31% (5.228 of 56.142 mW); the ungated tree is half of   037
+       it (2.692 mW).
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -121,8 +122,8 @@ C-R4    Section 9 placed the peak unit in the central channel,      Medium    Se
         against section 9.1 and the placement.
 C-R5    Crossings and equivalence have not run with                 Medium    Closed: both pass on run 030's final database.
         ``config_core_q`` and ``status_hold_q`` on ``clk_status``.            The crossing reasons name the gate.
-C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.605 ns
-        timed to the gate at the hub.                                         at ss at run 036's sign-off (0.787 in run 030).
+C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.585 ns
+        timed to the gate at the hub.                                         at ss at run 037's sign-off (0.787 in run 030).
 C-R7    Section 1 left out a26a19e; section 9 said the die is       Low       Both corrected.
         sized from the netlist.
 C-R8    Routed stage delays of run 028 were given as measured;      Low       Run 028 and 025 records state estimates and the

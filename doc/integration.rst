@@ -78,8 +78,8 @@ strap ends.
 =====  =====================  ====================  ==================================
 Rail   Block drop             Left for the parent   Run
 =====  =====================  ====================  ==================================
-VPWR   0.51% (9.16 mV)        2.49% (44.8 mV)       036, 137.1 mW at tt_025C_1v80
-VGND   0.50% (9.05 mV)        2.50% (45.0 mV)       036, 137.1 mW at tt_025C_1v80
+VPWR   0.50% (8.96 mV)        2.50% (45.0 mV)       037, 136.6 mW at tt_025C_1v80
+VGND   0.49% (8.86 mV)        2.51% (45.1 mV)       037, 136.6 mW at tt_025C_1v80
 =====  =====================  ====================  ==================================
 
 A feed at one end of the straps only was not measured and will give a larger block drop.
@@ -251,10 +251,11 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow last ran on run 036's final database, which is not signed off (setup -0.605 ns, hold
--0.079 ns at tt, clk insertion 4.630 ns at ss). ``make views-base`` took 12 min there, and every view
-passed the check. Table 11 gives the views' sizes on run 036's database and the session that writes each,
-with the session times of the first trial on run 017's.
+The hand-off flow last ran on run 037's final database (commit 709daf0), which is not signed off
+(setup -0.585 ns, clk insertion 4.441 ns at ss, 134 antenna nets): ``make views-base`` took 12 min, and
+every view passed the check (``check_views: build/handoff/base, 12 views, PASS``). Run 036's database gave
+the same result in 12 min. Table 11 gives the views' sizes on run 036's database and the session that
+writes each, with the session times of the first trial on run 017's.
 
 =========================  ==============  ======================================
 File                       Size            Session

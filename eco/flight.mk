@@ -73,11 +73,14 @@ flight-hold-area-bad: $(FLOW)/6_final.odb $(FLIGHT)/6_flight.odb
 	@echo "flight-hold-area-bad: failed as expected"
 
 # The base is held to its own 1.5 ns on its own constraints and parasitics.
+# Both figures are written before the target fails on either.
 flight-transition: $(FLIGHT)/6_flight.odb
+	@status=0; \
 	TRANSITION_DB=$(FLIGHT)/0_base.odb TRANSITION_SPEF='$(FLIGHT)/base_{corner}.spef' \
 	    TRANSITION_SDC=constraints/cdm_func.sdc TRANSITION_LIMIT=1.5 TRANSITION_LABEL=base \
-	    $(FLIGHT_OPENROAD) scripts/core_transition.tcl | tee $(FLIGHT_LOGS)/core_transition_base.txt
-	$(FLIGHT_OPENROAD) scripts/core_transition.tcl | tee $(FLIGHT_LOGS)/core_transition_flight.txt
+	    $(FLIGHT_OPENROAD) scripts/core_transition.tcl | tee $(FLIGHT_LOGS)/core_transition_base.txt || status=1; \
+	$(FLIGHT_OPENROAD) scripts/core_transition.tcl | tee $(FLIGHT_LOGS)/core_transition_flight.txt || status=1; \
+	exit $$status
 
 # Weakened drivers must fail the flight figure, and missing parasitics must fail.
 flight-transition-bad: $(FLIGHT)/6_flight.odb

@@ -99,6 +99,12 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 036    a26a19e         clean-up     -          -         -            -         0        161,742     3,747,904
 036    a26a19e         sign-off     -0.605     -2.71     -0.001       -         0        -           -
 036    a26a19e         flight ECO   -          -         -            -         372      -           -
+037    a26a19e         droute       -0.781     -17.54    -0.178       -         0        157,663     3,736,470
+037    a26a19e         post-route   -3.146     -236.2    +0.039       -         5,294    157,870     3,739,123
+037    a26a19e         post-route   -0.497     -2.849    +0.045       -         3,166    157,783     3,738,118
+037    a26a19e         clean-up     -          -         -            -         0        -           -
+037    a26a19e         sign-off     -0.585     -3.498    +0.005       -         1 open   -           -
+037    a26a19e         sign-off     -0.585     -3.498    +0.005       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -186,3 +192,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   violations.
 - 036-post-route-closure.rst: the whole pass with the met3 clock legs at default width, the post-route
   repair of slew, setup and hold, the clean-up stage in a new session, and sign-off.
+- 037-clock-legs-and-tt-hold.rst: run 036's global route to sign-off with no diodes on the clock legs,
+  hold repaired at tt, a post-route slew repair by buffers that was taken out again, the clean-up
+  stage's database checked in new sessions, a trial of receivers at the clock legs' ends, and the flight
+  ECO in three sessions.
