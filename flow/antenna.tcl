@@ -117,12 +117,12 @@ proc antenna_report_pins {report} {
 # dict of nets that got diodes (net name -> diode count). max_count bounds the diodes of one pin.
 #
 # A clock net gets diodes only where at most antenna_clock_diodes of them meet the rule. In run 036 the
-# three rounds put 3,002 diodes on 146 clock nets, 48 on each of the long trunk legs into a delay cell's
-# 0.213 um2 gate (met4 side ratio 11,543 against 3,872), legalized over up to 40 um and joined to the
-# leg by met2 and met3: clk_sched_tap6 went from 34 pins and 90 um of met2 (run 030) to 50 pins with
-# 636 um of met2 and 1,678 um of met3, its slew to 2.6 ns, the clock's insertion at ss from 4.015 to
-# 4.630 ns, and the port registers' arrival over its limit. A leg that needs more diodes than that is
-# left over the rule and listed; its fix is in the tree (a larger gate at the leg's end).
+# three rounds put 3,002 diodes on 127 clock nets, up to 48 on a long trunk leg into a delay cell's
+# 0.213 um2 gate (met4 side ratio 11,543 against 3,872), legalized over up to 40 um: clk_sched_tap6
+# carried 50 pins, its slew reached 2.6 ns at ss, and the port registers' arrival went over its limit.
+# Without them (run 037) the leg's wire delay at ss fell from 1.21 to 1.06 ns and the port registers'
+# arrival from 0.556 to 0.505 ns from the mean. A leg that needs more diodes than that is left over the
+# rule and listed; its fix is in the tree (a larger gate at the leg's end).
 set antenna_clock_diodes 2
 proc insert_antenna_diodes {report prefix margin max_count} {
     set block [ord::get_db_block]
