@@ -13,8 +13,8 @@ at 10 threads, in a clean clone. It tests these changes against run 036:
 - Antenna rounds count each pin's diodes from the diffusion that its limit shows, and give a clock pin
   diodes only where two or fewer meet the rule (commit c86b81a). Run 036's rounds had put 3,002 diodes
   on 127 clock nets, up to 48 on a long trunk leg into a delay cell's 0.213 um2 gate (the commit's
-  message and first comment said 146 nets; the comment was corrected afterwards, with no other change
-  to the file).
+  message and comment said 146 nets; commit 3762b28 corrected the comment only, so a rebuild from it
+  redoes the route stage with the same code).
 - The post-route stage loads ss, tt and ff and repairs hold at all three (commit 6412f13, kept in
   36ca137); run 036 missed hold at tt, a corner the flow had not loaded.
 - A post-route repair of slew by buffers on the extracted wires (6412f13, bcf3f5b), tried and taken out
