@@ -178,7 +178,8 @@ delay cells, ahead of them, counted at 0.18 ns in the balance: 165 receivers; ta
 3.375 ns at the slow corner (run 036's stage: 2.986 to 3.368), mean 3.258 ns, in four balance rounds;
 setup +0.335 ns and hold +0.098 ns after the stage's repair (run 036: +0.433 and +0.100), 151,841 cells.
 With that gate a 1,500 um met4 leg's side ratio falls to about a quarter, under the limit with the
-driver's diffusion. It has not been routed.
+driver's diffusion. It has not been routed. The patch is ``runs/037-cts-receivers.diff``; the trial ran
+it on ``flow/cts.tcl`` of commit 36ca137 with run 036's placement database.
 
 7 Flight ECO
 ============
