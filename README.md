@@ -140,10 +140,10 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
 CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 18 minutes for commit 709daf0 on a clean clone
-(11 passed), beside a sign-off and a flight ECO, most of it the placement and the mutants. Run 037 took
-about 93 minutes for the route stage at 10 threads (51 of them the first detailed route and 40 the two
-antenna rounds), 23 for the post-route stage, about 12 for the clean-up stage and its two checks, a few
-for the finish and GDS, and 44 for the sign-off command at `-j 6`, beside the project checks; run 036
-took about 20 minutes for the global-route stage at 12 threads.
+(11 passed) beside a sign-off and a flight ECO, and 14 minutes for 61dfb2d (11 passed), most of it the
+placement and the mutants. Run 037 took about 93 minutes for the route stage at 10 threads (51 of them
+the first detailed route and 40 the two antenna rounds), 23 for the post-route stage, about 12 for the
+clean-up stage and its two checks, a few for the finish and GDS, and 44 for the sign-off command at `-j
+6`, beside the project checks; run 036 took about 20 minutes for the global-route stage at 12 threads.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
