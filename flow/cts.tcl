@@ -371,13 +371,34 @@ foreach pin $port_pins {
 }
 puts "cts: [dict size $port_registers] registers on port paths"
 
+# Registers that launch a clock gate's enable get taps of their own, which the balancing brings to
+# enable_lead ahead of the latest tap. The gates sit at the hub, about 3 ns of insertion ahead of
+# these registers, and the enable of u_cg_status missed setup at the gate by 0.585 ns at run 037's
+# sign-off. Their own inputs had 1.97 ns of setup slack and their outputs 0.6 ns of hold slack there.
+# Port registers stay on the port taps, at the mean.
+set enable_lead 0.9
+set enable_registers [dict create]
+foreach name $gates {
+    foreach pin [get_fanin -to [get_pins $name/GATE] -startpoints_only -flat] {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {![llength $cells]} continue
+        set inst [sta::sta_to_db_inst [lindex $cells 0]]
+        if {[[$inst getMaster] isBlock] || [dict exists $port_registers [$inst getName]]} continue
+        dict set enable_registers [$inst getName] 1
+    }
+}
+puts "cts: [dict size $enable_registers] registers launch clock gate enables"
+
 proc sink_kind {pin} {
-    global port_registers
+    global port_registers enable_registers
     set inst [$pin getInst]
     if {[[$inst getMaster] isBlock]} {
         return _macro
     }
-    return [expr {[dict exists $port_registers [$inst getName]] ? "_port" : ""}]
+    if {[dict exists $port_registers [$inst getName]]} {
+        return _port
+    }
+    return [expr {[dict exists $enable_registers [$inst getName]] ? "_enable" : ""}]
 }
 
 set taps {}
@@ -464,6 +485,12 @@ set delay_steps {
     sky130_fd_sc_hd__clkbuf_2        0.21
 }
 set balance_tolerance 0.06
+# A leg that gets delay cells ends in a clkbuf_16 ahead of them. Its 0.85 um2 gate keeps a 1,500 um
+# met4 leg under the antenna ratio with the driver's diffusion, where a delay cell's 0.21 um2 gate
+# needed up to 52 diodes, or no count at all on a met3 end (run 037).
+set receiver_cell sky130_fd_sc_hd__clkbuf_16
+set receiver_step 0.18
+set receivers 0
 
 proc tap_of {iterm} {
     set net [$iterm getNet]
@@ -583,6 +610,8 @@ for {set round 1} {$round <= 8} {incr round} {
         if {$port != $port_phase} continue
         if {$port} {
             set deficit [expr {[dict get $clock_means [clock_of $tap]] - [dict get $tap_means $tap]}]
+        } elseif {[string match *_enable_tap* $tap]} {
+            set deficit [expr {[dict get $targets [clock_of $tap]] - $enable_lead - $arrival}]
         } else {
             set deficit [expr {[dict get $targets [clock_of $tap]] - $arrival}]
         }
@@ -590,6 +619,19 @@ for {set round 1} {$round <= 8} {incr round} {
         set input [delay_input $tap]
         set net [$input getNet]
         lassign [pin_point $input] x y
+        set leg_driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set leg_driver [[$candidate getInst] getName]
+            }
+        }
+        if {![string match clk_delay_* $leg_driver] && $deficit >= $receiver_step + $balance_tolerance / 2.0} {
+            incr delays
+            set net [clock_buffer clk_delay_$delays $receiver_cell [list $x $y] $net [list $input]]
+            set deficit [expr {$deficit - $receiver_step}]
+            incr added
+            incr receivers
+        }
         foreach {cell step} $delay_steps {
             while {$deficit >= $step + $balance_tolerance / 2.0} {
                 incr delays
@@ -618,6 +660,7 @@ foreach clock {clk ring_clk} {
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $clock_means $clock]]
 }
 report_port_taps
+puts "cts: $receivers leg receivers"
 log_stage balanced
 write_db $build/4_1_trees.odb
 
