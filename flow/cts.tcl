@@ -375,8 +375,8 @@ puts "cts: [dict size $port_registers] registers on port paths"
 # enable_lead ahead of the latest tap. The gates sit at the hub, about 3 ns of insertion ahead of
 # these registers, and the enable of u_cg_status missed setup at the gate by 0.585 ns at run 037's
 # sign-off. Their own inputs had 1.97 ns of setup slack and their outputs 0.6 ns of hold slack there.
-# Port registers stay on the port taps, at the mean.
-set enable_lead 0.9
+# The lead is kept within the skew limit, and port registers stay on the port taps, at the mean.
+set enable_lead 0.4
 set enable_registers [dict create]
 foreach name $gates {
     foreach pin [get_fanin -to [get_pins $name/GATE] -startpoints_only -flat] {
@@ -590,6 +590,43 @@ proc delay_input {tap} {
 
 set delays 0
 set port_phase 0
+
+# Each clock gate takes, ahead of its clock pin, the delay that every tap behind it would get anyway,
+# which gives its enable that much more of the cycle at no cost in insertion.
+set latest [tap_latencies]
+set targets [dict create]
+dict for {tap arrival} $latest {
+    set clock [clock_of $tap]
+    if {![dict exists $targets $clock] || $arrival > [dict get $targets $clock]} {
+        dict set targets $clock $arrival
+    }
+}
+foreach name $gates {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set branch [[[[$block findInst $name] findITerm GCLK] getNet] getName]
+    set slack inf
+    dict for {tap arrival} $latest {
+        if {[string match ${branch}_* $tap]} {
+            set lead [expr {[string match *_enable_tap* $tap] ? $enable_lead : 0.0}]
+            set slack [expr {min($slack, [dict get $targets clk] - $lead - $arrival)}]
+        }
+    }
+    set deficit [expr {$slack - $balance_tolerance}]
+    set gate_delay 0.0
+    lassign [pin_point $clock_pin] x y
+    set net [$clock_pin getNet]
+    foreach {cell step} $delay_steps {
+        while {$deficit >= $step} {
+            incr delays
+            set net [clock_buffer clk_delay_$delays $cell [list $x $y] $net [list $clock_pin]]
+            set deficit [expr {$deficit - $step}]
+            set gate_delay [expr {$gate_delay + $step}]
+        }
+    }
+    puts [format "cts: %-24s %.3f ns ahead of the gate, %.3f ns free behind it" $name $gate_delay $slack]
+}
+detailed_placement
+
 for {set round 1} {$round <= 8} {incr round} {
     set latest [tap_latencies]
     set targets [dict create]
