@@ -70,6 +70,118 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# Pins over the slew limit in the timer's present parasitics, as a dict of pin name to the worst ratio
+# of slew to limit.
+# A line that names a violation and does not parse stops the stage.
+proc slew_violators {report} {
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins [dict create]
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+(?:\S+\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} \
+                  $line all pin limit slew slack]} {
+            error "slew_violators: line not parsed in $report: $line"
+        }
+        set ratio [expr {$slew / $limit}]
+        if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
+            dict set pins $pin $ratio
+        }
+    }
+    return $pins
+}
+
+# Drivers of the nets that stay over the slew limit on their extracted wires, upsized within their
+# function. See the repair section for why.
+proc upsize_extracted_slew {violators margin listing} {
+    global dont_use
+    set block [ord::get_db_block]
+    set worst [dict create]
+    foreach {pin ratio} $violators {
+        set net NULL
+        set sta_pin [get_pins -quiet $pin]
+        if {[llength $sta_pin] == 1} {
+            set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        } elseif {[llength [set sta_port [get_ports -quiet $pin]]] == 1} {
+            set net [[sta::sta_to_db_port $sta_port] getNet]
+        }
+        if {$net eq "NULL"} {
+            error "upsize_extracted_slew: no net for pin $pin"
+        }
+        set name [$net getName]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $ratio} {
+            dict set worst $name $ratio
+        }
+    }
+    set resized 0
+    set lines {}
+    dict for {name ratio} $worst {
+        set net [$block findNet $name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        set reason ""
+        if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+            set reason "clock or held net"
+        } elseif {$driver eq "NULL"} {
+            set reason "driven by a port"
+        } elseif {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+            set reason "held driver or macro"
+        } elseif {![regexp {^(.*)_([0-9]+)$} [[$driver getMaster] getName] all base size]} {
+            set reason "no drive size in [[$driver getMaster] getName]"
+        }
+        if {$reason ne ""} {
+            lappend lines [format "%-48s %6.3f  left: %s" $name $ratio $reason]
+            continue
+        }
+        set sizes {}
+        foreach cell [get_lib_cells -quiet */${base}_*] {
+            set cell_name [get_name $cell]
+            if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $cell_name all cell_size]} continue
+            set usable 1
+            foreach pattern $dont_use {
+                if {[string match $pattern $cell_name]} {
+                    set usable 0
+                }
+            }
+            if {$usable && [lsearch -integer $sizes $cell_size] < 0} {
+                lappend sizes $cell_size
+            }
+        }
+        set sizes [lsort -integer $sizes]
+        set wanted [expr {$size * $ratio / (1.0 - $margin)}]
+        set chosen [lindex $sizes end]
+        foreach candidate $sizes {
+            if {$candidate >= $wanted} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen <= $size} {
+            lappend lines [format "%-48s %6.3f  left: %s is the largest size" $name $ratio [[$driver getMaster] getName]]
+            continue
+        }
+        set old_master [[$driver getMaster] getName]
+        replace_cell [$driver getName] ${base}_$chosen
+        incr resized
+        lappend lines [format "%-48s %6.3f  %s: %s to %s" $name $ratio [$driver getName] $old_master ${base}_$chosen]
+    }
+    set channel [open $listing w]
+    puts $channel [format "%-48s %6s  %s" net "slew/limit" "driver"]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+    puts "post_route: [dict size $violators] pins over the slew limit on [dict size $worst] nets after repair_design; $resized drivers upsized"
+    return $resized
+}
+
 proc router_violations {report} {
     set channel [open $report]
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -144,8 +256,19 @@ global_route -start_incremental
 # limit, and setup on the stage's own extraction fell from -0.781 to -3.146 ns with 306 slew misses
 # in place of 120 (run 037's record).
 repair_design -slew_margin 10 -cap_margin 10
-set area_design [expr {[rsz::design_area] * 1e12}]
 log_time repair_design
+
+# repair_design sizes and buffers each net from its Steiner tree, which reads far better than the routed
+# wire on nets that detour or spread over hundreds of microns: on run 037's route it found 93 of the
+# extraction's 120 slew misses at ss, changed 82 nets, and left 74 pins over the limit (the scan enables
+# of the lanes, the template and bank 4's capture registers, bank 3's din0 pins). The nets that it left
+# still carry their extracted parasitics, so the timer's report names them, and each such net's driver
+# is upsized within its function by the ratio of the slew to the limit with a 20% margin. Clock nets
+# stay as built. The extraction at the end of the stage shows what this gained.
+set slew_left [slew_violators $reports/post_route_slew_left.rpt]
+set slew_upsized [upsize_extracted_slew $slew_left 0.2 $reports/post_route_slew_upsized.txt]
+set area_design [expr {[rsz::design_area] * 1e12}]
+log_time slew_upsize
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 set area_setup [expr {[rsz::design_area] * 1e12}]
 log_time repair_setup
@@ -345,6 +468,7 @@ lappend lines "" \
     [format "%-28s %14d" "cells removed" $removed] \
     [format "%-28s %14d" "cells moved" $moved] \
     [format "%-28s %14d" "nets rerouted" $rerouted] \
+    [format "%-28s %14d" "slew drivers upsized" $slew_upsized] \
     [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - [dict get $before "cell area um2"]}]] \
     [format "%-28s %14.1f" "area repair setup um2" [expr {$area_setup - $area_design}]] \
     [format "%-28s %14.1f" "area repair hold um2" [expr {$area_hold - $area_setup}]] \
