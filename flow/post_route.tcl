@@ -349,9 +349,69 @@ foreach net [$block getNets] {
 puts [format "post_route: cells added %d, resized %d, removed %d, moved %d; wires taken off %d nets" \
     $added $resized $removed $moved $rerouted]
 
+# Guides of the route stage for nets whose pins all still lie inside them
+set kept_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || ![dict exists $pins_before [$net getName]]} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    set saved {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    set inside 1
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set found 0
+        foreach guide $saved {
+            lassign $guide layer via_layer x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            set inside 0
+            break
+        }
+    }
+    if {$inside} {
+        dict set kept_guides [$net getName] $saved
+    }
+}
+
 # The incremental global route ends here and writes guides for the nets that the repairs changed.
 global_route -end_incremental -allow_congestion -congestion_iterations 2
 log_time groute
+
+# On run 038's route the incremental global route gave the sched select net _061634_, which one
+# resized load had put back to route, guides 2.2 times as long as the route stage's (5,996 against
+# 2,760 um), and its wire grew from 0.37 to 0.61 pF, so setup fell from -0.800 to -1.869 ns. A net
+# whose cells only changed size or moved inside its old guides keeps them, and only new nets and
+# nets with a pin outside them take the new ones.
+set guides_before 0
+set guides_after 0
+dict for {name saved} $kept_guides {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr guides_after [expr {[$box dx] + [$box dy]}]
+    }
+    $net clearGuides
+    foreach guide $saved {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $created setIsJumper $jumper
+        $created setIsConnectedToTerm $connected
+        incr guides_before [expr {$x2 - $x1 + $y2 - $y1}]
+    }
+}
+puts [format "post_route: %d of %d rerouted nets keep the route stage's guides (%.0f um of guide in place of %.0f um)" \
+    [dict size $kept_guides] $rerouted [expr {$guides_before / 1000.0}] [expr {$guides_after / 1000.0}]]
 
 # Every net without a wire must have guides before the detailed route.
 set unguided {}
