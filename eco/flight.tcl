@@ -103,9 +103,15 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] clock nets and cells held"
 
-# On a routed database the global router takes its demand from the detailed wires, so the flow's met1
-# and met2 adjustments are left out: the wires already stand where that reserve was meant for.
+# On a routed database the global router takes its capacity from what the detailed wires leave. The
+# layer adjustments are kept on the technology's layers, so the base database still carries the
+# global-route stage's 0.30 on met1 and 0.10 on met2, which would cut that remainder again. They are
+# cleared, as in the post-route stage.
 # ECO_GROUTE selects an incremental global route or a full one after the repairs (below).
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set groute_mode [expr {[info exists ::env(ECO_GROUTE)] ? $::env(ECO_GROUTE) : "incremental"}]
 if {$groute_mode ni {full incremental}} {
     error "eco: ECO_GROUTE must be full or incremental, not $groute_mode"
@@ -192,23 +198,31 @@ puts [lindex $figures end]
 
 # Every net whose pins changed or moved loses its wires, so that the router takes it again from new
 # guides. The rest keep their routes.
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc unwire_rerouted {rerouted} {
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-puts "eco: [dict size $rerouted] nets rerouted"
 
 # Overflow is left to the detailed router. The incremental maze passes took 28 minutes on run 022's
 # route and never ended on run 020's (run 023). A full global route ends in seconds, but it gives every
 # net new guides, and on run 020's route the router's first pass then left 66,828 violations, so it
 # serves only as a fallback.
+# The incremental route frees a wire's tracks only when it takes the wire off itself, which it does
+# for every net that the repairs marked. A wire destroyed before it ends stays in its grid as a
+# blockage, and the new guides then went through the strip macros (run 037), so the wires of the
+# touched nets come off after it. A full route reads the wires when it starts.
 if {$groute_mode eq "incremental"} {
     global_route -end_incremental -allow_congestion -congestion_iterations 2
 } else {
+    unwire_rerouted $rerouted
     global_route -allow_congestion -congestion_iterations 2
 }
+unwire_rerouted $rerouted
+puts "eco: [dict size $rerouted] nets rerouted"
 log_time groute
 
 # The first route is bounded: in run 036's trial it went from 49,938 violations to 1,000 in six
