@@ -328,6 +328,7 @@ foreach inst [$block getInsts] {
 }
 
 set rerouted 0
+set reroute_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -342,17 +343,17 @@ foreach net [$block getNets] {
         }
     }
     if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        lappend reroute_nets $net
         incr rerouted
     }
 }
-puts [format "post_route: cells added %d, resized %d, removed %d, moved %d; wires taken off %d nets" \
+puts [format "post_route: cells added %d, resized %d, removed %d, moved %d; wires to take off %d nets" \
     $added $resized $removed $moved $rerouted]
 
 # Guides of the route stage for nets whose pins all still lie inside them
 set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || ![dict exists $pins_before [$net getName]]} continue
+foreach net $reroute_nets {
+    if {![dict exists $pins_before [$net getName]]} continue
     set guides [$net getGuides]
     if {![llength $guides]} continue
     set saved {}
@@ -412,6 +413,16 @@ dict for {name saved} $kept_guides {
 }
 puts [format "post_route: %d of %d rerouted nets keep the route stage's guides (%.0f um of guide in place of %.0f um)" \
     [dict size $kept_guides] $rerouted [expr {$guides_before / 1000.0}] [expr {$guides_after / 1000.0}]]
+
+# The incremental global route frees a wire's tracks only where it takes the wire off itself, and a
+# wire destroyed before it ends stays in its grid as a blockage to the same net's new guides (the
+# flight ECO's guides through the strip macros, run 038's trial). The changed nets' wires therefore
+# come off only now.
+foreach net $reroute_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # Every net without a wire must have guides before the detailed route.
 set unguided {}
