@@ -71,33 +71,33 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 4.441 ns and skew 1.355 ns at ss, skew 0.781 ns at tt, on run       037
-       037's extraction, with no diode on the clock legs; ff and ring_clk at every corner
-       meet. The longest leg carries 1,678 um of met3 at default width (1.06 ns of wire).
-R10    Met. No congested gcell; the route stage, the clean-up stage and its two checks in      037
-       new sessions end without a marker above li1.
-R11    Met. The worst ``dout1`` net is 27.08 fF on the route's extraction (limit 27.56 fF).    037
-R12    Open. Setup misses by 0.585 ns at sign-off (28 endpoints), led by the enable of         037
-       ``u_cg_status``; hold is met at every corner.
-C1     Partly met. No diode before the route; the route ends clean after 14 iterations, and    037
-       three diode rounds counted from each pin's diffusion (3,521, 660 and 313 diodes) end
-       clean and leave 134 nets over the rule: 111 clock legs, which get no diodes, and 23
-       others. The gap mouth's density was not measured again.
+R4     Open. clk insertion 4.027 ns and skew 1.173 ns at ss on run 038b's extraction; tt      038b
+       (skew 0.695 ns), ff and ring_clk at every corner meet. The latest sink lies behind a
+       3,090 um leg (1.10 ns) and its receiver (0.56 ns).
+R10    Met in the route stage, which ends clean after 13 iterations with no congested gcell.   038b
+       Sign-off's routing check finds 7 met4 spacing markers on one net that the post-route
+       stage routed again beside a clock leg.
+R11    Met. The worst ``dout1`` net is 24.67 fF on the route's extraction (limit 27.56 fF).    038
+R12    Open. Setup misses by 1.328 ns at sign-off (132 endpoints) on the scheduler's select    038b
+       paths; hold is met at every corner. Run 037 reached -0.585 ns.
+C1     Partly met. No diode before the route; the route ends clean after 13 iterations, and    038b
+       the diode rounds (3,358 and 715 diodes, and one round in the clean-up stage) leave 20
+       nets over the rule, 7 of them clock legs (run 037: 111). The gap mouth's density was
+       not measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
 C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends. The    024
        routed legs were not counted by gap.
-C4     Open at ss and at tt (skew), as R4; met at ff.                                          037
-C5     Open. The clock slew at registers passes; the port registers' arrival spreads           037
-       0.505 ns from the mean at ss (limit 0.5 ns, 37 of 209; run 036: 0.556 ns, 46), where
-       run 030 passed.
-C6     Open. The global-route stage reads -0.235 ns and the route -0.781 ns on the same        037
-       paths; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           037
-       parasitics took setup at sign-off from -2.072 (run 022) through -1.131 (run 030) to
-       -0.585 ns.
-C8     Met. Idle standard-cell power 9.31% (5.228 of 56.142 mW); the ungated tree is half of   037
-       it (2.692 mW).
+C4     Open at ss, as R4; met at tt and ff.                                                    038b
+C5     Met. Sign-off's clocks check passes: the port registers' arrival lies within 0.5 ns     038b
+       of the mean, and the clock slew at registers within its limit.
+C6     Open. The global-route stage reads -0.081 ns and the route -0.800 ns on the same        038
+       design; calibrated wire values exist (run 027) but the flow does not use them.
+C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           038b
+       parasitics took setup at sign-off from -2.072 (run 022) to -0.585 ns (run 037); in
+       run 038 the post-route stage's reroute lengthened the scheduler's select nets, and
+       sign-off read -1.328 ns.
+C8     Met. Idle standard-cell power 9.88% (5.769 of 58.416 mW).                               038b
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -114,16 +114,18 @@ No.     Finding                                                     Severity  St
 ======  ==========================================================  ========  ===================================================
 C-R1    Section 10 said one leg per tap, and Table 8 derived        Medium    Section 10 states the repeater every 2,400 um;
         insertion for the former trunks.                                      Table 8 derives it from run 024's stages.
-C-R2    A long leg's delay comes from its driver (0.860 ns into     Medium    Open: driver delay and far-end slew against
-        a leg routed to 2,946 um), not from its wire.                         routed length on the next routed tree.
+C-R2    A long leg's delay comes from its driver (0.860 ns into     Medium    Open: run 038b's longest leg (3,090 um) takes
+        a leg routed to 2,946 um), not from its wire.                         0.845 ns in its driver, 0.255 ns of wire and
+                                                                              0.561 ns in its receiver at ss.
 C-R3    Table 9 counts the clock wires of the former tree; the      Medium    Open: count again on the first route of the
         outer gaps that now take legs were three quarters full.               new tree.
 C-R4    Section 9 placed the peak unit in the central channel,      Medium    Section 9 states the placement and its reason.
         against section 9.1 and the placement.
 C-R5    Crossings and equivalence have not run with                 Medium    Closed: both pass on run 030's final database.
         ``config_core_q`` and ``status_hold_q`` on ``clk_status``.            The crossing reasons name the gate.
-C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Open: it misses setup at the gate by 0.585 ns
-        timed to the gate at the hub.                                         at ss at run 037's sign-off (0.787 in run 030).
+C-R6    The enable of ``u_cg_status`` (nine terms) has not been     Low       Closed: the registers that drive the enables
+        timed to the gate at the hub.                                         have taps 0.4 ns ahead; +0.100 ns at ss at run
+                                                                              038b's sign-off (-0.585 ns in run 037).
 C-R7    Section 1 left out a26a19e; section 9 said the die is       Low       Both corrected.
         sized from the netlist.
 C-R8    Routed stage delays of run 028 were given as measured;      Low       Run 028 and 025 records state estimates and the

@@ -105,6 +105,15 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 037    a26a19e         clean-up     -          -         -            -         0        -           -
 037    a26a19e         sign-off     -0.585     -3.498    +0.005       -         1 open   -           -
 037    a26a19e         sign-off     -0.585     -3.498    +0.005       -         0        -           -
+038    a26a19e         placement    +0.185     +0.000    +0.144       -         -        149,517     3,652,148
+038    a26a19e         clock tree   +0.349     +0.000    +0.097       -         -        152,507     3,707,227
+038    a26a19e         groute       -3.823     -177.0    -0.035       0         -        -           -
+038    a26a19e         repaired     -0.081     -0.173    -0.071       0         -        153,762     3,731,730
+038    a26a19e         droute       -0.800     -7.246    -0.120       -         0        157,835     3,741,922
+038a   a26a19e         post-route   -1.869     -119.2    +0.043       -         0        158,384     3,744,265
+038a   a26a19e         sign-off     -1.742     -114.7    +0.044       -         10       -           -
+038b   a26a19e         post-route   -1.368     -74.19    +0.048       -         0        158,382     3,744,260
+038b   a26a19e         sign-off     -1.328     -72.04    +0.046       -         7        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -196,3 +205,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   hold repaired at tt, a post-route slew repair by buffers that was taken out again, the clean-up
   stage's database checked in new sessions, a trial of receivers at the clock legs' ends, and the flight
   ECO in three sessions.
+- 038-enable-taps-and-kept-guides.rst: a whole pass with enable taps for the clock gates' launch
+  registers and receivers at the clock legs' ends, a post-route upsizing of drivers over the slew limit
+  on extracted wires (run 038a), the route stage's guides kept for nets that the post-route stage
+  routes again (run 038b), and both sign-offs.

@@ -2,16 +2,16 @@ name,figure,value
 cdm,bench_idle_end_ns,284774
 cdm,bench_idle_start_ns,18132
 cdm,bench_window_cycles,257
-cdm,cell_area_um2,915264
+cdm,cell_area_um2,920928
 cdm,core_area_um2,7.29912e+06
 cdm,die_area_um2,7.41628e+06
-cdm,excepted_endpoints,2564
+cdm,excepted_endpoints,2550
 cdm,exceptions,9
-cdm,hold_slack_ns,0.004632
+cdm,hold_slack_ns,0.045779
 cdm,max_delays_ns,13.333
 cdm,period_ns,13.333
-cdm,power_mw,136.572
-cdm,setup_slack_ns,-0.584898
+cdm,power_mw,138.981
+cdm,setup_slack_ns,-1.32809
 cdm,synth_cells,83974
-cdm,timed_endpoints,41535
-cdm,wire_length_um,7.66636e+06
+cdm,timed_endpoints,41528
+cdm,wire_length_um,7.70191e+06
