@@ -71,7 +71,7 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 4.027 ns and skew 1.173 ns at ss on run 038b's extraction; tt      038b
+R4     Open. clk insertion 4.027 ns and skew 1.173 ns at ss on run 038b's extraction; tt       038b
        (skew 0.695 ns), ff and ring_clk at every corner meet. The latest sink lies behind a
        3,090 um leg (1.10 ns) and its receiver (0.56 ns).
 R10    Met in the route stage, which ends clean after 13 iterations with no congested gcell.   038b

@@ -2,9 +2,9 @@
 .. 038-enable-taps-and-kept-guides.rst   Enable taps, leg receivers and post-route guides
 .. ------------------------------------------------------------------------------
 
-========================================================================================
+=========================================================================================
 Run 038: enable taps, leg receivers, extracted-slew upsizing and the route stage's guides
-========================================================================================
+=========================================================================================
 
 Run 038 is a whole pass from synthesis to sign-off in a clean clone with an empty build folder, at 12
 threads, RTL a26a19e. It tests these changes against run 037:
@@ -22,7 +22,8 @@ threads, RTL a26a19e. It tests these changes against run 037:
   inside them (commit 1781fc7, run 038b).
 
 Synthesis to the route stage ran on b4d2df5, the post-route stage and what follows on 92ffd37 (run
-038a) and, from a copy of the route stage's database, on 1781fc7 at 8 threads (run 038b).
+038a) and, from a copy of the route stage's database, on 1781fc7 at 8 threads (run 038b). The
+post-route stage alone ran a third time on 2ce47d4 (run 038c, section 7).
 
 1 Clock tree
 ============
@@ -92,27 +93,27 @@ were already the largest of their function (``buf_16``, ``sdfxtp_4``, ``a221oi_4
 
 Table 3 gives the stage's figures on its own extraction.
 
-=======================================  ==============  ==============  ==============
-Figure                                   Route stage     Run 038a        Run 038b
-=======================================  ==============  ==============  ==============
-Setup at ss (TNS)                        -0.800 (-7.25)  -1.869 (-119.2) -1.368
-Hold at ss, tt, ff                       -0.164, -0.166, +0.274, +0.082,  +0.279, +0.087,
-                                         -0.120          +0.043          +0.048
-Slew and capacitance misses              140 and 5       138 and 6       114
-Nets with guides kept                    -               -               95 of 171
-Stage run time                           -               34.6 min (12)   43.5 min (8)
-=======================================  ==============  ==============  ==============
+=======================================  ====================  ====================  ====================
+Figure                                   Route stage           Run 038a              Run 038b
+=======================================  ====================  ====================  ====================
+Setup at ss (TNS)                        -0.800 (-7.25)        -1.869 (-119.2)       -1.368 (-74.19)
+Hold at ss, tt, ff                       -0.164, -0.166,       +0.274, +0.082,       +0.279, +0.087,
+                                         -0.120                +0.043                +0.048
+Slew and capacitance misses              140 and 5             138 and 6             114 and 4
+Nets with guides kept                    -                     -                     95 of 171
+Stage run time                           -                     34.6 min (12)         43.5 min (8)
+=======================================  ====================  ====================  ====================
 
 Setup fell by 1.07 ns, on the scheduler's select path from ``u_projector.y0_q[5]`` to
 ``u_sched.entry_y0_q[25][7]`` (17.49 ns arrival). Two of its nets were routed again and came back far
 longer. Table 4 compares them on the two extractions.
 
-=============  =====================================  =====================  =====================
-Net            Why it was routed again                Route stage            Run 038a
-=============  =====================================  =====================  =====================
-``_061634_``   load ``_132770_`` ``buf_4`` to ``buf_6``  84 guides, 0.373 pF   235 guides, 0.605 pF
-``_061661_``   driver ``_132710_`` ``buf_4`` to ``buf_6``  87 guides, 0.303 pF   220 guides, 0.595 pF
-=============  =====================================  =====================  =====================
+=============  ============================================  ======================  ======================
+Net            Why it was routed again                       Route stage             Run 038a
+=============  ============================================  ======================  ======================
+``_061634_``   load ``_132770_``, ``buf_4`` to ``buf_6``     84 guides, 0.373 pF     235 guides, 0.605 pF
+``_061661_``   driver ``_132710_``, ``buf_4`` to ``buf_6``   87 guides, 0.303 pF     220 guides, 0.595 pF
+=============  ============================================  ======================  ======================
 
 The guide boxes of ``_061634_`` spanned 2,760 um in the route stage and 5,996 um after the incremental
 global route, although no pin of the net moved by more than 1.4 um. Commit 1781fc7 therefore keeps
@@ -227,7 +228,7 @@ markers, but the same select paths still lose about 0.5 ns against the route sta
 ``net2733`` again lies beside the leg.
 
 6 Flight ECO trial on the route stage's database
-===============================================
+================================================
 
 The flight ECO's route had left shorts with the strip macros of banks 1 and 5 (run 037, section 7). A
 trial ran eco/flight.tcl on a copy of run 038's route database (4 threads, scratch clone) and counted,
@@ -265,7 +266,34 @@ clean-up session, the final session and the flight sign-off were not run.
 The same early destruction of wires stands in the post-route stage, and would explain the detours of
 section 3. Commit 2ce47d4 takes the wires off after the incremental global route there too (run 038c).
 
-7 Not run, and open
+7 Post-route stage with the wires taken off after the global route (run 038c)
+=============================================================================
+
+Run 038c ran the post-route stage of commit 2ce47d4 at 12 threads on a third copy of the same route
+database. Its repairs were those of runs 038a and 038b (77 cells added, 42 resized, 21 moved, 171 nets
+to route again, 95 of them with their old guides kept); the new guides of the other 76 nets came to
+90,632 um of guide box in place of 102,065 um in run 038b. The route ended clean after 17.5 min, and two
+antenna rounds left 26 nets over the rule (35.3 min in all).
+
+Table 8 gives the stage's figures on its own extraction.
+
+=======================================  ====================  ====================  ====================
+Figure                                   Route stage           Run 038b              Run 038c
+=======================================  ====================  ====================  ====================
+Setup at ss (TNS)                        -0.800 (-7.25)        -1.368 (-74.19)       -0.365 (-1.95)
+Hold at ss, tt, ff                       -0.164, -0.166,       +0.279, +0.087,       +0.041, -0.063,
+                                         -0.120                +0.048                -0.056
+Slew and capacitance misses              140 and 5             114 and 4             40 and 2
+=======================================  ====================  ====================  ====================
+
+Taking the wires off after the global route removed the detours: the worst setup path is again the
+route stage's own, ``u_sched.offered_q[0]`` to ``u_sched.win_y0_q[3]`` (-0.365 ns), and the slew misses
+fell to 40. One hold path now misses at tt and ff, ``u_peak.select_centre_q[5][8]`` to
+``u_peak.select_centre_q[2][0]`` (-0.063 and -0.056 ns), whose rerouted nets are faster than the
+repair's estimate. The clean-up stage, the final stage and sign-off were not run on run 038c in this
+session.
+
+8 Not run, and open
 ===================
 
 - The flight ECO was not run on run 038's final databases.
@@ -273,5 +301,6 @@ section 3. Commit 2ce47d4 takes the wires off after the incremental global route
 - Why a new session's router routes beside the 0.6 um legs at the default spacing was not probed. Run
   033 saw the reverse side of it, 376 spacing markers on the (then wider) clock legs when a new session
   routed run 030's database.
-- Next pass: a repeater halfway along the legs over about 2,000 um (C-R2, R4), a post-route repair that
-  routes again only the nets it must, and the router's treatment of the legs' rule in new sessions.
+- Next pass: run 038c's post-route database through clean-up and sign-off, the hold path it left, a
+  repeater halfway along the legs over about 2,000 um (C-R2, R4), and the router's treatment of the
+  legs' rule in new sessions.

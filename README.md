@@ -47,7 +47,11 @@ open:
   `u_projector.y0_q` to `u_sched.entry_y0_q` and `entry_index_q`. The route stage's extraction read
   -0.800 ns; the post-route stage's reroute of 171 nets lengthened some of them (0.373 to 0.605 pF on
   `_061634_` in run 038a, -1.742 ns at its sign-off). Keeping the route stage's guides recovered about
-  0.4 ns. Run 037 reached -0.585 ns.
+  0.4 ns. Run 037 reached -0.585 ns. The post-route stage of commit 2ce47d4 takes the changed nets'
+  wires off only after its incremental global route ends, so that their old wires no longer block
+  their new guides. On the same route database (run 038c) it read -0.365 ns (TNS -1.95 ns), 40 slew
+  misses and one hold miss of 0.063 ns at tt on its own extraction; it has not been through the
+  clean-up stage or sign-off.
 - Routing and DRC: 7 met4 spacing markers (m4.2) between `net2733`, which the post-route stage routed
   again, and the clock leg `clk_intake_tap36_r0_net`, whose 0.6 um `clock_trunk` rule the router of that
   new session did not keep to (0.24 um against 0.3 um). The router's own checker did not mark it. Run
@@ -132,8 +136,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 16 minutes for commit c6a1450 on a clean clone
-(11 passed) beside a post-route stage and a flight ECO trial, most of it the placement and the mutants.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 16 minutes for commit c6a1450 and 17 for
+8495dbc on a clean clone (11 passed each), beside a post-route stage, most of it the placement and the
+mutants.
 Run 038 took about 16 minutes from synthesis to the clock tree and 27 for the global-route stage at 12
 threads, 66 for the route stage (37 of them the detailed route and 36 the two antenna rounds), 35 for
 the post-route stage (44 at 8 threads), 10 to 13 for the clean-up stage and its checks, a few for the
