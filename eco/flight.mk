@@ -13,9 +13,9 @@ FLIGHT_OPENROAD := FLOW_DIR=$(FLIGHT) $(OPENROAD_2)
 flight:     $(FLIGHT)/6_flight.odb
 flight-gds: $(FLIGHT)/6_flight.gds
 
-$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
+$(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/trunk_spacing.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
                       $(VIEWS) FORCE ; $(stamp)
-$(STAMPS)/flight_clean: $(FLIGHT)/5_flight_route.odb eco/flight_clean.tcl flow/antenna.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/flight_clean: $(FLIGHT)/5_flight_route.odb eco/flight_clean.tcl flow/antenna.tcl flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 

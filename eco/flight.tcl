@@ -24,6 +24,8 @@ set flight_sdc  [file join $root constraints cdm_flight_func.sdc]
 read_physical
 read_timing $corners
 read_db $start_db
+source [file join [file dirname [info script]] .. flow trunk_spacing.tcl]
+widen_trunk_spacing
 set_wire_estimates
 
 # Scan enable and test mode stay free, as in the flow, so that shift paths get hold repair too.

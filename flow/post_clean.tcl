@@ -26,6 +26,8 @@ set step_start  $stage_start
 
 read_physical
 read_db $build/5_3_post.odb
+source [file join [file dirname [info script]] trunk_spacing.tcl]
+widen_trunk_spacing
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_cell_padding

@@ -21,6 +21,8 @@ set step_start  $stage_start
 read_physical
 read_timing $corners
 read_db $build/5_route.odb
+source [file join [file dirname [info script]] trunk_spacing.tcl]
+widen_trunk_spacing
 set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $func_sdc
