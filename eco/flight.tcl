@@ -105,12 +105,9 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] clock nets and cells held"
 
-# On a routed database the global router takes its capacity from what the detailed wires leave. The
-# post-route stage clears the layer adjustments, and its route of 171 nets ends clean. The ECO routes
-# about 2,400 nets: with the adjustments cleared, its first route on run 038's database stopped at its
-# bound with 346 violations, mostly met1 and met2 shorts on 128 nets. It therefore keeps the
-# global-route stage's 0.30 on met1 and 0.10 on met2, which leave the detailed router room on the
-# layers of the cells' pins, and clears met3 and met4.
+# The ECO routes about 2,400 nets, against 171 in the post-route stage, so its incremental global route
+# takes the global-route stage's met1 and met2 adjustments to leave the detailed router room at the
+# cells' pins. The database carries the post-route stage's cleared values, so they are set here.
 # ECO_GROUTE selects an incremental global route or a full one after the repairs (below).
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.10

@@ -1,20 +1,12 @@
 # ------------------------------------------------------------------------------
-# trunk_spacing.tcl    Spacing to the clock legs for a router in a later session
+# trunk_spacing.tcl    Clock leg spacing for later routing sessions
 # ------------------------------------------------------------------------------
 
-# Sourced after read_db by every stage that runs the detailed router on an already routed database:
-# the post-route repair, its clean-up, and the flight ECO's route and clean-up.
-#
-# The clock legs carry the clock_trunk rule, 0.6 um on met4 against the layer's 0.3 um, and their wires
-# are stored with that rule. In run 038 the post-route stage's router, in a session of its own, drew
-# net2733 on met4 at x = 920.69 um beside the leg clk_intake_tap36_r0_net at x = 921.38 um: the edges
-# stood 0.24 um apart against the 0.3 um of m4.2. That is legal only for a leg of the default 0.3 um
-# width, and the clean-up stage's router did not mark it either, so a router that reads a routed
-# database measures the legs' existing wires at the default width. The rule's met4 spacing is
-# therefore raised to 0.45 um, the 0.3 um of the layer and the 0.15 um by which each edge of the wide
-# wire lies beyond the default one. A wire on the next track, 0.92 um from the leg's centre, still
-# keeps 0.47 um from the leg's real edge, so the legs take no more tracks than before. The route stage
-# draws the legs itself and keeps its rule's spacing unchanged.
+# A router that reads a routed database takes the clock legs' stored met4 segments at the layer's
+# 0.3 um width, not the 0.6 um of their rule (net2733, 0.24 um from a leg at run 038b's sign-off).
+# The rule's met4 spacing is raised to 0.45 um, which keeps 0.3 um from the real edge and still fits
+# a wire on the next track. The route stage draws the legs itself and keeps the original rule; the
+# databases written after this call carry the wider spacing (post_verify.tcl reads one).
 
 proc widen_trunk_spacing {} {
     set tech  [ord::get_db_tech]
