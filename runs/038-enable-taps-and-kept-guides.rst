@@ -293,14 +293,55 @@ fell to 40. One hold path now misses at tt and ff, ``u_peak.select_centre_q[5][8
 repair's estimate. The clean-up stage, the final stage and sign-off were not run on run 038c in this
 session.
 
-8 Not run, and open
+8 Sign-off of run 038c
+======================
+
+Run 038c's database went through the clean-up stage (one net routed again, one antenna round kept, 10.4
+min), the final stage and the GDS on commit 2ce47d4, and then to sign-off (``-j 6``, 37 min) beside the
+project checks, in the same clone. Its verdict:
+
+.. code-block:: text
+
+    SIGNOFF FAIL cdm (not signed off): 22 passed; failed: routing, drc; open: rtl, antenna, slack,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``routing`` and ``drc`` now find nothing, and fail only because the pending rows of run 038b still
+stood (``nothing fails under the pending row cdm:drc: remove the row``). Both rows were removed with
+this run's figures. Table 9 gives the sign-off figures against run 038b's.
+
+=============================  ===================================  ===================================
+Check                          Run 038b                             Run 038c
+=============================  ===================================  ===================================
+slack                          -1.328 ns, 132 endpoints, TNS        -0.399 ns, 18 endpoints, TNS
+                               -72.04 ns                            -2.301 ns
+worst setup path               ``u_projector.y0_q`` to              ``u_sched.offered_q[0]`` to
+                               ``u_sched.entry_y0_q``               ``u_sched.win_y0_q[3]``
+hold (worst corner)            +0.046 ns                            +0.048 ns
+electrical                     131 slew misses at ss (worst 2.527   57 at ss (worst 2.012 ns at
+                               ns), 1 at tt, 4 capacitance          ``u_corr.word_q[4][22]/SCE``), 2
+                                                                    capacitance (383.4 fF)
+antenna                        20 nets, 7 clock legs                20 nets, 7 clock legs
+routing, drc                   7 met4 markers, 6 of m4.2            none
+rtl                            fail (``tool:``)                     fail (``tool:``), same 192 RTL
+                                                                    registers unpaired
+=============================  ===================================  ===================================
+
+The hold path that the post-route stage's own extraction read at -0.063 ns at tt meets at sign-off.
+The project checks gave clock-report fail (clk insertion 4.026 ns and skew 1.167 ns at ss, the same
+leg ``clk_corr_tap22`` of 3,098 um and its receiver), idle power 9.88% (5.772 of 58.425 mW),
+utilization 45.3% and 51.3%, and scan shift and the three reset checks pass; each bad input failed as
+it should. Of the 20 antenna nets, the clock legs include the three longest detours of the route
+(``clk_corr_tap22``, ``clk_sched_tap13`` and ``clk_sched_tap14``). ``runs/signoff.csv`` holds this
+run's figures.
+
+9 Not run, and open
 ===================
 
 - The flight ECO was not run on run 038's final databases.
 - The hand-off views were not built again.
-- Why a new session's router routes beside the 0.6 um legs at the default spacing was not probed. Run
-  033 saw the reverse side of it, 376 spacing markers on the (then wider) clock legs when a new session
-  routed run 030's database.
-- Next pass: run 038c's post-route database through clean-up and sign-off, the hold path it left, a
-  repeater halfway along the legs over about 2,000 um (C-R2, R4), and the router's treatment of the
-  legs' rule in new sessions.
+- Why a new session's router routes beside the 0.6 um legs at the default spacing was probed only on
+  the stored wire: the leg's met4 segments carry the rule's 0.6 um width in run 038b's final database.
+  Run 033 saw the reverse side of it, 376 spacing markers on the (then wider) clock legs when a new
+  session routed run 030's database.
+- Next pass: the clock legs' detours round the strip macros (run 039), and the router's treatment of
+  the legs' rule in new sessions.

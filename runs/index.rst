@@ -115,6 +115,7 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 038b   a26a19e         post-route   -1.368     -74.19    +0.048       -         0        158,382     3,744,260
 038b   a26a19e         sign-off     -1.328     -72.04    +0.046       -         7        -           -
 038c   a26a19e         post-route   -0.365     -1.954    -0.056       -         0        158,398     3,744,300
+038c   a26a19e         sign-off     -0.399     -2.301    +0.048       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -210,4 +211,4 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   registers and receivers at the clock legs' ends, a post-route upsizing of drivers over the slew limit
   on extracted wires (run 038a), the route stage's guides kept for nets that the post-route stage
   routes again (run 038b), both sign-offs, the flight ECO's guides kept out of the macros, and the
-  post-route stage with the wires taken off after its global route (run 038c).
+  post-route stage with the wires taken off after its global route, to sign-off (run 038c).

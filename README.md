@@ -28,75 +28,65 @@ failing test.
 
 Run 038 is the latest pass (`runs/038-enable-taps-and-kept-guides.rst`): a clean clone with an empty
 build folder at 12 threads, RTL a26a19e, synthesis to the route stage on commit b4d2df5. Its post-route
-stage and what follows ran twice from the same route database: on 92ffd37 (run 038a) and, at 8
-threads, on 1781fc7 (run 038b), which keeps the route stage's guides for nets that the stage routes
-again. Against run 037 the clock tree gives the registers that drive the clock gates' enables taps of
-their own, 0.4 ns ahead of the rest, and puts a `clkbuf_16` receiver at the end of each leg, and the
+stage and what follows ran three times from the same route database: on 92ffd37 (run 038a), on
+1781fc7 (run 038b), and on 2ce47d4 (run 038c), which takes the changed nets' wires off only after the
+post-route stage's incremental global route, so that they no longer detour round their own old wires.
+Against run 037 the clock tree gives the registers that drive the clock gates' enables taps of their
+own, 0.4 ns ahead of the rest, and puts a `clkbuf_16` receiver at the end of each leg, and the
 post-route stage upsizes the drivers of nets that stay over the slew limit on their extracted wires.
-Run 038b's sign-off gave
+Run 038c's sign-off gave
 `SIGNOFF FAIL cdm (not signed off): 22 passed; failed: routing, drc; open: rtl, antenna, slack, electrical`
-(about 60 min at `-j 6`). `runs/signoff.csv` holds its figures.
+(37 min at `-j 6`). Its `routing` and `drc` checks found nothing and failed only on the pending rows of
+run 038b, which are now removed. `runs/signoff.csv` holds its figures.
 
-What is closed in run 038b: hold at ss, tt and ff in both modes (worst +0.046 ns), sign-off's `clocks`
-(port registers' arrival and clock slew), the enable of `u_cg_status` (+0.100 ns, review finding C-R6),
-LVS, parasitics, equivalence, crossings, the testbench on the final netlist, IR drop, idle power
-(9.88%), mutants, coverage, goals, and the scan-shift, reset, utilization and idle-power scripts. What is
-open:
+What is closed in run 038c: the detailed route and DRC, hold at ss, tt and ff in both modes (worst
++0.048 ns), sign-off's `clocks` (port registers' arrival and clock slew), LVS, parasitics, equivalence,
+crossings, the testbench on the final netlist, IR drop, idle power (9.88%), mutants, coverage, goals,
+and the scan-shift, reset, utilization and idle-power scripts. What is open:
 
-- Setup -1.328 ns at ss in `func` (132 endpoints, TNS -72.04 ns), on the scheduler's select paths from
-  `u_projector.y0_q` to `u_sched.entry_y0_q` and `entry_index_q`. The route stage's extraction read
-  -0.800 ns; the post-route stage's reroute of 171 nets lengthened some of them (0.373 to 0.605 pF on
-  `_061634_` in run 038a, -1.742 ns at its sign-off). Keeping the route stage's guides recovered about
-  0.4 ns. Run 037 reached -0.585 ns. The post-route stage of commit 2ce47d4 takes the changed nets'
-  wires off only after its incremental global route ends, so that their old wires no longer block
-  their new guides. On the same route database (run 038c) it read -0.365 ns (TNS -1.95 ns), 40 slew
-  misses and one hold miss of 0.063 ns at tt on its own extraction; it has not been through the
-  clean-up stage or sign-off.
-- Routing and DRC: 7 met4 spacing markers (m4.2) between `net2733`, which the post-route stage routed
-  again, and the clock leg `clk_intake_tap36_r0_net`, whose 0.6 um `clock_trunk` rule the router of that
-  new session did not keep to (0.24 um against 0.3 um). The router's own checker did not mark it. Run
-  037 passed both.
-- 131 slew misses at ss (worst 2.527 ns at `gain2286/A`) and 1 at tt; 4 capacitance misses (run 037:
-  113, 3 and 5).
-- 20 antenna nets: 7 clock legs (run 037: 111), whose end pins would want 3 to 12 diodes, 6 signal
-  nets on met3 and met4 and 7 on met1 (run 037: 134 in all).
-- The clocks: clk insertion 4.027 ns at ss (limit 3.5 ns) and skew 1.173 ns at ss (limit 0.7 ns; tt
-  0.695 ns passes); the latest sink lies behind the 3,090 um leg `clk_corr_tap22` (1.10 ns) and its
-  receiver (0.56 ns).
-- `rtl` (final netlist against the RTL) fails at both of run 038's sign-offs (1,117 registers named), as
-  at every sign-off since run 030 but one, which passed on the same files; equiv and gatesim stand in
-  (`tool:`).
+- Setup -0.399 ns at ss in `func` (18 endpoints, TNS -2.301 ns) on the scheduler's select path
+  `u_sched.offered_q[0]` to `u_sched.win_y0_q[3]` (run 038b: -1.328 ns, run 037: -0.585 ns).
+- 57 slew misses at ss (worst 2.012 ns at the lanes' scan enable, `u_corr.word_q[4][22]/SCE`) and 2
+  capacitance misses (run 038b: 131, 1 at tt, and 4).
+- 20 antenna nets: 7 clock legs, the longest detours of the route among them, and 13 signal nets.
+- The clocks: clk insertion 4.026 ns at ss (limit 3.5 ns) and skew 1.167 ns at ss (limit 0.7 ns);
+  tt, ff and ring_clk pass. The latest sink lies behind the leg `clk_corr_tap22`, which the global
+  router took 3,098 um round the strip macros for a span of 1,295 um (1.10 ns), and its receiver
+  (0.56 ns).
+- `rtl` (final netlist against the RTL) fails at all three of run 038's sign-offs (192 RTL registers
+  unpaired), as at every sign-off since run 030 but one, which passed on the same files; equiv and
+  gatesim stand in (`tool:`).
 - The flight revision: no flight database has passed sign-off (run 037, section 7).
 
 `make views-base` wrote the base revision's twelve hand-off views from run 037's final database and read
 each back (`check_views: build/handoff/base, 12 views, PASS`, 12 minutes). They carry the open items
 of run 037. They were not built again from run 038's databases, and the flight views were not built.
 
-The figures below come from run 038b (sign-off on commit 1781fc7) unless the run column says
+The figures below come from run 038c (sign-off on commit 2ce47d4) unless the run column says
 otherwise. Figures before routing rest on estimated wires, and all timing rests on the SRAMs'
 typical-only timing view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -1.328 ns at sign-off (132 endpoints, TNS -72.04 ns) on the scheduler's select paths; -1.368 ns after the post-route stage, -0.800 ns after the route stage; the enable of `u_cg_status` +0.100 ns. Run 037: -0.585 ns | 038b |
-| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (+0.276, +0.089, +0.046 ns) | 038b |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.399 ns at sign-off (18 endpoints, TNS -2.301 ns) on the scheduler's select path; -0.365 ns after the post-route stage, -0.800 ns after the route stage. Run 038b: -1.328 ns | 038c |
+| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst +0.048 ns) | 038c |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 037 |
-| Maximum transition on core nets (base) | 1.5 ns | 131 pins over at ss (worst 2.527 ns at `gain2286/A`), 1 at tt; 4 capacitance misses (worst 632.5 fF against 495.3 fF at `_132683_/X`) | 038b |
+| Maximum transition on core nets (base) | 1.5 ns | 57 pins over at ss (worst 2.012 ns at `u_corr.word_q[4][22]/SCE`); 2 capacitance misses (worst 383.4 fF against 341.5 fF) | 038c |
 | Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained, exceptions and clocks pass (the port registers' clock arrival within 0.5 ns of the mean) | 038b |
-| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.3% final | 038b |
+| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.3% final | 038c |
 | Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,974 cells flat, 79,884 without buffers and ties (size passes); corrected in the specification | 037 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% (the same survivors as run 030) | 037 |
 | Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | 037 |
-| Clock insertion at every corner | 3.5 ns | clk 4.027 ns at ss, 2.245 tt, 1.468 ff; ring_clk 2.653, 1.511, 0.990 | 038b |
-| Clock skew at every corner | 0.7 ns | clk 1.173 ns at ss (the enable taps' 0.4 ns lead included), 0.695 tt, 0.448 ff; ring_clk 0.511, 0.315, 0.194 | 038b |
+| Clock insertion at every corner | 3.5 ns | clk 4.026 ns at ss, 2.244 tt, 1.467 ff; ring_clk 2.651, 1.508, 0.988 | 038c |
+| Clock skew at every corner | 0.7 ns | clk 1.167 ns at ss (the enable taps' 0.4 ns lead included), 0.685 tt, 0.442 ff; ring_clk 0.508, 0.312, 0.192 | 038c |
 | Clock slew at register pins | 150 ps at tt | passes | 037 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | 0.50% on VPWR (8.96 mV), 0.49% on VGND (8.86 mV) | 037 |
-| Idle standard-cell power | 15% of full load | 9.88% (5.769 of 58.416 mW) | 038b |
+| Idle standard-cell power | 15% of full load | 9.88% (5.772 of 58.425 mW) | 038c |
 | Global-route overflow, at the macros too | 0 | 0 congested gcells | 038 |
-| Detailed route | no violation | route stage: 0 after 13 iterations (37.0 min, 12 threads); post-route stage and clean-up end with no router violation; sign-off's routing check: 7 met4 spacing markers between `net2733` and a clock leg (section 4 of the record) | 038b |
-| Antennas | no violation | 20 nets after the diode rounds (route stage: 3,358 and 715 diodes): 7 clock legs, 6 signal nets on met3 and met4, 7 on met1 | 038b |
-| DRC and LVS of the GDS | clean | drc: 6 of m4.2 at the same place as the routing markers (density not checked by the command); lvs matches every cell and net | 038b |
-| Final netlist against the RTL | match | fails at both of run 038's sign-offs (1,117 registers named), as at every sign-off since run 030 but one (`tool:`); equiv and the testbench on the final netlist pass | 038b |
+| Detailed route | no violation | route stage: 0 after 13 iterations (37.0 min, 12 threads); post-route stage and clean-up end with no router violation; sign-off's routing check finds none | 038c |
+| Antennas | no violation | 20 nets after the diode rounds: 7 clock legs and 13 signal nets | 038c |
+| DRC and LVS of the GDS | clean | drc finds nothing (density not checked by the command); lvs matches every cell and net | 038c |
+| Final netlist against the RTL | match | fails at all three of run 038's sign-offs (192 RTL registers unpaired), as at every sign-off since run 030 but one (`tool:`); equiv and the testbench on the final netlist pass | 038c |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 037: hold met at every corner (worst +0.023 ns at tt and ff), worst transition 2.457 ns (5,250 pins over 1.0 ns); after it, on a flight database with 94 router violations: hold +0.024 ns or more, worst transition 19.020 ns (3,634 pins over), setup -14.962 ns, set by the broken nets; no flight sign-off | 037 |
 
 ## Documents
