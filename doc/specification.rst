@@ -513,9 +513,9 @@ tracks, and the row ends are almost empty. The lane trees' nets run to the lanes
 plan above. The accumulators feed the peak unit 288 score bits, and the lane trees feed them 104, so the
 band edge already falls on the narrower bus. The peak unit with the accumulators joins the rest of the
 design through about 340 nets, and it would raise the central channel's cell area from 34% to 49%, so the
-crossing count does not favour moving it. The clock figures of Table 9 come from the tree before run 024,
-which now spreads the legs over the row's gaps and ends (7, 24, 39, 36 and 13 from west to east), so the
-outer gaps' free met4 tracks must be counted again on the first route of that tree.
+crossing count does not favour moving it. The clock figures of Table 9 come from the tree before run 024.
+From run 039 on, the clock crosses the north row in 16 nets, 3, 7 and 6 through the west, middle and east
+gaps, in place of one leg for each of the 126 northern taps.
 
 10 Clocks, power and test
 =========================
@@ -524,14 +524,19 @@ outer gaps' free met4 tracks must be counted again on the first route of that tr
 runs from the pin to the hub, where seven clock gates (``cdm_clock_gate``) drive the units of Table 10. Port
 front ends, phase control and synchronizers are ungated.
 
-Each gate drives two ``clkbuf_16`` roots beside it, one for its western and one for its eastern taps, and
-the ungated sinks get a pair of roots of their own at the hub. The sinks of each branch are split into
-groups of at most 160, with macro clock pins apart from registers, since the tree builder gives macros
-shallower trees. A leg runs from a root to each group's tap, with a repeater every 2,400 um (37 taps of run
-024 have two or more legs). A leg longer than 200 um carries the ``clock_trunk`` rule (0.6 um wide on met3
-and met4), crosses a strip row in the gap or row end nearest its tap and turns just past the row, so that
-the legs spread over every gap rather than climbing the middle one. The tree builder grows the leaves from
-each tap. Registers on port paths get taps of their own, balanced to their clock's mean arrival, since the
+Each gate drives two ``clkbuf_16`` roots beside it, one for its western and one for its eastern taps in
+the central channel and the south, and the ungated sinks get a pair of roots of their own at the hub. The
+sinks of each branch are split into groups of at most 160, with macro clock pins apart from registers,
+since the tree builder gives macros shallower trees. A leg runs from a root to each group's tap, with a
+repeater every 2,400 um. Taps north of the north strip row hang instead on a crossing buffer: the gate
+drives one ``clkbuf_16`` beside it for each of the row's three gaps that its northern taps use, and that
+buffer drives the tap buffers at the gap's north mouth, from which the legs run to their taps. The
+stage count is that of a root. Run 038 ran a leg from the hub to each of its 126 northern taps, the
+global router took the overflow round the macros, and the longest legs came out at up to 2.4 times their
+span. A leg or crossing longer than 200 um carries the ``clock_trunk`` rule (0.6 um wide on met4; met3
+keeps its 0.3 um width). A router that reads a routed database takes the stored met4 legs at 0.3 um, so
+every later routing session raises the rule's met4 spacing to 0.45 um. The tree builder grows the leaves
+from each tap. Registers on port paths get taps of their own, balanced to their clock's mean arrival, since the
 port budgets count from it. Clock delay cells at the far end of the earlier legs bring every other group to
 the latest. ``ring_clk`` is built the same way from its own pin. The tree builder's own double-spacing rule
 is taken off before global routing, because the router could not route the pin-to-hub trunk with it at the
