@@ -114,8 +114,8 @@ set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set groute_mode [expr {[info exists ::env(ECO_GROUTE)] ? $::env(ECO_GROUTE) : "incremental"}]
-if {$groute_mode ni {full incremental}} {
-    error "eco: ECO_GROUTE must be full or incremental, not $groute_mode"
+if {$groute_mode ni {full incremental reroute}} {
+    error "eco: ECO_GROUTE must be full, incremental or reroute, not $groute_mode"
 }
 if {$groute_mode eq "incremental"} {
     global_route -start_incremental
@@ -216,8 +216,19 @@ proc unwire_rerouted {rerouted} {
 # for every net that the repairs marked. A wire destroyed before it ends stays in its grid as a
 # blockage, and the new guides then went through the strip macros (run 037), so the wires of the
 # touched nets come off after it. A full route reads the wires when it starts.
+# With reroute, every signal and clock net loses its wires and the whole block is routed again from a
+# global route, as in the route stage, whose route of the base ended clean. The incremental route of
+# about 2,300 nets left 189 violations at its bound and 118 after the clean-up session (run 038d).
 if {$groute_mode eq "incremental"} {
     global_route -end_incremental -allow_congestion -congestion_iterations 2
+} elseif {$groute_mode eq "reroute"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+    unwire_rerouted $rerouted
+    global_route -allow_congestion -congestion_iterations 50
 } else {
     unwire_rerouted $rerouted
     global_route -allow_congestion -congestion_iterations 2
