@@ -401,19 +401,22 @@ proc sink_kind {pin} {
     return [expr {[dict exists $enable_registers [$inst getName]] ? "_enable" : ""}]
 }
 
-# Taps beyond the north strip row share its gaps. Run 038 ran a leg from the hub to each of 126 taps
-# north of the row, through three gaps of about 50 free met4 tracks each, of which the signals take
-# about 35. The global router took the overflow round the macros: the legs came out up to 2.4 times
-# their pins' span (clk_corr_tap22 3,098 um for 1,295 um, clk_sched_tap13 4,177 um), and the latest
-# sink at ss sat behind such a leg (clk insertion 4.027 ns against 3.5 ns). Now each branch drives,
-# beside its gate, one crossing buffer for each gap that its northern taps use, and that buffer drives
-# the tap buffers, which stand at the gap's north mouth. The crossing buffer takes the place of the
-# root buffer on those taps' paths, so the stage count stays, and at most one clock net of each
-# branch crosses each gap.
+# Shared buffers for distant taps
+# Each branch drives, beside its gate, one buffer for each gap of the north strip row that its
+# northern taps use, and one for each side of the central channel beyond channel_reach (taps in the
+# channel or in the row's gaps). That buffer drives the tap buffers, which stand at the gap's north
+# mouth or at the channel point. One leg per tap from the hub overflowed the gaps (126 northern legs
+# in run 038, routed up to 2.4 times their span) and, in run 039, the channel west of the hub, where
+# two legs went round the south row. The shared buffer takes the root's place, so a tap keeps its
+# stage count, less the repeater that a few of the longest legs had.
 set north_y0 inf
+set channel_y0 -inf
 foreach box $row_boxes {
     if {[lindex $box 1] > $hub_y} {
         set north_y0 [expr {min($north_y0, [lindex $box 1])}]
+    }
+    if {[lindex $box 3] < $hub_y} {
+        set channel_y0 [expr {max($channel_y0, [lindex $box 3])}]
     }
 }
 set north_y1 $north_y0
@@ -422,6 +425,8 @@ foreach box $row_boxes {
         set north_y1 [expr {max($north_y1, [lindex $box 3])}]
     }
 }
+
+# The row ends are left out: a crossing there would run 1,500 um from the hub before its taps.
 set north_gaps {}
 set run_start {}
 for {set x [expr {ceil($core_x0)}]} {$x <= $core_x1} {set x [expr {$x + 1.0}]} {
@@ -435,24 +440,28 @@ for {set x [expr {ceil($core_x0)}]} {$x <= $core_x1} {set x [expr {$x + 1.0}]} {
         set run_start {}
     }
 }
-set north_exit_y [expr {$north_y1 + 40.0}]
-puts [format "cts: north strip row %.1f to %.1f um, gaps at x %s" $north_y0 $north_y1 \
-    [join [lmap x $north_gaps {format %.1f $x}] {, }]]
+set north_exit_y  [expr {$north_y1 + 40.0}]
+set channel_reach 700.0
+puts [format "cts: north strip row %.1f to %.1f um, gaps at x %s; central channel from %.1f um" \
+    $north_y0 $north_y1 [join [lmap x $north_gaps {format %.1f $x}] {, }] $channel_y0]
 
 set branch_source [dict create clk_free $hub_net]
 foreach {branch west east} $gate_nets {
     dict set branch_source $branch [$block findNet $branch]
 }
-set crossings [dict create]
-set crossing_taps [dict create]
+set shared [dict create]
+set shared_taps [dict create]
 
-# The gap for a tap beyond the row: the nearest to the tap, with half weight on the crossing's own
-# run from the hub, which the branch's other taps through that gap share.
-proc north_gap {centre} {
-    global north_gaps hub_x
+# The nearest gap to the tap, with half weight on the run from the hub to a gap that the branch does
+# not cross yet
+proc north_gap {branch centre} {
+    global north_gaps hub_x shared
     set best {}
     foreach x $north_gaps {
-        set cost [expr {abs($x - [lindex $centre 0]) + 0.5 * abs($x - $hub_x)}]
+        set cost [expr {abs($x - [lindex $centre 0])}]
+        if {![dict exists $shared [list $branch north $x]]} {
+            set cost [expr {$cost + 0.5 * abs($x - $hub_x)}]
+        }
         if {$best eq "" || $cost < $best_cost} {
             set best $x
             set best_cost $cost
@@ -461,21 +470,23 @@ proc north_gap {centre} {
     return $best
 }
 
-proc crossing_net {branch start gap} {
-    global crossings crossing_taps branch_source trunk_cell north_exit_y
-    set key [list $branch $gap]
-    if {![dict exists $crossings $key]} {
-        set name ${branch}_cross[dict size [dict filter $crossings key [list $branch *]]]
+# Branches stand their tap buffers apart at a shared point, 36 um in x from one to the next.
+proc shared_net {branch start place x y} {
+    global shared shared_taps branch_source trunk_cell
+    set key [list $branch $place $x]
+    if {![dict exists $shared $key]} {
+        set name ${branch}_share[dict size [dict filter $shared key [list $branch *]]]
         set point [list [expr {[lindex $start 0] + 10.0}] [lindex $start 1]]
         set net [clock_buffer $name $trunk_cell $point [dict get $branch_source $branch] {}]
         assign_ndr -ndr clock_trunk -net [$net getName]
-        dict set crossings $key $net
-        dict set crossing_taps $key 0
+        dict set shared $key $net
+        dict set shared_taps $key 0
     }
-    set count [dict get $crossing_taps $key]
-    dict incr crossing_taps $key
-    set exit [list [expr {$gap + (($count % 3) - 1) * 12.0}] [expr {$north_exit_y + ($count / 3) * 8.0}]]
-    return [list [dict get $crossings $key] $exit]
+    set count [dict get $shared_taps $key]
+    dict incr shared_taps $key
+    set offset [expr {([lsearch [dict keys $branch_source] $branch] - 3.5) * 36.0}]
+    set exit [list [expr {$x + $offset + (($count % 3) - 1) * 12.0}] [expr {$y + ($count / 3) * 8.0}]]
+    return [list [dict get $shared $key] $exit]
 }
 
 set taps {}
@@ -500,10 +511,18 @@ foreach {branch start net east} $branches {
         foreach group $groups {
             lassign $group centre span members
             set name ${branch}${kind}_tap$index
+            set single [expr {[llength $members] == 1}]
+            set across [expr {[lindex $centre 0] - [lindex $start 0]}]
             if {[dict exists $branch_source $branch] && [lindex $centre 1] > $north_y1 && \
                     [lindex $start 1] < $north_y0 && [llength $north_gaps]} {
-                lassign [crossing_net $branch $start [north_gap $centre]] input exit
-                trunk_to $name $exit $centre $input $members 0.0 [expr {[llength $members] == 1}]
+                set gap [north_gap $branch $centre]
+                lassign [shared_net $branch $start north $gap $north_exit_y] input exit
+                trunk_to $name $exit $centre $input $members 0.0 $single
+            } elseif {[dict exists $branch_source $branch] && [lindex $centre 1] > $channel_y0 && \
+                    [lindex $centre 1] <= $north_y1 && abs($across) > $channel_reach} {
+                set x [expr {[lindex $start 0] + ($across > 0 ? $channel_reach : -$channel_reach)}]
+                lassign [shared_net $branch $start channel $x [lindex $start 1]] input exit
+                trunk_to $name $exit $centre $input $members 0.0 $single
             } else {
                 set input [expr {[lindex $centre 0] > [lindex $start 0] ? $east : $net}]
                 trunk_to $name $start $centre $input $members 80.0 [expr {[llength $members] == 1}]
@@ -527,8 +546,9 @@ foreach {branch start west east} $branches {
     }
 }
 
-dict for {key count} $crossing_taps {
-    puts [format "cts: %-16s crosses the north row at x %7.1f um to %2d taps" [lindex $key 0] [lindex $key 1] $count]
+dict for {key count} $shared_taps {
+    lassign $key branch place x
+    puts [format "cts: %-16s shares a buffer (%s, x %7.1f um) among %2d taps" $branch $place $x $count]
 }
 dict for {x count} $::channel_legs {
     puts [format "cts: %3d trunk legs through the channel at x %7.1f um" $count $x]
