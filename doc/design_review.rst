@@ -146,3 +146,48 @@ lane copies load every cycle from the originals' source. In the peak unit an ass
 of the select stage, rows arrive 16 cycles apart, and the stage adds 228 flip-flops and one cycle of
 latency (about 276 cycles, under 280) with no change to the window rate. The fixed outline keeps the
 die-area goal, and run 027's net counts support setting no placement region.
+
+3.1 Shared clock buffers and later routing sessions
+---------------------------------------------------
+
+The northern crossings of the clock tree (022ca47), the met4 spacing that later routing sessions give the
+clock legs (657a1a4) and the flight ECO's layer adjustments (e39a472) were reviewed against the
+requirements and the specification by a reviewer with no part in them. The review read the scripts and
+the clock-tree stage's log of run 039, worked the gap search, the tap connections and the spacing
+through by hand, and ran no flow stage. Table 4 gives its findings and their state.
+
+======  ==========================================================  ========  ===================================================
+No.     Finding                                                     Severity  State
+======  ==========================================================  ========  ===================================================
+C-R12   The flight ECO's met1 and met2 adjustments were raised      High      Tried alone on run 038c's final database (run
+        from the cleared values that the database carries, and                038d): first route 189 violations at its bound
+        the 346 violations of run 038's trial did not show that               (346 before), 118 after the clean-up session. Open:
+        clearing them was the cause.                                          a whole reroute of the ECO'd block (run 038e).
+C-R13   u_cg_status and u_cg_cmd get less delay ahead of their      Medium    Open: the enables' slack is given in run 039's
+        clock pins, so their enables lose about 0.15 ns.                      record.
+C-R14   Specification sections 8, 9.1 and 10 no longer describe     Medium    Sections 9.1 and 10 updated (8c60cef); Table 8's
+        the tree.                                                             insertion row still counts a root.
+C-R15   The change works on insertion only; the clock report        Medium    Routed insertion and skew are in run 039's record;
+        counts the 0.4 ns enable lead as skew.                                the lead is counted, as before.
+C-R16   A few northern taps lose the repeater that their long       Low       Comment corrected (fc1fc5b).
+        legs had, so the stage count is not exactly kept.
+C-R17   The commit message swaps the west and middle crossing       Low       Run 039's record gives 3, 7 and 6 from west to east.
+        counts.
+C-R18   Every branch puts its tap buffers on the same points at     Low       Branches stand 36 um apart (fc1fc5b).
+        a gap mouth (58 clkbuf_16 at the middle one).
+C-R19   The gap choice charges the run from the hub even to a       Low       Charged only for a gap that the branch does not
+        gap that the branch already crosses; the row ends'                    cross yet, and the row ends' exclusion is stated
+        exclusion has no stated reason.                                       (fc1fc5b).
+C-R20   The new file's banner and comments are longer than the      Low       Shortened (95e2b15).
+        project's style.
+======  ==========================================================  ========  ===================================================
+
+The review found these to hold: the gap search gives 925.5, 1,668.5 and 2,412.0 um and leaves out both
+row ends; every tap gets a driver, no shared buffer is left without a load and no pin is connected twice;
+the tap search, the delay-cell placement and both balancing loops still work with the new buffers, whose
+names do not match the taps'; ``ring_clk`` and the taps inside the row band keep their own legs; the
+crossing nets take the ``clock_trunk`` rule as the intermediate legs do. A router that reads a routed
+database takes the stored met4 segments at the layer's width, so 0.45 um from that wire equals the
+real 0.3 um from the 0.6 um edge, and a wire on the next track still clears it; the route stage keeps
+the original rule, the sign-off routing check holds nets with a rule to the LEF's spacing, and none of
+the commits touches the flight revision's frozen gates or tree topology.
