@@ -158,20 +158,20 @@ hold check, because each reaches both clock domains and none is sampled as data.
 The budgets hold as plain cycle budgets only when the parent clocks its own registers at the block's mean
 clock arrival. The parent must therefore balance its tree to the mean insertion delay of Table 8, measured
 from the block's clock pin. Each budget in the hand-off SDC refers to one register near that mean at every
-corner (``-reference_pin``). The minimum and maximum come from the block's Liberty models and the means
-from sign-off, both on run 017's final database.
+corner (``-reference_pin``). The means are those of the port registers from sign-off, and the earliest and
+latest sinks come from the project's clock report, both on run 038c's final database.
 
 ==============  ===========================  ===========================
 Corner          ``clk`` mean (min to max)    ``ring_clk`` mean (min to max)
 ==============  ===========================  ===========================
-ss_100C_1v60    4.022 ns (3.25 to 6.22)      3.618 ns (2.77 to 3.76)
-tt_025C_1v80    2.239 ns (1.83 to 3.50)      2.049 ns (1.54 to 2.12)
-ff_n40C_1v95    1.475 ns (1.22 to 2.31)      1.348 ns (1.02 to 1.39)
+ss_100C_1v60    3.453 ns (2.86 to 4.03)      2.502 ns (2.14 to 2.65)
+tt_025C_1v80    1.921 ns (1.56 to 2.24)      1.425 ns (1.20 to 1.51)
+ff_n40C_1v95    1.269 ns (1.03 to 1.47)      0.941 ns (0.80 to 0.99)
 ==============  ===========================  ===========================
 
-Run 017's clock tree misses the specification's 3.5 ns insertion and 0.7 ns skew on a route with violations,
-so these figures will change. The parent must take them from the Liberty models and SDC of the revision
-that it places.
+Run 038c's clock tree misses the specification's 3.5 ns insertion and 0.7 ns skew at ss, so these figures
+will change with the tree. The parent must take them from the Liberty models and SDC of the revision that
+it places.
 
 6 SRAM timing
 =============
@@ -251,11 +251,12 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow last ran on run 037's final database (commit 709daf0), which is not signed off
-(setup -0.585 ns, clk insertion 4.441 ns at ss, 134 antenna nets): ``make views-base`` took 12 min, and
-every view passed the check (``check_views: build/handoff/base, 12 views, PASS``). Run 036's database gave
-the same result in 12 min. Table 11 gives the views' sizes on run 036's database and the session that
-writes each, with the session times of the first trial on run 017's.
+The hand-off flow last ran on run 038c's final database (commit 2ce47d4), which is not signed off (setup
+-0.399 ns, clk insertion 4.026 ns at ss, 20 antenna nets): ``make -j 3 views-base`` took about 11 min,
+every view passed the check (``check_views: build/handoff/base, 12 views, PASS``), and ``make views-bad``
+failed as it should. Run 037's database gave the same result in 12 min. Table 11 gives the views' sizes
+on run 036's database and the session that writes each, with the session times of the first trial on run
+017's.
 
 =========================  ==============  ======================================
 File                       Size            Session

@@ -334,8 +334,43 @@ it should. Of the 20 antenna nets, the clock legs include the three longest deto
 (``clk_corr_tap22``, ``clk_sched_tap13`` and ``clk_sched_tap14``). ``runs/signoff.csv`` holds this
 run's figures.
 
-9 Not run, and open
-===================
+9 Flight ECO on run 038c's final database (runs 038d and 038e)
+==============================================================
+
+Run 038d ran the flight ECO of commit e39a472 by its scripts (eco/extract.tcl, eco/flight.tcl,
+eco/flight_clean.tcl and eco/flight_final.tcl, 4 threads) on a copy of run 038c's final database. Against
+the trial of section 6 it keeps the global-route stage's met1 and met2 adjustments (0.30 and 0.10) for the
+incremental global route, and takes the touched nets' wires off after it, as before. Table 10 gives its
+figures against the trial on run 038's route database.
+
+=====================================  ======================  ======================
+Figure                                 Section 6 trial         Run 038d
+=====================================  ======================  ======================
+Start                                  route stage, run 038    final, run 038c
+Setup at ss before the ECO             -0.800 ns               -0.365 ns
+Hold at ss, tt, ff before, 0.06 ns     -0.184, -0.186, -0.140  +0.266, +0.067, +0.031
+Transition before, 1.0 ns limit        3.353 ns, 5,553 pins    2.001 ns, 5,627 pins
+Cells added, resized, moved            474, 679, 368           405, 658, 351
+Nets routed again                      2,443                   2,280
+First route at its 12-iteration bound  346 violations          189 violations
+ECO and first route                    120.9 min               76.6 min
+Clean-up session                       not run                 475 markers, 101 nets routed
+                                                               again; 118 router and 214
+                                                               antenna violations (36.0 min)
+After the ECO, ss, tt, ff              not run                 setup -1.854 ns at ss; hold
+                                                               -0.039, -0.110, -0.097 ns;
+                                                               transition 6.701 ns, 1,934 pins
+=====================================  ======================  ======================
+
+The adjustments took the first route's violations from 346 to 189, on a different start database, but
+the clean-up session did not converge, and the figures after the ECO are those of a route with
+violations: the broken nets give the 6.7 ns transitions and the setup miss. No flight GDS or flight
+sign-off was made from it. Commit 48496de adds ``ECO_GROUTE=reroute``, which takes every net's wires off
+after the repairs and routes the whole block again from a global route, as the route stage does for the
+base; run 038e tries it on the same database.
+
+10 Not run, and open
+====================
 
 - The flight ECO was not run on run 038's final databases.
 - The hand-off views were not built again.

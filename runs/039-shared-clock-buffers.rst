@@ -1,0 +1,96 @@
+.. ------------------------------------------------------------------------------
+.. 039-shared-clock-buffers.rst   Shared clock buffers across the strip row
+.. ------------------------------------------------------------------------------
+
+Run 039: shared clock buffers across the north strip row, and run 040
+=====================================================================
+
+1 Change
+========
+
+Run 038's clock report put the latest sink at ss behind the leg ``clk_corr_tap22``, which the global
+router had taken 3,098 um round the strip macros for a span of 1,295 um. Of run 038b's 195 legs, 31 came
+out longer than 1.3 times their pins' span, up to 2.4 times (``clk_sched_tap13`` 4,177 um for 2,201 um),
+and the legs held 296.8 mm of wire. The tree ran one leg from the hub to each of the 126 taps north of
+the north strip row, through three gaps of about 50 free met4 tracks each, of which the signals take
+about 35 (specification, section 9.1), so the global router sent the overflow round the macros.
+
+Commit 022ca47 gives each branch, beside its gate, one crossing buffer for each gap that its northern
+taps use, in place of the root buffer on those taps' paths; the crossing buffer drives the tap buffers,
+which stand at the gap's north mouth. Commit 657a1a4 raises the ``clock_trunk`` rule's met4 spacing to
+0.45 um in every session that routes an already routed database (section 4). Run 039 ran the clock-tree
+stage and everything after it on run 038's placement (same RTL a26a19e, synthesis to placement from run
+038), at 8 threads: the clock tree, global route and route on 022ca47, the post-route stage, clean-up,
+final and GDS on 95e2b15.
+
+2 Clock tree and route
+======================
+
+The stage built 16 crossings, 3, 7 and 6 through the west, middle and east gaps (the message of 022ca47
+gives the first two swapped), to 24, 58 and 38 taps. Table 1 gives the stages against run 038.
+
+=====================================  ======================  ======================
+Figure                                 Run 038                 Run 039
+=====================================  ======================  ======================
+Latest tap at ss, estimated            3.396 ns                3.333 ns
+Tap latency span, estimated            2.838 to 3.396 ns       2.718 to 3.333 ns
+Setup and hold after the tree          +0.349, +0.097 ns       +0.400, +0.100 ns
+Hold buffers of the tree stage         256                     197
+First global route, wire length        9,369,006 um            9,156,244 um
+Global-route stage, setup and hold     -0.081, -0.071 ns       +0.120, +0.061 ns
+Detailed route                         0 after 13 iterations   0 after 15 iterations
+                                       (37.0 min, 12 threads)  (47.7 min, 8 threads)
+Nets over the antenna rule after the   54                      47
+route stage's two rounds
+Route stage, setup (TNS) at ss         -0.800 (-7.25) ns       -0.840 (-16.59) ns
+Route stage, hold at ff                -0.120 ns               +0.052 ns
+Route stage, slew and capacitance      140 and 5               105 and 8
+Worst ``dout1`` load                   24.67 fF                27.04 fF (limit 27.56)
+Clock legs over 1.3 times their span   31 of 195               2 of 194
+Clock leg wire                         296.8 mm                168.4 mm
+clk insertion and skew at ss           4.026, 1.167 ns         3.569, 0.861 ns
+clk insertion and skew at tt           2.244, 0.685 ns         1.973, 0.472 ns
+clk insertion and skew at ff           1.467, 0.442 ns         1.297, 0.307 ns
+=====================================  ======================  ======================
+
+The clock figures of run 039 come from the project's clock report on the route stage's database
+(``CLOCK_DB=build/flow/5_route.odb``), those of run 038 from run 038c's final database. The latest sink
+at ss now lies behind ``clk_intake_tap16``:
+
+.. code-block:: text
+
+    ss_100C_1v60   clk  insertion  3.569  3.500  FAIL  u_strip.g_bank[4].capture_q[20]$_DFF_P_/CLK
+    clk_hub              clkbuf_16   cell 0.389  wire 0.023 ns
+    clk_delay_3          clkbuf_2    cell 0.282  wire 0.000 ns
+    u_cg_intake.u_icg    sdlclkp_4   cell 0.450  wire 0.002 ns
+    clk_intake_root_west clkbuf_16   cell 0.513  wire 0.012 ns
+    clk_intake_tap16     clkbuf_16   cell 0.716  wire 0.146 ns   met3 1239, met4 1249
+    clk_delay_235        clkbuf_16   cell 0.471  wire 0.000 ns
+
+The two legs that still detour both run west from the hub along the central channel: the global router
+took ``clk_intake_tap16`` (2,496 um for 1,268 um) and ``clk_intake_macro_tap7`` (2,256 um for 1,014 um)
+down the south row's middle gap, west along the die's south edge and up its west gap. The global-route
+stage's guides already show both detours, at the same lengths. Without them the latest tap at ss would
+be ``clk_sched_tap13`` at 3.43 ns (the taps' latest arrivals on the same extraction, less the 5% late
+derate).
+
+3 Post-route stage and sign-off
+===============================
+
+The post-route stage added 18 cells, resized 32, removed 2 and moved 17, and routed 99 nets again (46
+of them in their old guides); the route ended clean and two antenna rounds left 19 nets over the rule
+(40.0 min). On its own extraction setup went from -0.840 to -0.512 ns (TNS -10.66 ns), hold stayed met
+(+0.269, +0.108 and +0.051 ns at ss, tt and ff), and the slew and capacitance misses fell from 105 and 8
+to 35 and 4.
+
+4 Clock legs in later routing sessions
+======================================
+
+Run 038b's sign-off found ``net2733``, which the post-route stage's router drew in a session of its own,
+0.24 um from the 0.6 um met4 leg ``clk_intake_tap36_r0_net`` (m4.2, 0.3 um), and the clean-up stage's
+router did not mark it. Decoding that leg's wire in run 038b's final database shows its met4 segments
+stored with the rule's 0.6 um width, so a router that reads a routed database takes them at the layer's
+0.3 um. Commit 657a1a4 raises the rule's met4 spacing to 0.45 um after reading the database in the
+post-route, clean-up and flight ECO stages, which keeps 0.3 um from the real edge; a wire on the next
+track still clears the leg. Run 038c's sign-off, which ran before this change, found no such marker
+either, so the change is not yet shown to be needed or sufficient by a failing case.
