@@ -81,7 +81,55 @@ The post-route stage added 18 cells, resized 32, removed 2 and moved 17, and rou
 of them in their old guides); the route ended clean and two antenna rounds left 19 nets over the rule
 (40.0 min). On its own extraction setup went from -0.840 to -0.512 ns (TNS -10.66 ns), hold stayed met
 (+0.269, +0.108 and +0.051 ns at ss, tt and ff), and the slew and capacitance misses fell from 105 and 8
-to 35 and 4.
+to 35 and 4. The clean-up stage routed one net again and kept one antenna round (16 nets left, 9.7 min),
+and both checking sessions found no marker above li1.
+
+Sign-off (``-j 6``, 44 min, beside the project checks, on a machine shared with two other runs) gave:
+
+.. code-block:: text
+
+    SIGNOFF OPEN cdm (not signed off): 24 passed; open: rtl, antenna, slack, electrical; not applicable:
+    lock, frozen, rebuilt, levels, faults, record
+
+Table 2 gives the figures against run 038c's sign-off.
+
+=============================  ===================================  ===================================
+Check                          Run 038c                             Run 039
+=============================  ===================================  ===================================
+slack                          -0.399 ns, 18 endpoints, TNS         -0.529 ns, 51 endpoints, TNS
+                               -2.301 ns                            -10.95 ns
+hold (worst corner)            +0.048 ns                            +0.051 ns
+``u_cg_status`` enable         -                                    +0.175 ns (run 038b: +0.100 ns)
+electrical                     57 slew misses at ss, 2              42 at ss (worst 1.759 ns at an SRAM
+                               capacitance                          ``addr1`` pin), 4 capacitance
+antenna                        20 nets, 7 clock legs                16 nets, 3 clock legs
+routing, drc                   pass once the pending rows were      pass
+                               removed
+rtl                            fail (``tool:``)                     fail (``tool:``), the same 192 RTL
+                                                                    registers unpaired
+=============================  ===================================  ===================================
+
+The worst setup path is run 038c's, ``u_sched.offered_q[0]`` to ``u_sched.win_y0_q[3]``. Its register
+reaches the select logic through a chain of 13 buffers, 7.5 ns of the 12.9 ns path, and two ``buf_6``
+in it drive 357 and 307 fF with 1.09 and 0.94 ns of slew:
+
+.. code-block:: text
+
+    3.3996 ^ u_sched.offered_q[0]$_DFFE_PN0P_/CLK
+    4.7641 ^ u_sched.offered_q[0]$_DFFE_PN0P_/Q   (sdfrtp_4, 175 fF)
+   10.8858 ^ _124417_/X (buf_6, 357 fF, slew 1.091)
+   12.2160 ^ _124644_/X (buf_6, 307 fF, slew 0.940)
+   16.2967 v u_sched.win_y0_q[3]$_DFFE_PP_/D
+           -0.5292 slack (VIOLATED)
+
+The enable slacks of the seven clock gates at ss on sign-off's extraction run from +0.175 ns
+(``u_cg_status``) to +7.372 ns (``u_cg_cmd``), so review finding C-R13 does not stand for this tree.
+
+The project checks on the final database: clock-report fails at ss (clk insertion 3.568 ns and skew 0.865
+ns; tt 1.974 and 0.475 ns and ff 1.298 and 0.308 ns pass; ring_clk passes at every corner), idle power
+9.26% (5.053 of 54.590 mW; run 038c 9.88% of 58.425 mW, the shorter legs), utilization 45.3% and 51.3%,
+scan shift and the three reset checks pass, and every bad input failed as it should.
+``runs/signoff.csv`` holds this run's figures.
 
 4 Clock legs in later routing sessions
 ======================================

@@ -116,6 +116,15 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 038b   a26a19e         sign-off     -1.328     -72.04    +0.046       -         7        -           -
 038c   a26a19e         post-route   -0.365     -1.954    -0.056       -         0        158,398     3,744,300
 038c   a26a19e         sign-off     -0.399     -2.301    +0.048       -         0        -           -
+039    a26a19e         clock tree   +0.400     +0.000    +0.100       -         -        152,396     3,706,271
+039    a26a19e         groute       -3.534     -172.1    -0.016       0         -        -           -
+039    a26a19e         repaired     +0.120     +0.000    +0.061       0         -        153,612     3,729,811
+039    a26a19e         droute       -0.840     -16.59    +0.052       -         0        158,008     3,740,811
+039    a26a19e         post-route   -0.512     -10.66    +0.051       -         0        158,534     3,742,632
+039    a26a19e         sign-off     -0.529     -10.95    +0.051       -         0        -           -
+040    a26a19e         clock tree   +0.433     +0.000    +0.100       -         -        152,411     3,706,480
+040    a26a19e         groute       -3.175     -195.8    +0.088       0         -        -           -
+040    a26a19e         repaired     +0.125     +0.000    +0.097       0         -        153,564     3,729,104
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -211,4 +220,8 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   registers and receivers at the clock legs' ends, a post-route upsizing of drivers over the slew limit
   on extracted wires (run 038a), the route stage's guides kept for nets that the post-route stage
   routes again (run 038b), both sign-offs, the flight ECO's guides kept out of the macros, and the
-  post-route stage with the wires taken off after its global route, to sign-off (run 038c).
+  post-route stage with the wires taken off after its global route, to sign-off (run 038c), and the
+  flight ECO on run 038c's final database (runs 038d and 038e).
+- 039-shared-clock-buffers.rst: shared clock buffers for the taps beyond the north strip row, with the
+  clock legs' spacing in later routing sessions, to sign-off (run 039), and shared buffers along the
+  central channel (run 040).

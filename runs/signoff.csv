@@ -2,16 +2,16 @@ name,figure,value
 cdm,bench_idle_end_ns,284774
 cdm,bench_idle_start_ns,18132
 cdm,bench_window_cycles,257
-cdm,cell_area_um2,920973
+cdm,cell_area_um2,919298
 cdm,core_area_um2,7.29912e+06
 cdm,die_area_um2,7.41628e+06
-cdm,excepted_endpoints,2548
+cdm,excepted_endpoints,2522
 cdm,exceptions,9
-cdm,hold_slack_ns,0.048366
+cdm,hold_slack_ns,0.050967
 cdm,max_delays_ns,13.333
 cdm,period_ns,13.333
-cdm,power_mw,138.991
-cdm,setup_slack_ns,-0.399371
+cdm,power_mw,135.183
+cdm,setup_slack_ns,-0.529154
 cdm,synth_cells,83974
-cdm,timed_endpoints,41527
-cdm,wire_length_um,7.68972e+06
+cdm,timed_endpoints,41514
+cdm,wire_length_um,7.4828e+06

@@ -12,7 +12,7 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Routed cdm block: strip macros in two rows around the central channel, catalog and window-list macros
 in the north band](doc/images/cdm_routed.png)
 
-The picture shows the routed block of run 038b (RTL a26a19e, commit 1781fc7, drawn by
+The picture shows the routed block of run 039 (RTL a26a19e, commit 95e2b15, drawn by
 `scripts/layout_picture.py` from the final database): SRAM macros in dark blue, the eight lanes in red
 and the rest of the correlator in orange, the template in yellow, the peak unit in purple, the scheduler
 in teal, the projector and multiplier in blue, the matcher in magenta and the command intake in olive;
@@ -26,67 +26,67 @@ have followed, each with its reason from a report: the timing changes of run 028
 clock gate of run 025 (a26a19e). A later change needs a reason from a report, a review finding or a
 failing test.
 
-Run 038 is the latest pass (`runs/038-enable-taps-and-kept-guides.rst`): a clean clone with an empty
-build folder at 12 threads, RTL a26a19e, synthesis to the route stage on commit b4d2df5. Its post-route
-stage and what follows ran three times from the same route database: on 92ffd37 (run 038a), on
-1781fc7 (run 038b), and on 2ce47d4 (run 038c), which takes the changed nets' wires off only after the
-post-route stage's incremental global route, so that they no longer detour round their own old wires.
-Against run 037 the clock tree gives the registers that drive the clock gates' enables taps of their
-own, 0.4 ns ahead of the rest, and puts a `clkbuf_16` receiver at the end of each leg, and the
-post-route stage upsizes the drivers of nets that stay over the slew limit on their extracted wires.
-Run 038c's sign-off gave
-`SIGNOFF FAIL cdm (not signed off): 22 passed; failed: routing, drc; open: rtl, antenna, slack, electrical`
-(37 min at `-j 6`). Its `routing` and `drc` checks found nothing and failed only on the pending rows of
-run 038b, which are now removed. `runs/signoff.csv` holds its figures.
+Run 039 is the latest pass (`runs/039-shared-clock-buffers.rst`): RTL a26a19e, synthesis to placement
+from run 038, the clock tree, global route and route on commit 022ca47, and the post-route stage,
+clean-up, final stage and GDS on 95e2b15, at 8 threads. Its clock tree gives each branch one crossing
+buffer for each gap of the north strip row that its northern taps use, in place of a leg from the hub
+to each of the 126 taps there, which the global router had taken round the macros (run 038: clock legs
+up to 2.4 times their span, 296.8 mm of leg wire; run 039: 168.4 mm). Run 039's sign-off gave
+`SIGNOFF OPEN cdm (not signed off): 24 passed; open: rtl, antenna, slack, electrical` (44 min at
+`-j 6`). `runs/signoff.csv` holds its figures.
 
-What is closed in run 038c: the detailed route and DRC, hold at ss, tt and ff in both modes (worst
-+0.048 ns), sign-off's `clocks` (port registers' arrival and clock slew), LVS, parasitics, equivalence,
-crossings, the testbench on the final netlist, IR drop, idle power (9.88%), mutants, coverage, goals,
-and the scan-shift, reset, utilization and idle-power scripts. What is open:
+What is closed in run 039: the detailed route and DRC, hold at ss, tt and ff in both modes (worst
++0.051 ns), sign-off's `clocks` (port registers' arrival and clock slew), the clock gates' enables
+(`u_cg_status` +0.175 ns), LVS, parasitics, equivalence, crossings, the testbench on the final netlist,
+IR drop, idle power (9.26%), mutants, coverage, goals, and the scan-shift, reset, utilization and
+idle-power scripts. What is open:
 
-- Setup -0.399 ns at ss in `func` (18 endpoints, TNS -2.301 ns) on the scheduler's select path
-  `u_sched.offered_q[0]` to `u_sched.win_y0_q[3]` (run 038b: -1.328 ns, run 037: -0.585 ns).
-- 57 slew misses at ss (worst 2.012 ns at the lanes' scan enable, `u_corr.word_q[4][22]/SCE`) and 2
-  capacitance misses (run 038b: 131, 1 at tt, and 4).
-- 20 antenna nets: 7 clock legs, the longest detours of the route among them, and 13 signal nets.
-- The clocks: clk insertion 4.026 ns at ss (limit 3.5 ns) and skew 1.167 ns at ss (limit 0.7 ns);
-  tt, ff and ring_clk pass. The latest sink lies behind the leg `clk_corr_tap22`, which the global
-  router took 3,098 um round the strip macros for a span of 1,295 um (1.10 ns), and its receiver
-  (0.56 ns).
-- `rtl` (final netlist against the RTL) fails at all three of run 038's sign-offs (192 RTL registers
-  unpaired), as at every sign-off since run 030 but one, which passed on the same files; equiv and
-  gatesim stand in (`tool:`).
-- The flight revision: no flight database has passed sign-off (run 037, section 7).
+- Setup -0.529 ns at ss in `func` (51 endpoints, TNS -10.95 ns) on the scheduler's select path
+  `u_sched.offered_q[0]` to `u_sched.win_y0_q[3]`, whose register reaches the select logic through a
+  chain of 13 buffers (7.5 ns of the 12.9 ns path). Run 038c reached -0.399 ns on the same path.
+- 42 slew misses at ss (worst 1.759 ns at an SRAM `addr1` pin) and 4 capacitance misses.
+- 16 antenna nets: 3 clock legs and 13 signal nets.
+- The clocks: clk insertion 3.568 ns at ss (limit 3.5 ns) and skew 0.865 ns at ss (limit 0.7 ns);
+  tt, ff and ring_clk pass. The latest sink lies behind one of two legs that the global router took
+  round the south strip row from the central channel. Commit fc1fc5b hangs the channel's distant taps
+  on shared buffers as well, and removes both detours at global route (run 040, not yet routed to
+  sign-off).
+- `rtl` (final netlist against the RTL) fails at every sign-off since run 030 but one, which passed on
+  the same files, with the same 192 RTL registers unpaired; equiv and gatesim stand in (`tool:`).
+- The flight revision: no flight database has passed sign-off. On run 038c's final database the ECO's
+  incremental route ended with 118 router violations after its clean-up session (run 038d); a whole
+  reroute of the ECO'd block (`ECO_GROUTE=reroute`, run 038e) is being tried.
 
-`make views-base` wrote the base revision's twelve hand-off views from run 037's final database and read
-each back (`check_views: build/handoff/base, 12 views, PASS`, 12 minutes). They carry the open items
-of run 037. They were not built again from run 038's databases, and the flight views were not built.
+`make views-base` wrote the base revision's twelve hand-off views from run 038c's final database and read
+each back (`check_views: build/handoff/base, 12 views, PASS`, about 11 minutes), and `make views-bad`
+failed as it should. They carry the open items of run 038c. They were not built from run 039's
+database, and no flight views were built.
 
-The figures below come from run 038c (sign-off on commit 2ce47d4) unless the run column says
+The figures below come from run 039 (sign-off on commit 95e2b15) unless the run column says
 otherwise. Figures before routing rest on estimated wires, and all timing rests on the SRAMs'
 typical-only timing view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.399 ns at sign-off (18 endpoints, TNS -2.301 ns) on the scheduler's select path; -0.365 ns after the post-route stage, -0.800 ns after the route stage. Run 038b: -1.328 ns | 038c |
-| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst +0.048 ns) | 038c |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | -0.529 ns at sign-off (51 endpoints, TNS -10.95 ns) on the scheduler's select path; -0.512 ns after the post-route stage, -0.840 ns after the route stage. Run 038c: -0.399 ns | 039 |
+| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst +0.051 ns) | 039 |
 | Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 037 |
-| Maximum transition on core nets (base) | 1.5 ns | 57 pins over at ss (worst 2.012 ns at `u_corr.word_q[4][22]/SCE`); 2 capacitance misses (worst 383.4 fF against 341.5 fF) | 038c |
-| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained, exceptions and clocks pass (the port registers' clock arrival within 0.5 ns of the mean) | 038b |
-| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.3% final | 038c |
+| Maximum transition on core nets (base) | 1.5 ns | 42 pins over at ss (worst 1.759 ns at `u_strip.g_bank[3].u_ram.u_macro/addr1[6]`); 4 capacitance misses (worst 296.3 fF against 270.1 fF) | 039 |
+| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained, exceptions and clocks pass (the port registers' clock arrival within 0.5 ns of the mean) | 039 |
+| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.3% final | 039 |
 | Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,974 cells flat, 79,884 without buffers and ties (size passes); corrected in the specification | 037 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% (the same survivors as run 030) | 037 |
 | Coverage, lines and branches | 90%, 90% | 99.94%, 99.46% | 037 |
-| Clock insertion at every corner | 3.5 ns | clk 4.026 ns at ss, 2.244 tt, 1.467 ff; ring_clk 2.651, 1.508, 0.988 | 038c |
-| Clock skew at every corner | 0.7 ns | clk 1.167 ns at ss (the enable taps' 0.4 ns lead included), 0.685 tt, 0.442 ff; ring_clk 0.508, 0.312, 0.192 | 038c |
+| Clock insertion at every corner | 3.5 ns | clk 3.568 ns at ss, 1.974 tt, 1.298 ff; ring_clk 2.687, 1.528, 1.000 | 039 |
+| Clock skew at every corner | 0.7 ns | clk 0.865 ns at ss (the enable taps' 0.4 ns lead included), 0.475 tt, 0.308 ff; ring_clk 0.536, 0.328, 0.200 | 039 |
 | Clock slew at register pins | 150 ps at tt | passes | 037 |
 | Static IR drop, 5 mW per SRAM | 3% per rail | 0.50% on VPWR (8.96 mV), 0.49% on VGND (8.86 mV) | 037 |
-| Idle standard-cell power | 15% of full load | 9.88% (5.772 of 58.425 mW) | 038c |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells | 038 |
-| Detailed route | no violation | route stage: 0 after 13 iterations (37.0 min, 12 threads); post-route stage and clean-up end with no router violation; sign-off's routing check finds none | 038c |
-| Antennas | no violation | 20 nets after the diode rounds: 7 clock legs and 13 signal nets | 038c |
-| DRC and LVS of the GDS | clean | drc finds nothing (density not checked by the command); lvs matches every cell and net | 038c |
-| Final netlist against the RTL | match | fails at all three of run 038's sign-offs (192 RTL registers unpaired), as at every sign-off since run 030 but one (`tool:`); equiv and the testbench on the final netlist pass | 038c |
+| Idle standard-cell power | 15% of full load | 9.26% (5.053 of 54.590 mW) | 039 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells | 039 |
+| Detailed route | no violation | route stage: 0 after 15 iterations (47.7 min, 8 threads); post-route stage and clean-up end with no router violation; sign-off's routing check passes | 039 |
+| Antennas | no violation | 16 nets after the diode rounds: 3 clock legs and 13 signal nets | 039 |
+| DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 039 |
+| Final netlist against the RTL | match | fails at every sign-off since run 030 but one (192 RTL registers unpaired, `tool:`); equiv and the testbench on the final netlist pass | 039 |
 | Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 037: hold met at every corner (worst +0.023 ns at tt and ff), worst transition 2.457 ns (5,250 pins over 1.0 ns); after it, on a flight database with 94 router violations: hold +0.024 ns or more, worst transition 19.020 ns (3,634 pins over), setup -14.962 ns, set by the broken nets; no flight sign-off | 037 |
 
 ## Documents
