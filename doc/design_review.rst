@@ -71,33 +71,33 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 4.027 ns and skew 1.173 ns at ss on run 038b's extraction; tt       038b
-       (skew 0.695 ns), ff and ring_clk at every corner meet. The latest sink lies behind a
-       3,090 um leg (1.10 ns) and its receiver (0.56 ns).
-R10    Met in the route stage, which ends clean after 13 iterations with no congested gcell.   038b
-       Sign-off's routing check finds 7 met4 spacing markers on one net that the post-route
-       stage routed again beside a clock leg.
-R11    Met. The worst ``dout1`` net is 24.67 fF on the route's extraction (limit 27.56 fF).    038
-R12    Open. Setup misses by 1.328 ns at sign-off (132 endpoints) on the scheduler's select    038b
-       paths; hold is met at every corner. Run 037 reached -0.585 ns.
-C1     Partly met. No diode before the route; the route ends clean after 13 iterations, and    038b
-       the diode rounds (3,358 and 715 diodes, and one round in the clean-up stage) leave 20
-       nets over the rule, 7 of them clock legs (run 037: 111). The gap mouth's density was
-       not measured again.
+R4     Open. clk insertion 3.568 ns and skew 0.865 ns at ss on run 039's final database;    039
+       tt, ff and ring_clk at every corner meet. The latest sink lies behind one of two
+       legs that the global router took round the south strip row; run 040's tree removes
+       both at global route.
+R10    Met. The route stage ends clean after 15 iterations, and sign-off's routing and DRC    039
+       checks pass.
+R11    Met. The worst ``dout1`` net is 27.04 fF on the route's extraction (limit 27.56 fF).    039
+R12    Open. Setup misses by 0.529 ns at sign-off (51 endpoints) on the scheduler's select    039
+       path; hold is met at every corner. Run 038c reached -0.399 ns.
+C1     Partly met. No diode before the route; the route ends clean after 15 iterations, and   039
+       the diode rounds leave 16 nets over the rule, 3 of them clock legs (run 038c: 20 and
+       7). The gap mouth's density was not measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
-C3     Met at the clock tree: the legs spread 7/24/39/36/13 over the gaps and row ends. The    024
-       routed legs were not counted by gap.
-C4     Open at ss, as R4; met at tt and ff.                                                    038b
-C5     Met. Sign-off's clocks check passes: the port registers' arrival lies within 0.5 ns     038b
+C3     Met at the route: 16 shared crossings take the clock across the north strip row in     039
+       place of 126 legs, and 2 of 194 legs still run over 1.3 times their span (run 038b:
+       31 of 195).
+C4     Open at ss, as R4; met at tt and ff.                                                    039
+C5     Met. Sign-off's clocks check passes: the port registers' arrival lies within 0.5 ns     039
        of the mean, and the clock slew at registers within its limit.
-C6     Open. The global-route stage reads -0.081 ns and the route -0.800 ns on the same        038
+C6     Open. The global-route stage reads +0.120 ns and the route -0.840 ns on the same        039
        design; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           038b
-       parasitics took setup at sign-off from -2.072 (run 022) to -0.585 ns (run 037); in
-       run 038 the post-route stage's reroute lengthened the scheduler's select nets, and
-       sign-off read -1.328 ns.
-C8     Met. Idle standard-cell power 9.88% (5.769 of 58.416 mW).                               038b
+C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           039
+       parasitics took setup at sign-off from -2.072 (run 022) to -0.399 ns (run 038c) and
+       -0.529 ns (run 039); the scheduler's select path, with a chain of 13 buffers behind
+       ``u_sched.offered_q[0]``, still misses.
+C8     Met. Idle standard-cell power 9.26% (5.053 of 54.590 mW).                               039
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -114,11 +114,12 @@ No.     Finding                                                     Severity  St
 ======  ==========================================================  ========  ===================================================
 C-R1    Section 10 said one leg per tap, and Table 8 derived        Medium    Section 10 states the repeater every 2,400 um;
         insertion for the former trunks.                                      Table 8 derives it from run 024's stages.
-C-R2    A long leg's delay comes from its driver (0.860 ns into     Medium    Open: run 038b's longest leg (3,090 um) takes
-        a leg routed to 2,946 um), not from its wire.                         0.845 ns in its driver, 0.255 ns of wire and
-                                                                              0.561 ns in its receiver at ss.
-C-R3    Table 9 counts the clock wires of the former tree; the      Medium    Open: count again on the first route of the
-        outer gaps that now take legs were three quarters full.               new tree.
+C-R2    A long leg's delay comes from its driver (0.860 ns into     Medium    Addressed at the cause: the long legs were
+        a leg routed to 2,946 um), not from its wire.                         detours, which the shared buffers remove (run
+                                                                              039: 2 of 194 legs over 1.3 times their span).
+C-R3    Table 9 counts the clock wires of the former tree; the      Medium    The clock now crosses the north row in 16 nets
+        outer gaps that now take legs were three quarters full.               (3, 7 and 6 from west to east, run 039); the
+                                                                              tracks were not counted again.
 C-R4    Section 9 placed the peak unit in the central channel,      Medium    Section 9 states the placement and its reason.
         against section 9.1 and the placement.
 C-R5    Crossings and equivalence have not run with                 Medium    Closed: both pass on run 030's final database.
@@ -163,8 +164,8 @@ C-R12   The flight ECO's met1 and met2 adjustments were raised      High      Tr
         from the cleared values that the database carries, and                038d): first route 189 violations at its bound
         the 346 violations of run 038's trial did not show that               (346 before), 118 after the clean-up session. Open:
         clearing them was the cause.                                          a whole reroute of the ECO'd block (run 038e).
-C-R13   u_cg_status and u_cg_cmd get less delay ahead of their      Medium    Open: the enables' slack is given in run 039's
-        clock pins, so their enables lose about 0.15 ns.                      record.
+C-R13   u_cg_status and u_cg_cmd get less delay ahead of their      Medium    Does not stand: at run 039's sign-off the seven
+        clock pins, so their enables lose about 0.15 ns.                      enables meet by +0.175 ns (u_cg_status) or more.
 C-R14   Specification sections 8, 9.1 and 10 no longer describe     Medium    Sections 9.1 and 10 updated (8c60cef); Table 8's
         the tree.                                                             insertion row still counts a root.
 C-R15   The change works on insertion only; the clock report        Medium    Routed insertion and skew are in run 039's record;
