@@ -142,3 +142,55 @@ stored with the rule's 0.6 um width, so a router that reads a routed database ta
 post-route, clean-up and flight ECO stages, which keeps 0.3 um from the real edge; a wire on the next
 track still clears the leg. Run 038c's sign-off, which ran before this change, found no such marker
 either, so the change is not yet shown to be needed or sufficient by a failing case.
+
+5 Run 040: shared buffers along the central channel
+===================================================
+
+Commit fc1fc5b hangs the taps in the central channel, or in the north row's gaps, that lie more than
+700 um from the hub on a shared buffer for each branch and side, as the northern taps hang on one for
+each gap. A gap that the branch already crosses no longer pays the run from the hub, and the branches'
+tap buffers stand 36 um apart at a shared point (review findings C-R18 and C-R19). Run 040 ran the clock
+tree and everything after it on run 038's placement, at 8 threads up to global route and at 6
+(``FLOW_THREADS=6``) for the route stage, on a machine shared with the flight trial. Table 3 gives its
+figures against run 039.
+
+=====================================  ======================  ======================
+Figure                                 Run 039                 Run 040
+=====================================  ======================  ======================
+Shared buffers                         16 (north row)          21 (16 north, 5 channel)
+Latest tap at ss, estimated            3.333 ns                3.351 ns
+Setup and hold after the tree          +0.400, +0.100 ns       +0.433, +0.100 ns
+Global-route stage, setup and hold     +0.120, +0.061 ns       +0.125, +0.097 ns
+Clock legs whose guides run over 1.3   2                       0
+times their span
+Detailed route                         0 after 15 iterations   0 after 14 iterations
+                                       (47.7 min, 8 threads)   (62.2 min, 6 threads)
+Nets over the antenna rule after the   47                      53
+route stage's two rounds
+Route stage, setup (TNS) at ss         -0.840 (-16.59) ns      -0.633 (-11.80) ns
+Route stage, hold at ff                +0.052 ns               +0.068 ns
+Route stage, slew and capacitance      105 and 8               55 and 7
+Worst ``dout1`` load                   27.04 fF                25.49 fF
+Clock leg wire (routed)                168.4 mm                148.4 mm
+clk insertion and skew at ss           3.569, 0.861 ns         3.443, 0.667 ns
+clk insertion and skew at tt           1.973, 0.472 ns         1.911, 0.385 ns
+clk insertion and skew at ff           1.297, 0.307 ns         1.264, 0.254 ns
+=====================================  ======================  ======================
+
+The clock figures come from the project's clock report on each route stage's database, which passes
+for run 040 at every corner (``clock_report: PASS``), ring_clk included (2.636 and 0.509 ns at ss).
+The post-route stage holds the clock nets and their drivers, so the tree reaches sign-off as routed,
+but run 040 has not been through the post-route stage, clean-up or sign-off, and the clock report has
+not run on its final database.
+
+6 Not run, and open
+===================
+
+- Run 040 after the route stage: the post-route stage, clean-up, final stage, sign-off and the project
+  checks on its final database.
+- Setup on the scheduler's select path, ``u_sched.offered_q[0]`` to ``u_sched.win_y0_q[3]``, at
+  sign-off (-0.529 ns in run 039). Its register reaches the select logic through a chain of 13
+  buffers; the routed report names the path, so a replicated register is the next step (C7).
+- The tracks in each gap were not counted again under the new tree (C-R3), and the 0.45 um spacing of
+  later routing sessions has not been seen to prevent a marker, since no sign-off after run 038b
+  found one.

@@ -49,8 +49,9 @@ idle-power scripts. What is open:
 - The clocks: clk insertion 3.568 ns at ss (limit 3.5 ns) and skew 0.865 ns at ss (limit 0.7 ns);
   tt, ff and ring_clk pass. The latest sink lies behind one of two legs that the global router took
   round the south strip row from the central channel. Commit fc1fc5b hangs the channel's distant taps
-  on shared buffers as well, and removes both detours at global route (run 040, not yet routed to
-  sign-off).
+  on shared buffers as well: on run 040's route database no leg runs over 1.3 times its span and the
+  clock report passes at every corner (clk insertion 3.443 ns and skew 0.667 ns at ss). Run 040 has
+  not been through the post-route stage or sign-off.
 - `rtl` (final netlist against the RTL) fails at every sign-off since run 030 but one, which passed on
   the same files, with the same 192 RTL registers unpaired; equiv and gatesim stand in (`tool:`).
 - The flight revision: no flight database has passed sign-off. On run 038c's final database the ECO's
