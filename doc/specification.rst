@@ -447,13 +447,15 @@ Port paths       13.333 - budget - 0.4 - 0.7                                    
                                                                                             cmd 5.5,
                                                                                             match 6.2 ns
 Ring ports       40 - 16 - 0.4 - 0.7                                                        22.9 ns
-Clock insertion  hub 0.4, gate 0.4, root 0.5, leg driver 0.9, leaf levels 0.9 (run 024)     3.1 ns
+Clock insertion  hub 0.4, gate 0.6, shared 0.7, tap 0.55, receiver 0.3, leaves 0.85         3.4 ns
 ===============  =========================================================================  ==========
 
 The strip read is met by placing the capture flip-flop, or a buffer, within 100 um of each ``dout1`` pin, so
-the pin's 27.6 fF load limit holds. The insertion budget counts the stages of run 024's tree at ss. A leg's
-delay is set by its driver, which takes about 0.45 ns lightly loaded and 0.9 ns driving a leg that the router
-lengthened to 2,900 um, so the derivation leaves 0.4 ns of the 3.5 ns limit for detours. The scheduler's pick is the head of a list kept sorted on insertion, so it
+the pin's 27.6 fF load limit holds. The insertion budget counts the stages of the latest sink at ss on
+run 040's route (3.443 ns), behind a shared buffer of ``u_cg_corr`` that drives 7 tap buffers over
+1,340 um. A leg's delay is set by its driver, which takes about 0.45 ns lightly loaded and 0.9 ns
+driving a leg that the router lengthened to 2,900 um, so the tree keeps every leg near its span rather
+than budgeting for detours. The scheduler's pick is the head of a list kept sorted on insertion, so it
 needs one 9-bit compare per entry and no 64-way search.
 
 9 Floorplan
