@@ -369,11 +369,62 @@ sign-off was made from it. Commit 48496de adds ``ECO_GROUTE=reroute``, which tak
 after the repairs and routes the whole block again from a global route, as the route stage does for the
 base; run 038e tries it on the same database.
 
-10 Not run, and open
+Run 038e ran the same ECO on the same database with ``ECO_GROUTE=reroute`` and ``ECO_DROUTE_ITERS=40``
+(commit 48496de, 6 threads, sharing the machine with runs 039 and 040), reusing run 038d's base
+parasitics, which come from the same database. The repairs were those of run 038d (405 cells added,
+658 resized, 351 moved). Every net then lost its wires, and the whole block was routed again from a
+global route: the first route went 112,037 / 62,833 / 58,529 / 10,917 / 3,043 / 1,141 / 722 / 446 /
+254 / 167 / 7 / 6 / 6 / 0, clean after 14 iterations (80.2 min in all with the ECO), as the route stage's
+route of the base does. The clean-up session found one net with a marker, routed it again, and kept
+two antenna rounds (2,000 diodes on 767 nets in the first), leaving 51 nets over the rule and no router
+violation (51.9 min).
+
+The final session's extraction read setup -5.186 ns at ss, hold -0.837, -0.605 and -0.385 ns at ss, tt
+and ff (71 endpoints) against the flight's 0.06 ns, and a worst transition of 9.888 ns with 2,725 pins
+over 1.0 ns. The worst transitions lie on nets that the clean-up session's antenna rounds loaded with
+diodes after the ECO's repairs, for example the scan enable of the lanes (``u_corr.word_q[4][22]/SCE``
+9.59 ns) and the clock gates' enables (8.66 ns), and no repair follows the diodes in the flight flow,
+where the base flow's post-route stage repairs after the route stage's diodes. The whole reroute thus
+cures the flight's routing, but the ECO must repair transition and hold once more after its antenna
+rounds. The flight sign-off ran on this database (section 10).
+
+10 Flight sign-off of run 038e
+==============================
+
+The flight database of run 038e was streamed to GDS and signed off (``signoff run
+signoff/cdm_flight.toml --record -j 6``) beside the flight checks, with run 038c's final database as the
+frozen start. The run took 38 min and gave:
+
+.. code-block:: text
+
+    SIGNOFF FAIL cdm_flight (not signed off): 20 passed; failed: rtl, routing, antenna, drc, lvs,
+    parasitics, slack, clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+``frozen`` passes: the ECO kept the logic, clock tree, pins and outline, although the whole block was
+routed again. The flight checks give 369 hold buffers, 0.40% of the cell area (limit 8%), and 351 of
+100,905 standard cells and no macro moved (0.35%, limit 2%); the worst transition on core nets is
+9.888 ns against 1.0 ns (base 2.001 ns against 1.5 ns, 40 pins over), and each check's bad input
+failed as it should. The failures come from two causes:
+
+- Eight clock legs are open (``clk_corr_tap30_net``, ``clk_corr_tap39_net``, ``clk_free_tap15_net``,
+  ``clk_free_port_tap11_net``, ``clk_intake_tap12_net`` and three more): their drivers on li1 do not
+  reach the far end, routing and LVS find the opens, 13 met4 minimum-area markers (m4.4a in drc) lie on
+  the same legs,
+  extraction has no parasitics for them, and the clocks check finds the port registers' arrival 0.657 ns
+  from the mean. The router had reported no violation, so the reroute mode must keep the clock nets'
+  wires, as the ECO's frozen tree suggests, and route only the signal nets again.
+- The antenna rounds after the repairs: 2,805 slew misses at ss (worst 9.893 ns at ``wire9929/A``), 93
+  capacitance misses (542.6 fF at ``wire9930/X``), setup -5.352 ns and hold -0.942 ns at ss (39
+  endpoints), 51 antenna nets.
+
+11 Not run, and open
 ====================
 
-- The flight ECO was not run on run 038's final databases.
-- The hand-off views were not built again.
+- The flight ECO ran on run 038c's final database only (runs 038d and 038e); no flight database has
+  passed sign-off, and the flight views were not built.
+- The base hand-off views were built from run 038c's final database (integration notes, section 7.3).
+- Next flight pass: ``ECO_GROUTE=reroute`` with the clock nets' wires kept, and a transition and hold
+  repair after the antenna rounds.
 - Why a new session's router routes beside the 0.6 um legs at the default spacing was probed only on
   the stored wire: the leg's met4 segments carry the rule's 0.6 um width in run 038b's final database.
   Run 033 saw the reverse side of it, 376 spacing markers on the (then wider) clock legs when a new

@@ -125,6 +125,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 040    a26a19e         clock tree   +0.433     +0.000    +0.100       -         -        152,411     3,706,480
 040    a26a19e         groute       -3.175     -195.8    +0.088       0         -        -           -
 040    a26a19e         repaired     +0.125     +0.000    +0.097       0         -        153,564     3,729,104
+040    a26a19e         droute       -0.633     -11.80    +0.068       -         0        158,045     3,740,317
+040    a26a19e         post-route   -0.332     -0.635    +0.068       -         0        158,663     3,742,337
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.

@@ -50,13 +50,18 @@ idle-power scripts. What is open:
   tt, ff and ring_clk pass. The latest sink lies behind one of two legs that the global router took
   round the south strip row from the central channel. Commit fc1fc5b hangs the channel's distant taps
   on shared buffers as well: on run 040's route database no leg runs over 1.3 times its span and the
-  clock report passes at every corner (clk insertion 3.443 ns and skew 0.667 ns at ss). Run 040 has
-  not been through the post-route stage or sign-off.
+  clock report passes at every corner (clk insertion 3.443 ns and skew 0.667 ns at ss), and its
+  post-route stage reads setup -0.332 ns on its own extraction. Run 040 has not been through clean-up
+  or sign-off.
 - `rtl` (final netlist against the RTL) fails at every sign-off since run 030 but one, which passed on
   the same files, with the same 192 RTL registers unpaired; equiv and gatesim stand in (`tool:`).
 - The flight revision: no flight database has passed sign-off. On run 038c's final database the ECO's
-  incremental route ended with 118 router violations after its clean-up session (run 038d); a whole
-  reroute of the ECO'd block (`ECO_GROUTE=reroute`, run 038e) is being tried.
+  incremental route ended with 118 router violations after its clean-up session (run 038d). Routing
+  the whole ECO'd block again (`ECO_GROUTE=reroute`, run 038e) ended clean, and the flight sign-off
+  gave `SIGNOFF FAIL cdm_flight (not signed off): 20 passed; failed: rtl, routing, antenna, drc, lvs,
+  parasitics, slack, clocks, electrical`, with `frozen` passing: eight clock legs came out open, and
+  the antenna diodes added after the ECO's repairs took the worst transition to 9.9 ns. Keeping the
+  clock wires and repairing after the antenna rounds are the next steps.
 
 `make views-base` wrote the base revision's twelve hand-off views from run 038c's final database and read
 each back (`check_views: build/handoff/base, 12 views, PASS`, about 11 minutes), and `make views-bad`
@@ -88,7 +93,7 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | Antennas | no violation | 16 nets after the diode rounds: 3 clock legs and 13 signal nets | 039 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 039 |
 | Final netlist against the RTL | match | fails at every sign-off since run 030 but one (192 RTL registers unpaired, `tool:`); equiv and the testbench on the final netlist pass | 039 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO on run 037: hold met at every corner (worst +0.023 ns at tt and ff), worst transition 2.457 ns (5,250 pins over 1.0 ns); after it, on a flight database with 94 router violations: hold +0.024 ns or more, worst transition 19.020 ns (3,634 pins over), setup -14.962 ns, set by the broken nets; no flight sign-off | 037 |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 038c's final database, before the ECO: hold +0.266, +0.067 and +0.031 ns at ss, tt and ff against 0.06 ns, worst transition 2.001 ns (5,627 pins over 1.0 ns); after the ECO with the whole block routed again (run 038e, route clean, 51 antenna nets): setup -5.186 ns, hold -0.837 ns (71 endpoints), worst transition 9.888 ns (2,725 pins over), set by the antenna diodes added after the ECO's repairs; hold buffers 0.40% of cell area, 0.35% of the standard cells and no macro moved | 038e |
 
 ## Documents
 
