@@ -132,10 +132,11 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 16 minutes for commit c6a1450 and 17 for
-8495dbc on a clean clone (11 passed each), beside a post-route stage, most of it the placement and the
-mutants.
-Run 038 took about 16 minutes from synthesis to the clock tree and 27 for the global-route stage at 12
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 15 minutes for commit 93fa9fb on a clean clone
+(11 passed), beside two flow runs, most of it the placement and the mutants.
+Run 039 took 48 minutes for its detailed route at 8 threads (run 040: 62 at 6), 40 for the post-route
+stage, 10 for the clean-up stage and 44 for the sign-off command at `-j 6`, on a machine shared with
+other runs. Run 038 took about 16 minutes from synthesis to the clock tree and 27 for the global-route stage at 12
 threads, 66 for the route stage (37 of them the detailed route and 36 the two antenna rounds), 35 for
 the post-route stage (44 at 8 threads), 10 to 13 for the clean-up stage and its checks, a few for the
 finish and GDS, and 56 to 57 for the sign-off command at `-j 6`, beside the project checks.
