@@ -185,14 +185,14 @@ Run 040's post-route stage (commit 93fa9fb, 6 threads, 39.6 min) added 14 cells,
 and moved 18, and routed 111 nets again with a clean route. On its own extraction setup went from
 -0.633 to -0.332 ns at ss (TNS -11.80 to -0.635 ns), hold stayed met (+0.366, +0.144 and +0.068 ns at
 ss, tt and ff), the slew and capacitance misses fell from 55 and 7 to 26 and 4, and 19 nets stayed over
-the antenna rule (run 039's stage: -0.512 ns, 35 and 4). The clean-up stage, final stage, sign-off and
-the clock report on the final database did not run in this session.
+the antenna rule (run 039's stage: -0.512 ns, 35 and 4). The clean-up stage routed no net again and
+left 17 antenna nets, both checking sessions found no marker above li1, and the final stage and GDS
+followed. Sign-off and the project checks did not run on run 040's final database.
 
 6 Not run, and open
 ===================
 
-- Run 040 after the post-route stage: clean-up, final stage, sign-off and the project checks on its
-  final database.
+- Run 040's sign-off and project checks on its final database.
 - Setup on the scheduler's select path, ``u_sched.offered_q[0]`` to ``u_sched.win_y0_q[3]``, at
   sign-off (-0.529 ns in run 039). Its register reaches the select logic through a chain of 13
   buffers; the routed report names the path, so a replicated register is the next step (C7).

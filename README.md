@@ -51,8 +51,8 @@ idle-power scripts. What is open:
   round the south strip row from the central channel. Commit fc1fc5b hangs the channel's distant taps
   on shared buffers as well: on run 040's route database no leg runs over 1.3 times its span and the
   clock report passes at every corner (clk insertion 3.443 ns and skew 0.667 ns at ss), and its
-  post-route stage reads setup -0.332 ns on its own extraction. Run 040 has not been through clean-up
-  or sign-off.
+  post-route stage reads setup -0.332 ns on its own extraction. Run 040 reached its final database
+  and GDS, but not sign-off.
 - `rtl` (final netlist against the RTL) fails at every sign-off since run 030 but one, which passed on
   the same files, with the same 192 RTL registers unpaired; equiv and gatesim stand in (`tool:`).
 - The flight revision: no flight database has passed sign-off. On run 038c's final database the ECO's
