@@ -125,8 +125,11 @@ if {$groute_mode eq "incremental"} {
 # Transition, then hold
 # ------------------------------------------------------------------------------
 
-# The resizer times the nets that it changes with no wire (EST-0027), so transition is repaired with a
-# 10% margin.
+# Nets that the repairs change are estimated from their Steiner trees, while every other net keeps its
+# extracted parasitics, as in the post-route stage. Without a source the resizer timed each new net with
+# no wire (EST-0027): in run 038e it drove nets of 1.2 to 2.6 mm from clkbuf_1 repeaters, whose
+# transition reached 9.9 ns at ss after the route. Transition is repaired with a 10% margin.
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 log_time design
 
@@ -216,19 +219,24 @@ proc unwire_rerouted {rerouted} {
 # for every net that the repairs marked. A wire destroyed before it ends stays in its grid as a
 # blockage, and the new guides then went through the strip macros (run 037), so the wires of the
 # touched nets come off after it. A full route reads the wires when it starts.
-# With reroute, every signal and clock net loses its wires and the whole block is routed again from a
-# global route, as in the route stage, whose route of the base ended clean. The incremental route of
-# about 2,300 nets left 189 violations at its bound and 118 after the clean-up session (run 038d).
+# With reroute, every signal net loses its wires and the whole block is routed again from a global
+# route, as in the route stage, whose route of the base ended clean. The incremental route of about
+# 2,300 nets left 189 violations at its bound and 118 after the clean-up session (run 038d). The clock
+# nets keep their routed legs: with them taken off too, 8 legs were left open (run 038e). The global
+# route is followed by the global-route stage's layer changes for antennas (jumpers only), since the
+# diodes that a route without them needed loaded the repaired nets after their repair (run 038e).
 if {$groute_mode eq "incremental"} {
     global_route -end_incremental -allow_congestion -congestion_iterations 2
 } elseif {$groute_mode eq "reroute"} {
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
             dict set rerouted [$net getName] $net
         }
     }
     unwire_rerouted $rerouted
     global_route -allow_congestion -congestion_iterations 50
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
+    check_placement -verbose
 } else {
     unwire_rerouted $rerouted
     global_route -allow_congestion -congestion_iterations 2
