@@ -108,12 +108,13 @@ puts "eco: [llength $held] clock nets and cells held"
 # The ECO routes about 2,400 nets, against 171 in the post-route stage, so its incremental global route
 # takes the global-route stage's met1 and met2 adjustments to leave the detailed router room at the
 # cells' pins. The database carries the post-route stage's cleared values, so they are set here.
-# ECO_GROUTE selects an incremental global route or a full one after the repairs (below).
+# ECO_GROUTE selects the global route after the repairs (below): reroute, the default, routes every
+# signal net again; incremental and full are kept for trials.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-set groute_mode [expr {[info exists ::env(ECO_GROUTE)] ? $::env(ECO_GROUTE) : "incremental"}]
+set groute_mode [expr {[info exists ::env(ECO_GROUTE)] ? $::env(ECO_GROUTE) : "reroute"}]
 if {$groute_mode ni {full incremental reroute}} {
     error "eco: ECO_GROUTE must be full, incremental or reroute, not $groute_mode"
 }
@@ -245,11 +246,12 @@ unwire_rerouted $rerouted
 puts "eco: [dict size $rerouted] nets rerouted"
 log_time groute
 
-# The first route is bounded: in run 036's trial it went from 49,938 violations to 1,000 in six
-# iterations and then swung between 328 and 520 up to the 19th, where it was stopped. ECO_DROUTE_ITERS
-# sets the bound; the database is then checked and its marked nets routed again in a new session
+# The first route is bounded: in run 036's trial of the incremental route it went from 49,938
+# violations to 1,000 in six iterations and then swung between 328 and 520 up to the 19th, where it
+# was stopped. The whole reroute ended clean after 14 iterations (run 038e), so the bound is 40.
+# ECO_DROUTE_ITERS sets it; the database is then checked and its marked nets routed again in a new session
 # (eco/flight_clean.tcl), as the base flow's clean-up stage does.
-set route_iters [expr {[info exists ::env(ECO_DROUTE_ITERS)] ? $::env(ECO_DROUTE_ITERS) : 12}]
+set route_iters [expr {[info exists ::env(ECO_DROUTE_ITERS)] ? $::env(ECO_DROUTE_ITERS) : 40}]
 set route_args [list \
     -droute_end_iter $route_iters \
     -output_drc      $reports/flight_drc.rpt \
