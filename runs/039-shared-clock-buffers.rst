@@ -189,13 +189,45 @@ the antenna rule (run 039's stage: -0.512 ns, 35 and 4). The clean-up stage rout
 left 17 antenna nets, both checking sessions found no marker above li1, and the final stage and GDS
 followed. Sign-off and the project checks did not run on run 040's final database.
 
-6 Not run, and open
+6 Run 040 sign-off
+=================
+
+Sign-off ran on run 040's final database (commit 93fa9fb's scripts, ``signoff run signoff/cdm.toml
+--record -j 6``, 34 minutes), beside the project's checks. It gave::
+
+    SIGNOFF OPEN cdm (not signed off): 24 passed; open: rtl, antenna, slack, electrical
+
+The ``clocks`` check passes, and so does the project's clock report at every corner (``clock_report:
+PASS``), which closes C4. Table 4 gives the figures against run 039's sign-off.
+
+=====================================  ======================  ======================
+Figure                                 Run 039                 Run 040
+=====================================  ======================  ======================
+Setup at ss, func (endpoints, TNS)     -0.529 ns (51, -10.95)  -0.349 ns (3, -0.681)
+Hold, worst corner                     +0.051 ns               +0.069 ns
+Slew misses at ss, each mode           42                      27
+Capacitance misses at ss               4                       4
+Nets over the antenna rule             16                      17
+clk insertion and skew at ss           3.568, 0.865 ns         3.456, 0.673 ns
+clk insertion and skew at tt           1.974, 0.475 ns         1.919, 0.389 ns
+clk insertion and skew at ff           1.298, 0.308 ns         1.269, 0.256 ns
+ring_clk insertion and skew at ss      2.687, 0.536 ns         2.641, 0.513 ns
+Idle power, standard cells             9.26%                   9.39% (5.077 of 54.058 mW)
+Routing, DRC, LVS                      pass                    pass
+=====================================  ======================  ======================
+
+All three setup misses end in the scheduler's list behind the projector's ``y0_q``
+(``u_projector.y0_q[6]`` to ``u_sched.entry_y0_q[63][8]``, -0.349 ns). The worst slew is 1.792 ns at
+``u_windows.u_macro/addr0[6]`` and 1.781 ns at ``u_strip.g_bank[3].u_ram.u_macro/din0[23]``, on nets
+whose drivers are already at their largest size. The rtl check failed as before, with the same 192
+RTL registers unpaired and 1,110 registers named. Scan shift, the reset checks, utilization (51.3%
+final), idle power and its breakdown passed, each with its bad input failing as it should.
+
+7 Not run, and open
 ===================
 
-- Run 040's sign-off and project checks on its final database.
-- Setup on the scheduler's select path, ``u_sched.offered_q[0]`` to ``u_sched.win_y0_q[3]``, at
-  sign-off (-0.529 ns in run 039). Its register reaches the select logic through a chain of 13
-  buffers; the routed report names the path, so a replicated register is the next step (C7).
+- Setup in the scheduler's list at sign-off (-0.349 ns in run 040). The routed report names both
+  paths into the list, so the next step is in the RTL (C7).
 - The tracks in each gap were not counted again under the new tree (C-R3), and the 0.45 um spacing of
   later routing sessions has not been seen to prevent a marker, since no sign-off after run 038b
   found one.

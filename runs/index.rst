@@ -127,6 +127,7 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 040    a26a19e         repaired     +0.125     +0.000    +0.097       0         -        153,564     3,729,104
 040    a26a19e         droute       -0.633     -11.80    +0.068       -         0        158,045     3,740,317
 040    a26a19e         post-route   -0.332     -0.635    +0.068       -         0        158,663     3,742,337
+040    a26a19e         sign-off     -0.349     -0.681    +0.069       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -226,4 +227,4 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   flight ECO on run 038c's final database (runs 038d and 038e).
 - 039-shared-clock-buffers.rst: shared clock buffers for the taps beyond the north strip row, with the
   clock legs' spacing in later routing sessions, to sign-off (run 039), and shared buffers along the
-  central channel (run 040).
+  central channel, to sign-off (run 040).
