@@ -96,7 +96,8 @@ proc slew_violators {report} {
 }
 
 # Drivers of the nets that stay over the slew limit on their extracted wires, upsized within their
-# function. See the repair section for why.
+# function. See the repair section for why. A logic gate that is already at its largest size gets a
+# buf_16 beside it, which takes the net's loads.
 proc upsize_extracted_slew {violators margin listing} {
     global dont_use
     set block [ord::get_db_block]
@@ -166,7 +167,17 @@ proc upsize_extracted_slew {violators margin listing} {
             }
         }
         if {$chosen <= $size} {
-            lappend lines [format "%-48s %6.3f  left: %s is the largest size" $name $ratio [[$driver getMaster] getName]]
+            set old_master [[$driver getMaster] getName]
+            if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dly|clkdly)} $old_master]} {
+                lappend lines [format "%-48s %6.3f  left: %s is the largest size" $name $ratio $old_master]
+                continue
+            }
+            lassign [$driver getLocation] x y
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $name \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_buffer]]
+            incr resized
+            lappend lines [format "%-48s %6.3f  %s: %s at its largest size, %s added beside it" \
+                $name $ratio [$driver getName] $old_master [$buffer getName]]
             continue
         }
         set old_master [[$driver getMaster] getName]
@@ -265,8 +276,10 @@ log_time repair_design
 # extraction's 120 slew misses at ss, changed 82 nets, and left 74 pins over the limit (the scan enables
 # of the lanes, the template and bank 4's capture registers, bank 3's din0 pins). The nets that it left
 # still carry their extracted parasitics, so the timer's report names them, and each such net's driver
-# is upsized within its function by the ratio of the slew to the limit with a 20% margin. Clock nets
-# stay as built. The extraction at the end of the stage shows what this gained.
+# is upsized within its function by the ratio of the slew to the limit with a 20% margin. On run 040's
+# route 15 of the 16 nets left had their driver at its largest size, 6 of them logic gates such as the
+# o21ai_4 on u_windows.p0_addr[6], so such a gate gets a buf_16 beside it that takes the net. Clock nets stay as built. The extraction at the end
+# of the stage shows what this gained.
 set slew_left [slew_violators $reports/post_route_slew_left.rpt]
 set slew_upsized [upsize_extracted_slew $slew_left 0.2 $reports/post_route_slew_upsized.txt]
 set area_design [expr {[rsz::design_area] * 1e12}]
