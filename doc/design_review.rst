@@ -192,3 +192,37 @@ database takes the stored met4 segments at the layer's width, so 0.45 um from th
 real 0.3 um from the 0.6 um edge, and a wire on the next track still clears it; the route stage keeps
 the original rule, the sign-off routing check holds nets with a rule to the LEF's spacing, and none of
 the commits touches the flight revision's frozen gates or tree topology.
+
+3.2 Scheduler insertion stage and one-hot head
+----------------------------------------------
+
+The scheduler's insertion stage and one-hot head (b456e29) were reviewed against the requirements and
+the specification by a reviewer with no part in them. The review read the scheduler, the projector and
+the frame controller, worked the listing sequence through cycle by cycle, synthesized the scheduler
+alone with the flow's replica rules, and compared the new scheduler with the one before it in a unit
+testbench kept outside the repository (random frames of 0 to 64 listings, equal y0 values, stale
+frames, resets in phases B and C; 15 runs without a mismatch in phase C). It ran no flow stage. Table 5
+gives its findings and their state.
+
+======  ==========================================================  ========  ===================================================
+No.     Finding                                                     Severity  State
+======  ==========================================================  ========  ===================================================
+S-R1    The phase C assertion covers the offer side, not            Low       Holds: the pixel receiver reads
+        ``rows_free_below`` in the first cycle of phase C.                    ``rows_free_below`` only while running in phase
+                                                                              C, and the projector's gap is four cycles.
+S-R2    Under Verilator the reset does not reach the gated          Low       Holds on silicon, where the asynchronous reset
+        scheduler at time 0, so ``head_q`` starts at the                      reaches every flip-flop. The one-hot assertion
+        simulator's value until the first list clear.                         is checked where the head is read.
+S-R3    No assertion holds the eight y0 copies equal, as section    Low       Open. The copies share one D input and have no
+        7 of the specification does for the other replicas.                   enable; the equality is not asserted.
+S-R4    ``head_index`` still selects the window's xw through a      Low       At run 041's clock-tree stage the scheduler's
+        binary 64-to-1 multiplexer, which may become the                      worst path is ``u_sched.head_q[30]`` to
+        scheduler's worst path.                                               ``u_sched.win_xw_q[3]``, +3.009 ns at ss.
+======  ==========================================================  ========  ===================================================
+
+The review found these to hold: the projector pulses ``win_insert`` four cycles before phase C at the
+earliest, never within two cycles of ``proj_start``, and at least 41 cycles apart; nothing reads
+``rows_free_below`` or ``all_finished`` in phase B; the one-hot head advances and clears with the offer
+count, including the wrap from entry 63 to 0; the 72 replica flip-flops are plain 1-bit registers that
+synthesis keeps; the scheduler passes Verilator's lint; and inserts in consecutive cycles would be
+sorted correctly.

@@ -20,8 +20,10 @@ the floorplan and clocking with the budgets behind them.
 The RTL is frozen at commit 9f628a8. The changes after the first freeze are the replica registers of
 section 7, for the worst paths after global-route repair in run 010 (e90b9bd), and the three timing
 changes of run 028 in sections 5.2 and 7, for the worst path groups on run 020's extracted parasitics
-(830319a), and the seventh clock gate of section 10, for the largest share of idle power in run 025
-(a26a19e). A later change to it needs a reason from a report, a review finding or a failing test.
+(830319a), the seventh clock gate of section 10, for the largest share of idle power in run 025
+(a26a19e), and the scheduler's insertion stage and one-hot head of section 5.2, for the last setup
+misses at sign-off in runs 039 and 040 (b456e29). A later change to it needs a reason from a report, a
+review finding or a failing test.
 
 Table 1 gives the fixed names.
 
@@ -362,6 +364,13 @@ receiver writes row *y* + 32 only after that. ``rows_free_below`` follows a ``wi
 the next cycle. The scheduler reads the y0 of the oldest unfinished entry and of the one after it
 on indices taken from its finished count alone, and ``win_finished`` and the list clear only choose
 between the two.
+
+A listed window is sorted in one cycle after its ``win_insert`` pulse. Each group of eight entries
+compares against its own registered copy of the window's y0, because the list spans about 900 um and
+one register could not reach its 576 compare inputs within the period. The projector lists its last
+window four cycles before phase C begins, so the offer side never sees the delay, and an assertion
+holds the insertion stage empty in phase C and at a list clear. The head of the list is read through a
+one-hot copy of the offer count, whose bits each select only their own entry.
 
 5.3 Strip addressing
 --------------------
