@@ -127,7 +127,10 @@ $(FLOW)/5_3_post.odb $(FLOW)/5_3_post_max.spef $(FLOW)/5_3_post_min.spef &: $(ST
 	$(OPENROAD) -log $(LOGS)/5_3_post.log flow/post_route.tcl
 
 $(FLOW)/5_4_clean.odb: $(STAMPS)/clean
-	$(OPENROAD) -log $(LOGS)/5_4_clean.log flow/post_clean.tcl
+	rm -f $(FLOW)/5_4_restart.odb
+	$(OPENROAD) -log $(LOGS)/5_4_clean.log flow/post_clean.tcl || \
+	    { test -f $(FLOW)/5_4_restart.odb && CLEAN_START=$(FLOW)/5_4_restart.odb \
+	      $(OPENROAD) -log $(LOGS)/5_4_clean_restart.log flow/post_clean.tcl; }
 	VERIFY_PASS=1 $(OPENROAD) -log $(LOGS)/5_4_verify_1.log flow/post_verify.tcl
 	VERIFY_PASS=2 $(OPENROAD) -log $(LOGS)/5_4_verify_2.log flow/post_verify.tcl
 

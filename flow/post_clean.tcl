@@ -25,7 +25,8 @@ set stage_start [clock seconds]
 set step_start  $stage_start
 
 read_physical
-read_db $build/5_3_post.odb
+set start_db [expr {[info exists ::env(CLEAN_START)] ? $::env(CLEAN_START) : "$build/5_3_post.odb"}]
+read_db $start_db
 source [file join [file dirname [info script]] trunk_spacing.tcl]
 widen_trunk_spacing
 
@@ -75,7 +76,30 @@ foreach name [dict keys $marked] {
 puts "post_clean: [expr {[llength $markers] / 3}] checker markers, $unwired nets with markers above li1 unwired"
 log_time check
 
-tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]
+# DRT-1231 stops this route too (u_ring.config_q[56] RESET_B in run 041, whose net the post-route
+# stage had routed again after the same stop). A route again in this session would keep the failed
+# attempt's state, so the pin's net loses its wire, the database is written as 5_4_restart.odb, and
+# make runs the stage once more from it (CLEAN_START) in a new session.
+if {[catch {tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]} message]} {
+    set channel [open $reports/post_clean_droute.log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || [info exists ::env(CLEAN_START)]} {
+        error "post_clean: detailed route stopped: $message"
+    }
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            puts "post_clean: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] taken off"
+        }
+    }
+    connect_supplies
+    write_db $build/5_4_restart.odb
+    error "post_clean: DRT-1231, to be routed again from 5_4_restart.odb in a new session"
+}
 set route_violations [router_violations $reports/post_clean_drc.rpt]
 connect_supplies
 write_db $build/5_4_clean.odb
