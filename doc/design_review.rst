@@ -71,33 +71,30 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk insertion 3.568 ns and skew 0.865 ns at ss on run 039's final database;    039
-       tt, ff and ring_clk at every corner meet. The latest sink lies behind one of two
-       legs that the global router took round the south strip row; run 040's tree removes
-       both at global route.
-R10    Met. The route stage ends clean after 15 iterations, and sign-off's routing and DRC    039
+R4     Open. Met at run 040's sign-off (clk 3.456 ns and skew 0.673 ns at ss, every corner     041
+       passing). On run 041's tree, built for the changed scheduler, clk insertion is 3.546
+       ns at ss behind two balancing delay cells of a scheduler leg; skew 0.662 ns; tt, ff
+       and ring_clk meet.
+R10    Met. The route stage ends clean after 17 iterations, and sign-off's routing and DRC    041
        checks pass.
-R11    Met. The worst ``dout1`` net is 27.04 fF on the route's extraction (limit 27.56 fF).    039
-R12    Open. Setup misses by 0.529 ns at sign-off (51 endpoints) on the scheduler's select    039
-       path; hold is met at every corner. Run 038c reached -0.399 ns.
-C1     Partly met. No diode before the route; the route ends clean after 15 iterations, and   039
-       the diode rounds leave 16 nets over the rule, 3 of them clock legs (run 038c: 20 and
-       7). The gap mouth's density was not measured again.
+R11    Met. The worst ``dout1`` net is 25.76 fF on the route's extraction (limit 27.56 fF).    041
+R12    Met. Setup +0.341 ns at ss and hold +0.070 ns at sign-off, in both modes.               041
+C1     Partly met. No diode before the route; the route ends clean after 17 iterations, and   041
+       the diode rounds leave 21 nets over the rule, 1 of them a clock leg (run 040: 17 and
+       3). The gap mouth's density was not measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
 C3     Met at the route: 16 shared crossings take the clock across the north strip row in     039
-       place of 126 legs, and 2 of 194 legs still run over 1.3 times their span (run 038b:
-       31 of 195).
-C4     Open at ss, as R4; met at tt and ff.                                                    039
-C5     Met. Sign-off's clocks check passes: the port registers' arrival lies within 0.5 ns     039
-       of the mean, and the clock slew at registers within its limit.
-C6     Open. The global-route stage reads +0.120 ns and the route -0.840 ns on the same        039
+       place of 126 legs, and from run 040 no leg runs over 1.3 times its span.
+C4     Open, as R4: met at run 040's sign-off, 46 ps over at ss on run 041's tree.             041
+C5     Open at run 041: the port registers' arrival passes, but the clock slew at registers   041
+       reaches 179 ps at tt on 9 pins of two leaf nets (150 ps). Met at run 040.
+C6     Open. The global-route stage reads -0.429 ns and the route +0.388 ns on the same        041
        design; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Partly met. The RTL changes of run 028 and the post-route repair on extracted           039
-       parasitics took setup at sign-off from -2.072 (run 022) to -0.399 ns (run 038c) and
-       -0.529 ns (run 039); the scheduler's select path, with a chain of 13 buffers behind
-       ``u_sched.offered_q[0]``, still misses.
-C8     Met. Idle standard-cell power 9.26% (5.053 of 54.590 mW).                               039
+C7     Met. The scheduler's insertion stage and one-hot head (b456e29) took setup at           041
+       sign-off from -0.349 ns (run 040) to +0.341 ns, with the post-route repair on
+       extracted parasitics as a scripted stage.
+C8     Met. Idle standard-cell power 8.80% (4.827 of 54.861 mW).                               041
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze
@@ -215,9 +212,10 @@ S-R2    Under Verilator the reset does not reach the gated          Low       Ho
         simulator's value until the first list clear.                         is checked where the head is read.
 S-R3    No assertion holds the eight y0 copies equal, as section    Low       Open. The copies share one D input and have no
         7 of the specification does for the other replicas.                   enable; the equality is not asserted.
-S-R4    ``head_index`` still selects the window's xw through a      Low       At run 041's clock-tree stage the scheduler's
-        binary 64-to-1 multiplexer, which may become the                      worst path is ``u_sched.head_q[30]`` to
-        scheduler's worst path.                                               ``u_sched.win_xw_q[3]``, +3.009 ns at ss.
+S-R4    ``head_index`` still selects the window's xw through a      Low       Holds. At run 041's clock-tree stage the
+        binary 64-to-1 multiplexer, which may become the                      scheduler's worst path is ``u_sched.head_q[30]``
+        scheduler's worst path.                                               to ``u_sched.win_xw_q[3]`` (+3.009 ns at ss), and
+                                                                              setup is met at sign-off (+0.341 ns).
 ======  ==========================================================  ========  ===================================================
 
 The review found these to hold: the projector pulses ``win_insert`` four cycles before phase C at the

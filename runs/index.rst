@@ -128,6 +128,12 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 040    a26a19e         droute       -0.633     -11.80    +0.068       -         0        158,045     3,740,317
 040    a26a19e         post-route   -0.332     -0.635    +0.068       -         0        158,663     3,742,337
 040    a26a19e         sign-off     -0.349     -0.681    +0.069       -         0        -           -
+041    b456e29         clock tree   +0.478     +0.000    +0.100       -         -        152,275     3,705,743
+041    b456e29         groute       -2.770     -56.46    +0.034       0         -        -           -
+041    b456e29         repaired     -0.429     -1.013    +0.077       0         -        153,297     3,725,447
+041    b456e29         droute       +0.388     +0.000    +0.074       -         0        157,713     3,736,497
+041    b456e29         post-route   +0.398     +0.000    -0.013       -         517      157,723     3,736,800
+041    b456e29         sign-off     +0.341     +0.000    +0.070       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -228,3 +234,6 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
 - 039-shared-clock-buffers.rst: shared clock buffers for the taps beyond the north strip row, with the
   clock legs' spacing in later routing sessions, to sign-off (run 039), and shared buffers along the
   central channel, to sign-off (run 040).
+- 041-scheduler-insertion-stage.rst: the scheduler's insertion stage and one-hot head, a buffer beside
+  logic gates at their largest size in the post-route stage, the clean-up stage run again after
+  DRT-1231, to sign-off (run 041), and the flight ECO on run 040's final database (run 040a).

@@ -67,7 +67,7 @@ esac
 # ------------------------------------------------------------------------------
 
 # The ECO's routes are bounded (eco/flight.tcl, eco/flight_clean.tcl), and the flight build as a whole
-# is bounded too, since its routes have not yet been seen to end clean (runs 023, 034, 036).
+# is bounded too. Run 040a's took about 90 minutes at 6 threads.
 start=$(date +%s)
 if timeout 150m make flight-gds > "$LOG/flight.log" 2>&1; then
     record flight PASS "ECO and GDS in $(( ($(date +%s) - start) / 60 )) min"
