@@ -159,19 +159,19 @@ The budgets hold as plain cycle budgets only when the parent clocks its own regi
 clock arrival. The parent must therefore balance its tree to the mean insertion delay of Table 8, measured
 from the block's clock pin. Each budget in the hand-off SDC refers to one register near that mean at every
 corner (``-reference_pin``). The means are those of the port registers from sign-off, and the earliest and
-latest sinks come from the project's clock report, both on run 038c's final database.
+latest sinks come from the project's clock report, both on run 041's final database.
 
 ==============  ===========================  ===========================
 Corner          ``clk`` mean (min to max)    ``ring_clk`` mean (min to max)
 ==============  ===========================  ===========================
-ss_100C_1v60    3.453 ns (2.86 to 4.03)      2.502 ns (2.14 to 2.65)
-tt_025C_1v80    1.921 ns (1.56 to 2.24)      1.425 ns (1.20 to 1.51)
-ff_n40C_1v95    1.269 ns (1.03 to 1.47)      0.941 ns (0.80 to 0.99)
+ss_100C_1v60    3.346 ns (2.88 to 3.55)      2.446 ns (2.24 to 2.57)
+tt_025C_1v80    1.853 ns (1.58 to 1.96)      1.388 ns (1.25 to 1.45)
+ff_n40C_1v95    1.225 ns (1.04 to 1.29)      0.919 ns (0.84 to 0.96)
 ==============  ===========================  ===========================
 
-Run 038c's clock tree misses the specification's 3.5 ns insertion and 0.7 ns skew at ss, so these figures
-will change with the tree. The parent must take them from the Liberty models and SDC of the revision that
-it places.
+Run 041's clock tree misses the specification's 3.5 ns insertion at ss by 46 ps, so these figures will
+change with the tree. The parent must take them from the Liberty models and SDC of the revision that it
+places.
 
 6 SRAM timing
 =============
@@ -251,12 +251,13 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow last ran on run 038c's final database (commit 2ce47d4), which is not signed off (setup
--0.399 ns, clk insertion 4.026 ns at ss, 20 antenna nets): ``make -j 3 views-base`` took about 11 min,
-every view passed the check (``check_views: build/handoff/base, 12 views, PASS``), and ``make views-bad``
-failed as it should. Run 037's database gave the same result in 12 min. Table 11 gives the views' sizes
-on run 036's database and the session that writes each, with the session times of the first trial on run
-017's.
+The hand-off flow last ran on run 041's final database (commit 687c056), which is not signed off (clk
+insertion 3.546 ns at ss, clock slew at 9 register pins, 33 slew misses, 21 antenna nets): ``make
+views-base`` took about 8 min, every view passed the check (``check_views: build/handoff/base, 12 views,
+PASS``), the mean arrivals that it wrote match the sign-off's port registers within 6 ps, and ``make
+views-bad`` failed as it should. ``make views-base`` gave the same result on the final databases of runs
+037, 038c and 040. Table 11 gives the views' sizes on run 036's database and the session that writes
+each, with the session times of the first trial on run 017's.
 
 =========================  ==============  ======================================
 File                       Size            Session

@@ -59,9 +59,9 @@ idle-power scripts. What is open:
   LVS, parasitics and clocks fail only on rows that are now removed, and `frozen` passes. Open there:
   1,155 transition misses against 1.0 ns (worst 3.414 ns), 765 antenna nets, setup -0.224 ns.
 
-`make views-base` wrote the base revision's twelve hand-off views from run 040's final database and
-read each back (`check_views: build/handoff/base, 12 views, PASS`); `make views-bad` failed as it
-should on run 038c's views. They were not built from run 041's database, and no flight views were built.
+`make views-base` wrote the base revision's twelve hand-off views from run 041's final database and read
+each back (`check_views: build/handoff/base, 12 views, PASS`, about 8 minutes), and `make views-bad`
+failed as it should. No flight views were built.
 
 The figures below come from run 041 (sign-off on commit 687c056) unless the run column says
 otherwise. Figures before routing rest on estimated wires, and all timing rests on the SRAMs'
