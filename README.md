@@ -127,8 +127,8 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 15 minutes for commit 93fa9fb on a clean clone
-(11 passed), beside two flow runs, most of it the placement and the mutants.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 13 minutes for commit b9717bb on a clean clone
+(11 passed), beside other runs, most of it the placement and the mutants.
 Run 041 took 11 minutes from synthesis to the clock tree, 11 for the global-route stage, 77 for the
 route stage (47 of them the detailed route and 29 the two antenna rounds) and 10 for the post-route
 stage at 8 threads, 9 for the clean-up stage in its second session, a few for the finish and GDS, and
