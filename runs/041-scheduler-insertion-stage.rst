@@ -98,9 +98,11 @@ The clock report misses insertion at ss by 46 ps (``clock_report: FAIL (1 items)
 ``u_sched.rows_free_below_q[8]``, hangs on ``clk_sched_tap9``, behind ``clk_sched_share0`` (0.705 ns
 cell and 0.158 ns wire into 25 pins) and two delay cells of the tree's balancing (``clk_delay_191`` and
 ``clk_delay_192``, 0.494 ns at ss), which the tree builder set from estimated wires. The scheduler now
-has 1,606 clock sinks in sign-off's count, 144 more than in run 040. The clock slew misses lie on two leaf nets whose
-clkbuf_16 drives 8 and 10 pins spread over a long wire (``clknet_1_1__leaf_clk_match_tap8_net``,
-179 ps at ``u_matcher.rd_q[0]``, and ``clknet_1_0__leaf_clk_corr_tap25_net``, 168 ps). The worst slew
+has 1,606 clock sinks in sign-off's count, 144 more than in run 040. The clock slew misses lie on two leaf nets whose sinks
+the placer pulled apart: ``clknet_1_1__leaf_clk_match_tap8_net`` drives six ``u_matcher.rd_q``
+registers at x 2,259 to 2,319 um and ``u_matcher.rd_q[0]`` at x 1,744 um (179 ps at tt), and
+``clknet_1_0__leaf_clk_corr_tap25_net`` drives two groups of ``u_corr.slot_y0_q`` registers 590 um
+apart (168 ps), each from one clkbuf_16 between them. The worst slew
 is 1.929 ns at ``u_strip.g_bank[3].u_ram.u_macro/din0[20]``. Scan shift, the reset checks,
 utilization, idle power and its breakdown passed, each with its bad input failing as it should.
 
