@@ -136,15 +136,46 @@ five iterations and changed nothing, since the kept clock wires make the router'
 route. The first diode round left 6 router violations and was not kept, so 765 nets stay over the
 rule. The transition still misses at 1,155 pins at ss, since the reroute gives the repaired nets wires
 that the Steiner estimate does not foresee, and 25 capacitance misses include ``u_windows`` dout1
-loads of up to 101.9 fF against 27.56 fF. The ECO moved 0.19% of the standard cells and no macro.
+loads of up to 101.9 fF against 27.56 fF. The ECO moved 307 standard cells (about 0.3%) and no macro; the moved-cell check did not run, since make stopped at the failing transition check.
 
-5 Not run, and open
+5 Flight ECO on run 041
+=======================
+
+``make flight-gds`` ran the flight ECO on run 041's final database with the committed settings (run
+041a, commit 687c056's scripts, 8 threads, 49 minutes to the flight GDS). Table 4 gives its figures
+against run 040a.
+
+=====================================  ======================  ======================
+Figure                                 Run 040a                Run 041a
+=====================================  ======================  ======================
+Before the ECO, setup at ss            -0.332 ns               +0.394 ns
+Before the ECO, hold at ss, tt, ff     +0.346, +0.124, +0.048  +0.388, +0.140, +0.053
+(60 ps)                                ns                      ns
+Before the ECO, worst transition       1.791 ns, 5,533 pins    1.920 ns, 4,435 pins
+(1.0 ns)
+Cells added, resized, moved            419, 566, 307           404, 469, 288
+First route                            0 after 22 iterations   0 after 11 iterations
+Antenna rounds kept                    0 (765 nets left)       0 (645 nets left)
+After the ECO, setup at ss             -0.185 ns               +0.514 ns
+After the ECO, hold at ss, tt, ff      +0.320, +0.097, +0.042  +0.388, +0.135, +0.050
+(60 ps)                                ns                      ns
+After the ECO, worst transition        3.182 ns, 1,036 pins    1.832 ns, 424 pins
+Hold buffers, share of cell area       0.21%                   0.25% (none added)
+Standard cells moved, macros moved     about 0.3%, 0           0.29%, 0
+=====================================  ======================  ======================
+
+The figures after the ECO come from its own extraction. The clean-up session's first antenna round
+stopped with DRT-1231 and was not kept, so 645 nets stay over the rule. The project's flight checks
+gave ``hold_buffer_area: flight ... 0.25% (limit 8.0%) PASS``, ``core_transition: flight worst 1.832
+ns (limit 1.000 ns), 424 pins over the SDC limit FAIL`` and ``cells_moved: standard cells 288 of
+100414 moved, 0.29% (limit 2.0%) PASS``, and each bad input failed as it should.
+
+6 Not run, and open
 ===================
 
 - The clock tree's insertion at ss (46 ps over) and the clock slew at two leaf nets. Both come from
   the tree built for the changed scheduler and were not mended by an ECO in this run.
-- The flight ECO on run 041's final database, and its views. The flight trial above ran on run 040,
-  whose RTL is a26a19e.
+- The flight views of run 041a.
 - A post-route repair of transition on extracted parasitics in the flight ECO, jumpers that work with
   the kept clock wires, and the dout1 capture distance after the reroute.
 - An assertion that holds the scheduler's eight y0 copies equal (S-R3).

@@ -236,4 +236,5 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   central channel, to sign-off (run 040).
 - 041-scheduler-insertion-stage.rst: the scheduler's insertion stage and one-hot head, a buffer beside
   logic gates at their largest size in the post-route stage, the clean-up stage run again after
-  DRT-1231, to sign-off (run 041), and the flight ECO on run 040's final database (run 040a).
+  DRT-1231, to sign-off (run 041), and the flight ECO on the final databases of runs 040 and 041
+  (runs 040a and 041a).

@@ -52,12 +52,13 @@ idle-power scripts. What is open:
 - 21 antenna nets: 1 clock leg and 20 signal nets.
 - `rtl` has given different verdicts on the same kind of files since run 030, so its `tool:` row
   stays until it passes again.
-- The flight revision: no flight database has passed sign-off, and none was built from run 041. On run
-  040's final database (run 040a) the ECO with the whole block routed again ended clean, with no clock
-  leg open: its flight sign-off gave `SIGNOFF FAIL cdm_flight (not signed off): 20 passed; failed:
+- The flight revision: no flight database has passed sign-off. `make flight-gds` on run 041's final
+  database (run 041a) ended with a clean route, setup +0.514 ns and hold met with 60 ps at every
+  corner on the ECO's own extraction, but 424 transition misses against 1.0 ns (worst 1.832 ns) and
+  645 antenna nets, since the first diode round stopped with DRT-1231. On run 040's database (run
+  040a) the flight sign-off gave `SIGNOFF FAIL cdm_flight (not signed off): 20 passed; failed:
   routing, drc, lvs, parasitics, clocks; open: rtl, antenna, slack, electrical`, where routing, DRC,
-  LVS, parasitics and clocks fail only on rows that are now removed, and `frozen` passes. Open there:
-  1,155 transition misses against 1.0 ns (worst 3.414 ns), 765 antenna nets, setup -0.224 ns.
+  LVS, parasitics and clocks failed only on rows that are now removed, and `frozen` passed.
 
 `make views-base` wrote the base revision's twelve hand-off views from run 041's final database and read
 each back (`check_views: build/handoff/base, 12 views, PASS`, about 8 minutes), and `make views-bad`
@@ -88,7 +89,7 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | Antennas | no violation | 21 nets after the diode rounds: 1 clock leg and 20 signal nets | 041 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 041 |
 | Final netlist against the RTL | match | passes (79 of 30,686 points on random cycles); failed at the sign-offs of runs 030 to 040 but one (`tool:`) | 041 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 040's final database, before the ECO: hold +0.346, +0.124 and +0.048 ns at ss, tt and ff against 0.06 ns, worst transition 1.791 ns (5,533 pins over 1.0 ns); after the ECO (run 040a, route clean, no open clock leg): hold met at every corner (+0.039 ns at sign-off), setup -0.224 ns, worst transition 3.182 ns (1,036 pins over on the ECO's extraction, 1,155 at sign-off); hold buffers 0.21% of cell area before and after, 0.19% of the standard cells and no macro moved | 040a |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean, on its own extraction): hold +0.388, +0.135 and +0.050 ns, setup +0.514 ns, worst transition 1.832 ns (424 pins over); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets | 041a |
 
 ## Documents
 
