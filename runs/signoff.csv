@@ -18,16 +18,16 @@ cdm,wire_length_um,6.81442e+06
 cdm_flight,bench_idle_end_ns,284774
 cdm_flight,bench_idle_start_ns,18132
 cdm_flight,bench_window_cycles,257
-cdm_flight,cell_area_um2,929899
+cdm_flight,cell_area_um2,924054
 cdm_flight,core_area_um2,7.29912e+06
 cdm_flight,die_area_um2,7.41628e+06
-cdm_flight,excepted_endpoints,2580
+cdm_flight,excepted_endpoints,2660
 cdm_flight,exceptions,9
-cdm_flight,hold_slack_ns,0.039207
+cdm_flight,hold_slack_ns,0.048025
 cdm_flight,max_delays_ns,13.333
 cdm_flight,period_ns,13.333
-cdm_flight,power_mw,134.809
-cdm_flight,setup_slack_ns,-0.224272
-cdm_flight,synth_cells,83974
-cdm_flight,timed_endpoints,41543
-cdm_flight,wire_length_um,7.50772e+06
+cdm_flight,power_mw,135.563
+cdm_flight,setup_slack_ns,0.52941
+cdm_flight,synth_cells,83665
+cdm_flight,timed_endpoints,42224
+cdm_flight,wire_length_um,6.84208e+06

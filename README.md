@@ -32,7 +32,7 @@ synthesis at 8 threads, the route stage on b456e29's scripts, the post-route sta
 clean-up, final stage and GDS on 687c056, whose files rebuild the run. Its sign-off gave
 `SIGNOFF FAIL cdm (not signed off): 24 passed; failed: slack, clocks; open: antenna, electrical`
 (33 min at `-j 6`). `slack` fails only on its pending row, since setup and hold now pass, and that row
-is removed. `runs/signoff.csv` holds run 041's figures for the base level and run 040a's for the flight
+is removed. `runs/signoff.csv` holds run 041's figures for the base level and run 041a's for the flight
 level.
 
 What is closed in run 041: setup at ss in both modes (+0.341 ns) and hold at ss, tt and ff (+0.070 ns),
@@ -53,12 +53,13 @@ idle-power scripts. What is open:
 - `rtl` has given different verdicts on the same kind of files since run 030, so its `tool:` row
   stays until it passes again.
 - The flight revision: no flight database has passed sign-off. `make flight-gds` on run 041's final
-  database (run 041a) ended with a clean route, setup +0.514 ns and hold met with 60 ps at every
-  corner on the ECO's own extraction, but 424 transition misses against 1.0 ns (worst 1.832 ns) and
-  645 antenna nets, since the first diode round stopped with DRT-1231. On run 040's database (run
-  040a) the flight sign-off gave `SIGNOFF FAIL cdm_flight (not signed off): 20 passed; failed:
-  routing, drc, lvs, parasitics, clocks; open: rtl, antenna, slack, electrical`, where routing, DRC,
-  LVS, parasitics and clocks failed only on rows that are now removed, and `frozen` passed.
+  database (run 041a) ended with a clean route, and its flight sign-off gave `SIGNOFF FAIL cdm_flight
+  (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, slack; open: antenna, clocks,
+  electrical`. The five failures are pending rows under which nothing failed, now removed: routing,
+  DRC, LVS and parasitics pass, setup is met (+0.529 ns) and hold too with 60 ps (+0.048 ns), and
+  `frozen` and `rtl` pass. Open: 445 transition misses against 1.0 ns (worst 1.857 ns), 24
+  capacitance misses (dout1 loads up to 131.4 fF), 645 antenna nets, and the clock slew at tt (204 ps
+  on 15 pins).
 
 `make views-base` wrote the base revision's twelve hand-off views from run 041's final database and read
 each back (`check_views: build/handoff/base, 12 views, PASS`, about 8 minutes), and `make views-bad`
@@ -89,7 +90,7 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | Antennas | no violation | 21 nets after the diode rounds: 1 clock leg and 20 signal nets | 041 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 041 |
 | Final netlist against the RTL | match | passes (79 of 30,686 points on random cycles); failed at the sign-offs of runs 030 to 040 but one (`tool:`) | 041 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean, on its own extraction): hold +0.388, +0.135 and +0.050 ns, setup +0.514 ns, worst transition 1.832 ns (424 pins over); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets | 041a |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean): hold +0.048 ns and setup +0.529 ns at the flight sign-off, worst transition 1.857 ns (445 pins over at ss; 1.832 ns and 424 on the ECO's own extraction); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets | 041a |
 
 ## Documents
 
