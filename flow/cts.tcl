@@ -550,6 +550,47 @@ dict for {key count} $shared_taps {
     lassign $key branch place x
     puts [format "cts: %-16s shares a buffer (%s, x %7.1f um) among %2d taps" $branch $place $x $count]
 }
+
+# A shared buffer drives at most share_limit tap buffers; the rest go to buffers of their own beside
+# it, on the same branch source, each taking a run of neighbouring exits. In run 041, clk_corr_share1
+# drove 21 tap buffers at the north mouth of a gap (0.41 pF, of which 0.16 pF pin load, 0.623 ns slew
+# and 0.746 ns at ss), and its tap buffers took another 0.733 ns from that slew: the corr taps behind
+# it were the latest of the tree before balancing (3.40 ns), and clk_sched_share0 with 24 tap buffers
+# was behind the latest routed sink (clock report, 3.546 ns).
+set share_limit 12
+set share_splits 0
+dict for {key net} $shared {
+    lassign $key branch place x
+    set loads [sink_pins $net]
+    set count [llength $loads]
+    if {$count <= $share_limit} continue
+    set parts [expr {int(ceil(double($count) / $share_limit))}]
+    set per_part [expr {int(ceil(double($count) / $parts))}]
+    set order [lsort -real -index 1 [lsort -real -index 0 [lmap iterm $loads {
+        concat [pin_point $iterm] [list $iterm]
+    }]]]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set box [$driver getBBox]
+    set point [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+    for {set part 1} {$part < $parts} {incr part} {
+        set moved [lmap entry [lrange $order [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]] {
+            lindex $entry 2
+        }]
+        set offset_point [list [lindex $point 0] [expr {[lindex $point 1] + $part * 2 * $row_height}]]
+        set split_net [clock_buffer [$driver getName]_s$part $trunk_cell $offset_point \
+            [dict get $branch_source $branch] $moved]
+        assign_ndr -ndr clock_trunk -net [$split_net getName]
+        incr share_splits
+    }
+    puts [format "cts: %-16s shared buffer %s split in %d (%d taps, at most %d each)" \
+        $branch [$driver getName] $parts $count $share_limit]
+}
+puts "cts: $share_splits shared buffers added by splitting"
 dict for {x count} $::channel_legs {
     puts [format "cts: %3d trunk legs through the channel at x %7.1f um" $count $x]
 }
@@ -573,6 +614,70 @@ clock_tree_synthesis \
 foreach name $::final_legs {
     assign_ndr -ndr clock_trunk -net $name
 }
+
+# Leaf nets whose sinks lie more than leaf_diameter apart are split in two by location, and the group
+# farther from the leaf buffer gets a copy of it at its centre, on the same input net, so that both
+# groups keep the leaf's stage count. The builder's leaves span up to a tap group's width: in run 041,
+# clknet_1_1__leaf_clk_match_tap8_net reached u_matcher.rd_q[0] 515 um from its other six sinks and
+# clknet_1_0__leaf_clk_corr_tap25_net two groups of u_corr.slot_y0_q 590 um apart, and their clock
+# slew at the registers was 179 and 168 ps at tt against 150 ps. Of the 1,043 leaf nets there, 7 spanned
+# more than 300 um and 24 more than 200 um.
+set leaf_diameter 300.0
+proc sink_diameter {pins} {
+    set points [lmap pin $pins {pin_point $pin}]
+    set widest 0.0
+    foreach a $points {
+        foreach b $points {
+            set widest [expr {max($widest, abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]))}]
+        }
+    }
+    return $widest
+}
+set leaf_splits 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+        set pins [sink_pins $net]
+        if {[llength $pins] < 2} continue
+        set diameter [sink_diameter $pins]
+        if {$diameter > $leaf_diameter} {
+            lappend wide [list $net $driver $pins $diameter]
+        }
+    }
+    if {![llength $wide]} break
+    foreach entry $wide {
+        lassign $entry net driver pins diameter
+        set box [$driver getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set groups [group_sinks $pins 2]
+        if {[llength $groups] < 2} continue
+        set far {}
+        foreach group $groups {
+            lassign [lindex $group 0] cx cy
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$far eq "" || $distance > $far_distance} {
+                set far $group
+                set far_distance $distance
+            }
+        }
+        lassign $far centre span members
+        set input [[$driver findITerm A] getNet]
+        incr leaf_splits
+        set copy [clock_buffer clkbuf_split_$leaf_splits [[$driver getMaster] getName] $centre $input $members]
+        puts [format "cts: leaf %s spans %.0f um; %d of its %d sinks go to %s at %.1f %.1f" \
+            [$net getName] $diameter [llength $members] [llength $pins] [$copy getName] {*}$centre]
+    }
+}
+puts "cts: $leaf_splits leaf nets split (sinks more than $leaf_diameter um apart)"
 detailed_placement
 log_stage cts
 write_db $build/4_0_trees.odb

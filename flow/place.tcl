@@ -66,6 +66,68 @@ scan_stitch
 log_stage stitched
 
 # ------------------------------------------------------------------------------
+# SRAM input buffers
+# ------------------------------------------------------------------------------
+
+# Each SRAM input whose net reaches farther than sram_buffer_reach from the pin gets a buffer of its
+# own just outside the macro's halo, so that the long wire ends at a standard-cell gate and the pin
+# takes only a short stub. In run 041 the write data and address nets ran from one buf_16 to the same
+# pin of two or three banks 740 um apart (din0[20] of banks 5 to 7 on one net), with 16 to 32 antenna
+# diodes on each pin for its 0.06 um2 gate: 31 of the 33 slew misses at sign-off were such pins
+# (1.929 ns at ss against 1.5 ns), and 4 of the 21 nets left over the antenna rule. Their setup slack
+# was 3.7 ns or more and their hold slack 0.16 ns or more on the extracted route, so the buffer's delay
+# costs no path.
+set sram_buffer_reach 60.0
+set sram_buffer_cell  sky130_fd_sc_hd__buf_2
+proc sram_input_buffers {} {
+    global sram_buffer_reach sram_buffer_cell macro_halo
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $units - $macro_halo - 1.0}]
+        set y0 [expr {double([$box yMin]) / $units - $macro_halo - 1.0}]
+        set x1 [expr {double([$box xMax]) / $units + $macro_halo + 1.0}]
+        set y1 [expr {double([$box yMax]) / $units + $macro_halo + 1.0}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            incr pins
+            set pin_box [$iterm getBBox]
+            set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+            set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+            set reach 0.0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set other_box [[$other getInst] getBBox]
+                set ox [expr {([$other_box xMin] + [$other_box xMax]) / 2.0 / $units}]
+                set oy [expr {([$other_box yMin] + [$other_box yMax]) / 2.0 / $units}]
+                set reach [expr {max($reach, abs($ox - $px) + abs($oy - $py))}]
+            }
+            foreach bterm [$net getBTerms] {
+                set reach [expr {max($reach, 1e6)}]
+            }
+            if {$reach <= $sram_buffer_reach} continue
+            # The nearest point outside the halo, beside the pin
+            set moves [list [list [expr {$px - $x0}] $x0 $py] [list [expr {$x1 - $px}] $x1 $py] \
+                            [list [expr {$py - $y0}] $px $y0] [list [expr {$y1 - $py}] $px $y1]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance bx by
+            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+            insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins $pin_name] \
+                -location [list $bx $by] -buffer_name sram_in -net_name sram_in
+            incr count
+        }
+    }
+    puts "place: $count of $pins SRAM inputs buffered (nets reaching more than $sram_buffer_reach um)"
+}
+sram_input_buffers
+log_stage sram_buffers
+
+# ------------------------------------------------------------------------------
 # Repair at the slow and fast corners
 # ------------------------------------------------------------------------------
 
