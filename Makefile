@@ -53,7 +53,8 @@ $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(S
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl flow/trunk_spacing.tcl \
                      eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/post_verify.tcl flow/antenna.tcl flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/post_verify.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
+                     flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 

@@ -15,7 +15,10 @@ flight-gds: $(FLIGHT)/6_flight.gds
 
 $(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/trunk_spacing.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
                       $(VIEWS) FORCE ; $(stamp)
-$(STAMPS)/flight_clean: $(FLIGHT)/5_flight_route.odb eco/flight_clean.tcl flow/antenna.tcl flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl flow/trunk_spacing.tcl \
+                      eco/extract.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
+$(STAMPS)/flight_clean: $(FLIGHT)/5_flight_post.odb eco/flight_clean.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
+                      flow/trunk_spacing.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
@@ -26,9 +29,12 @@ $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORC
 # The base database is copied before anything reads it, so that the base stages never see the ECO.
 # Its parasitics are extracted in a session of their own, because extraction drops the router's
 # patches from the session that runs it. The ECO ends with a bounded route of the nets that it
-# touched (5_flight_route.odb); a new session checks that database and routes its marked nets again,
-# with the antenna rounds (5_flight_clean.odb); the last session adds filler, writes the flight
-# database and extracts it.
+# touched (5_flight_route.odb). The base flow's post-route stage (flow/post_route.tcl) then repairs
+# transition, setup and hold on that route's own extraction under the flight constraints and routes
+# what it changed (5_flight_post.odb): the ECO repairs on Steiner estimates before its whole reroute,
+# which left 424 pins over 1.0 ns in run 041a. A new session checks that database and routes its
+# marked nets again, with the antenna rounds and buffers (5_flight_clean.odb); the last session adds
+# filler, writes the flight database and extracts it.
 $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@mkdir -p $(FLIGHT_LOGS)
 	ln -sfn ../flow/views $(FLIGHT)/views
@@ -37,9 +43,20 @@ $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight.log eco/flight.tcl
 	@grep '^eco:' $(FLIGHT_LOGS)/1_flight.log
 
+$(FLIGHT)/5_flight_post.odb: $(STAMPS)/flight_post
+	EXTRACT_DB=$(FLIGHT)/5_flight_route.odb EXTRACT_SPEF='$(FLIGHT)/route_{corner}.spef' \
+	    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_extract.log eco/extract.tcl
+	POST_START=$(FLIGHT)/5_flight_route.odb POST_SPEF='$(FLIGHT)/route_{corner}.spef' \
+	    POST_SDC=constraints/cdm_flight_func.sdc POST_OUT=5_flight_post \
+	    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post.log flow/post_route.tcl
+	@grep '^post_route: ' $(FLIGHT_LOGS)/1_flight_post.log | tail -28
+
 $(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
-	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean.log eco/flight_clean.tcl
-	@grep '^eco:' $(FLIGHT_LOGS)/2_flight_clean.log
+	rm -f $(FLIGHT)/5_flight_restart.odb $(FLIGHT_LOGS)/2_flight_clean_restart.log
+	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean.log eco/flight_clean.tcl || \
+	    { test -f $(FLIGHT)/5_flight_restart.odb && ECO_CLEAN_START=$(FLIGHT)/5_flight_restart.odb \
+	      FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean_restart.log eco/flight_clean.tcl; }
+	@grep -h '^eco:' $(FLIGHT_LOGS)/2_flight_clean*.log
 
 $(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight_final
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/3_flight_final.log eco/flight_final.tcl

@@ -2,11 +2,13 @@
 # flight_clean.tcl     The flight ECO's route checked and finished in a session of its own
 # ------------------------------------------------------------------------------
 
-# The ECO (eco/flight.tcl) ends with a bounded route of the nets that it touched. This session reads
-# that database, takes the wires off every net on which the router's checker puts a marker above li1
+# The ECO (eco/flight.tcl) ends with a bounded route of the nets that it touched, which the post-route
+# stage (flow/post_route.tcl, run by eco/flight.mk) repairs and routes again. This session reads that
+# database, takes the wires off every net on which the router's checker puts a marker above li1
 # (the li1 markers lie inside cells and stand on the base database too), and routes those nets again
 # from their guides, as the base flow's clean-up stage does (flow/post_clean.tcl). Antenna rounds follow
-# a clean route, and a round is kept only when its own route ends clean. The stage writes
+# a clean route, and a round is kept only when its own route ends clean; buffers beside the pins that
+# they leave follow (flow/antenna_buffers.tcl). The stage writes
 # 5_flight_clean.odb; filler, the flight database and its timing follow in eco/flight_final.tcl.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -21,7 +23,9 @@ set stage_start [clock seconds]
 set step_start  $stage_start
 
 read_physical
-read_db $build/5_flight_route.odb
+read_timing $flow_corners
+set start_db [expr {[info exists ::env(ECO_CLEAN_START)] ? $::env(ECO_CLEAN_START) : "$build/5_flight_post.odb"}]
+read_db $start_db
 source [file join [file dirname [info script]] .. flow trunk_spacing.tcl]
 widen_trunk_spacing
 
@@ -64,6 +68,34 @@ proc marked_nets {report} {
     return [list [expr {[llength $markers] / 3}] [dict keys $marked]]
 }
 
+# A route of a routed database can stop with DRT-1231 on a pin whose net is routed (u_ring.config_q[56]
+# RESET_B in the base's post-route and clean-up stages of run 041, and the first antenna round of the
+# flight ECO 041a). A route again in the same session keeps the failed attempt's state (post_clean.tcl),
+# so the pin's net loses its wire, the database is written as 5_flight_restart.odb, and make runs this
+# stage once more from it (ECO_CLEAN_START) in a new session, whose first pass routes every net left
+# without a wire. A second stop in that session leaves the database before it.
+proc restart_on_access_error {log message} {
+    global block build
+    set channel [open $log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || [info exists ::env(ECO_CLEAN_START)]} {
+        return
+    }
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            puts "flight_clean: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] taken off"
+        }
+    }
+    connect_supplies
+    write_db $build/5_flight_restart.odb
+    error "flight_clean: DRT-1231, to be routed again from 5_flight_restart.odb in a new session"
+}
+
 proc unwire {names} {
     global block
     set count 0
@@ -100,11 +132,14 @@ while {$pass < $clean_passes && $route_violations != 0} {
     puts "flight_clean: pass $pass, $marker_count checker markers, $unwired nets with markers above li1 unwired"
     lappend figures [format "eco: clean-up pass %d, %d checker markers, %d nets routed again" $pass $marker_count $unwired]
     log_time check$pass
-    if {$unwired == 0} {
+    if {$unwired == 0 && !($pass == 1 && [info exists ::env(ECO_CLEAN_START)])} {
         set route_violations 0
         break
     }
-    tee -file $reports/flight_clean_droute_$pass.log [list detailed_route {*}$route_args]
+    if {[catch {tee -file $reports/flight_clean_droute_$pass.log [list detailed_route {*}$route_args]} message]} {
+        restart_on_access_error $reports/flight_clean_droute_$pass.log $message
+        error "flight_clean: detailed route stopped: $message"
+    }
     set route_violations [router_violations $reports/flight_clean_drc.rpt]
     puts "flight_clean: pass $pass route left $route_violations violations"
     log_time droute$pass
@@ -132,6 +167,7 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
     unwire [dict keys $diode_nets]
     if {[catch {tee -file $reports/flight_clean_droute_a$antenna_round.log \
                     [list detailed_route {*}$route_args -output_drc $reports/flight_clean_drc_a$antenna_round.rpt]} message]} {
+        restart_on_access_error $reports/flight_clean_droute_a$antenna_round.log $message
         puts "flight_clean: antenna round $antenna_round stopped ($message); the database before it stands"
         break
     }
@@ -152,8 +188,41 @@ if {$antenna_kept < $antenna_round} {
     set antenna_count [regexp -all -line {^\s*Net:} [read $channel]]
     close $channel
 }
-lappend figures [format "eco: router violations %d, antenna violations %d, %d antenna rounds kept" \
-    $route_violations $antenna_count $antenna_kept]
+
+# The pins that the diode rounds leave over the rule get a buffer beside them (flow/antenna_buffers.tcl)
+# where the post-route stage's extraction gives their path at least 0.6 ns of setup at ss under the
+# flight constraints; the buffer takes its path's slack down by its own delay alone.
+set antenna_buffered 0
+set buffer_pass 0
+set buffer_report $reports/flight_antenna_$antenna_kept.rpt
+while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
+    incr buffer_pass
+    if {$buffer_pass == 1} {
+        source [file join [file dirname [info script]] .. flow antenna_buffers.tcl]
+        set ::clock_tree_built 1
+        set_wire_estimates
+        read_constraints [file join $root constraints cdm_flight_func.sdc]
+        read_spef -corner $slow_corner $build/5_flight_post_max.spef
+        read_spef -corner $fast_corner $build/5_flight_post_min.spef
+    }
+    lassign [antenna_buffer_step $buffer_report 0.6 \
+        $reports/flight_antenna_buffers_$buffer_pass.txt $route_args $reports/flight_clean_droute_b$buffer_pass.log \
+        $reports/flight_clean_drc_b$buffer_pass.rpt restart_on_access_error] status buffered
+    if {$status ne "clean"} {
+        puts "flight_clean: the antenna buffers' route ended $status; the database before it stands"
+        break
+    }
+    if {!$buffered} break
+    set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
+    set buffer_report $reports/flight_antenna_b$buffer_pass.rpt
+    file copy -force $reports/flight_antenna.rpt $buffer_report
+    connect_supplies
+    write_db $build/5_flight_clean.odb
+    incr antenna_buffered $buffered
+    log_time buffers$buffer_pass
+}
+lappend figures [format "eco: router violations %d, antenna violations %d, %d antenna rounds kept, %d antenna buffer fixes" \
+    $route_violations $antenna_count $antenna_kept $antenna_buffered]
 lappend figures [format "eco: clean-up stage %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
 set channel [open $reports/flight_clean_figures.txt w]
 puts $channel [join $figures \n]

@@ -25,6 +25,7 @@ set stage_start [clock seconds]
 set step_start  $stage_start
 
 read_physical
+read_timing $flow_corners
 set start_db [expr {[info exists ::env(CLEAN_START)] ? $::env(CLEAN_START) : "$build/5_3_post.odb"}]
 read_db $start_db
 source [file join [file dirname [info script]] trunk_spacing.tcl]
@@ -80,12 +81,13 @@ log_time check
 # stage had routed again after the same stop). A route again in this session would keep the failed
 # attempt's state, so the pin's net loses its wire, the database is written as 5_4_restart.odb, and
 # make runs the stage once more from it (CLEAN_START) in a new session.
-if {[catch {tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]} message]} {
-    set channel [open $reports/post_clean_droute.log]
+proc restart_on_access_error {log message} {
+    global block build
+    set channel [open $log]
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
     close $channel
     if {![llength $pins] || [info exists ::env(CLEAN_START)]} {
-        error "post_clean: detailed route stopped: $message"
+        return
     }
     foreach {line pin_name} $pins {
         set iterm [$block findITerm $pin_name]
@@ -99,6 +101,10 @@ if {[catch {tee -file $reports/post_clean_droute.log [list detailed_route {*}$ro
     connect_supplies
     write_db $build/5_4_restart.odb
     error "post_clean: DRT-1231, to be routed again from 5_4_restart.odb in a new session"
+}
+if {[catch {tee -file $reports/post_clean_droute.log [list detailed_route {*}$route_args]} message]} {
+    restart_on_access_error $reports/post_clean_droute.log $message
+    error "post_clean: detailed route stopped: $message"
 }
 set route_violations [router_violations $reports/post_clean_drc.rpt]
 connect_supplies
@@ -127,6 +133,10 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
     }
     if {[catch {tee -file $reports/post_clean_droute_a$antenna_round.log \
                     [list detailed_route {*}$route_args -output_drc $reports/post_clean_drc_a$antenna_round.rpt]} message]} {
+        # DRT-1231 in a round is met as in the first route: the pin's net loses its wire and the
+        # round's database, diodes included, is routed in a new session. That session's own rounds
+        # stop at a second DRT-1231, and the database before that round stands.
+        restart_on_access_error $reports/post_clean_droute_a$antenna_round.log $message
         puts "post_clean: antenna round $antenna_round stopped ($message); the database before it stands"
         break
     }
@@ -147,11 +157,52 @@ if {$antenna_kept < $antenna_round} {
     close $channel
 }
 
+# ------------------------------------------------------------------------------
+# Antenna buffers
+# ------------------------------------------------------------------------------
+# The pins that the diode rounds leave over the rule get a buffer beside them (antenna_buffers.tcl), where the
+# post-route stage's extraction gives their path at least antenna_buffer_slack of setup at ss. An
+# incremental global route gives the buffers' new nets guides; the nets whose load moved to a buffer
+# keep their own, which still hold every pin. A step is kept only when its route ends clean, and a
+# second follows for pins that the first one's route left over the rule (one new net in the trial on
+# run 041's clean-up database, where the first step took 21 nets to 2).
+set antenna_buffer_slack 0.6
+set antenna_buffered 0
+set buffer_pass 0
+set buffer_report $reports/post_clean_antenna_$antenna_kept.rpt
+while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
+    incr buffer_pass
+    if {$buffer_pass == 1} {
+        source [file join [file dirname [info script]] antenna_buffers.tcl]
+        set ::clock_tree_built 1
+        set_wire_estimates
+        read_constraints $func_sdc
+        read_spef -corner $slow_corner $build/5_3_post_max.spef
+        read_spef -corner $fast_corner $build/5_3_post_min.spef
+    }
+    lassign [antenna_buffer_step $buffer_report $antenna_buffer_slack \
+        $reports/post_clean_antenna_buffers_$buffer_pass.txt $route_args $reports/post_clean_droute_b$buffer_pass.log \
+        $reports/post_clean_drc_b$buffer_pass.rpt restart_on_access_error] status buffered
+    if {$status ne "clean"} {
+        puts "post_clean: the antenna buffers' route ended $status; the database before it stands"
+        break
+    }
+    if {!$buffered} break
+    set antenna_count [check_antennas -report_file $reports/post_clean_antenna.rpt]
+    set buffer_report $reports/post_clean_antenna_b$buffer_pass.rpt
+    file copy -force $reports/post_clean_antenna.rpt $buffer_report
+    connect_supplies
+    write_db $build/5_4_clean.odb
+    incr antenna_buffered $buffered
+    log_time buffers$buffer_pass
+}
+
 set lines [list \
     [format "%-28s %14d" "router violations" $route_violations] \
     [format "%-28s %14d" "nets rerouted" $unwired] \
     [format "%-28s %14d" "antenna nets" $antenna_count] \
     [format "%-28s %14d" "antenna rounds kept" $antenna_kept] \
+    [format "%-28s %14d" "antenna buffer fixes kept" $antenna_buffered] \
     [format "%-28s %14.1f" "run time min" [expr {([clock seconds] - $stage_start) / 60.0}]]]
 set channel [open $reports/post_clean_summary.txt w]
 foreach line $lines {

@@ -18,14 +18,30 @@ set step_start  $stage_start
 # the scheduler's scan path, since the clock's skew at tt (0.882 ns) exceeds that at ff (0.511 ns) and
 # the flow had loaded ss and ff only. The tt parasitics come from a session of their own (the stage's
 # recipe runs eco/extract.tcl on the route stage's database first).
+# The flight ECO runs this stage on its own route (eco/flight.mk): POST_START names the database,
+# POST_SPEF its parasitics with {corner} for each corner's name, POST_SDC the constraints and POST_OUT
+# the name of the database and parasitics written. Without them the stage reads the route stage's.
+set post_start [expr {[info exists ::env(POST_START)] ? $::env(POST_START) : "$build/5_route.odb"}]
+set post_sdc   [expr {[info exists ::env(POST_SDC)] ? [file normalize $::env(POST_SDC)] : $func_sdc}]
+set post_out   [expr {[info exists ::env(POST_OUT)] ? $::env(POST_OUT) : "5_3_post"}]
+if {[info exists ::env(POST_SPEF)]} {
+    set post_spefs [dict create]
+    foreach corner $corners {
+        dict set post_spefs $corner [string map [list \{corner\} $corner] $::env(POST_SPEF)]
+    }
+} else {
+    set post_spefs [dict create $slow_corner $build/5_route_max.spef tt_025C_1v80 $build/5_route_tt_025C_1v80.spef \
+        $fast_corner $build/5_route_min.spef]
+}
+
 read_physical
 read_timing $corners
-read_db $build/5_route.odb
+read_db $post_start
 source [file join [file dirname [info script]] trunk_spacing.tcl]
 widen_trunk_spacing
 set_wire_estimates
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $post_sdc
 apply_dont_use
 
 # The fanout count in report_stage crashes the timer unless a fanout check has run in the session.
@@ -35,9 +51,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_cell_padding
 file mkdir $reports
 
-read_spef -corner $slow_corner $build/5_route_max.spef
-read_spef -corner tt_025C_1v80 $build/5_route_tt_025C_1v80.spef
-read_spef -corner $fast_corner $build/5_route_min.spef
+dict for {corner spef} $post_spefs {
+    read_spef -corner $corner $spef
+}
 log_time read
 
 # ------------------------------------------------------------------------------
@@ -98,10 +114,61 @@ proc slew_violators {report} {
 # Drivers of the nets that stay over the slew limit on their extracted wires, upsized within their
 # function. See the repair section for why. A logic gate that is already at its largest size gets a
 # buf_16 beside it, which takes the net's loads.
+# The loads over the slew limit of a net whose driver is a buffer at its largest size get buffers
+# of their own beside them, one for each group of such loads within far_load_span of the group's first,
+# where each load's setup slack at ss is at least far_load_slack. In run 041 the nets left so ran from
+# one buf_16 over 1,000 um or more: the reset of u_template and u_cmd_rx (net7551, 1.81 ns at three
+# u_template.count_q RESET_B pins 1,600 um from the buffer) and the SRAM write data of banks 2 to 7.
+# One buffer halfway along such a net, for all its loads, was tried in run 037 and taken out again
+# (see the repair section); these buffers take only a cluster of far loads. Returns the buffers added.
+set far_load_span  100.0
+set far_load_slack 0.5
+proc far_load_buffers {net_name pins} {
+    global far_load_span far_load_slack
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set groups {}
+    foreach pin $pins {
+        set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+        set box [$db_pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set slack [get_property [get_pins $pin] slack_max]
+        if {[string is double -strict $slack] && $slack < $far_load_slack} continue
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] gx gy members
+            if {abs($x - $gx) + abs($y - $gy) <= $far_load_span} {
+                lset groups $i 2 [concat $members [list [list $pin $x $y]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list [list $pin $x $y]]]
+        }
+    }
+    set added 0
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sx 0.0
+        set sy 0.0
+        foreach member $members {
+            set sx [expr {$sx + [lindex $member 1]}]
+            set sy [expr {$sy + [lindex $member 2]}]
+        }
+        set count [llength $members]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
+            -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name slew_load -net_name slew_load
+        incr added
+    }
+    return $added
+}
+
 proc upsize_extracted_slew {violators margin listing} {
     global dont_use
     set block [ord::get_db_block]
     set worst [dict create]
+    set load_pins [dict create]
     foreach {pin ratio} $violators {
         set net NULL
         set sta_pin [get_pins -quiet $pin]
@@ -116,6 +183,9 @@ proc upsize_extracted_slew {violators margin listing} {
         set name [$net getName]
         if {![dict exists $worst $name] || [dict get $worst $name] < $ratio} {
             dict set worst $name $ratio
+        }
+        if {[llength $sta_pin] == 1 && [get_property $sta_pin direction] eq "input"} {
+            dict lappend load_pins $name $pin
         }
     }
     set resized 0
@@ -169,7 +239,14 @@ proc upsize_extracted_slew {violators margin listing} {
         if {$chosen <= $size} {
             set old_master [[$driver getMaster] getName]
             if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dly|clkdly)} $old_master]} {
-                lappend lines [format "%-48s %6.3f  left: %s is the largest size" $name $ratio $old_master]
+                set groups [far_load_buffers $name [expr {[dict exists $load_pins $name] ? [dict get $load_pins $name] : {}}]]
+                if {$groups} {
+                    incr resized $groups
+                    lappend lines [format "%-48s %6.3f  %s at its largest size: %d buffers beside its loads over the limit" \
+                        $name $ratio $old_master $groups]
+                } else {
+                    lappend lines [format "%-48s %6.3f  left: %s is the largest size" $name $ratio $old_master]
+                }
                 continue
             }
             lassign [$driver getLocation] x y
@@ -513,7 +590,7 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
 
 connect_supplies
 log_stage post_route
-write_db $build/5_3_post.odb
+write_db $build/$post_out.odb
 
 # ------------------------------------------------------------------------------
 # Extracted timing
@@ -522,14 +599,14 @@ write_db $build/5_3_post.odb
 # Extraction drops the router's patches from the session, so it follows the write.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build/5_3_post_max.spef
+write_spef $build/${post_out}_max.spef
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.nom.calibre
-write_spef $build/5_3_post_nom.spef
+write_spef $build/${post_out}_nom.spef
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build/5_3_post_min.spef
-read_spef -corner $slow_corner $build/5_3_post_max.spef
-read_spef -corner tt_025C_1v80 $build/5_3_post_nom.spef
-read_spef -corner $fast_corner $build/5_3_post_min.spef
+write_spef $build/${post_out}_min.spef
+read_spef -corner $slow_corner $build/${post_out}_max.spef
+read_spef -corner tt_025C_1v80 $build/${post_out}_nom.spef
+read_spef -corner $fast_corner $build/${post_out}_min.spef
 log_time extract
 
 set after [timing_figures]
@@ -539,7 +616,7 @@ report_stage post_route
 # Before and after
 # ------------------------------------------------------------------------------
 
-set lines [list [format "%-28s %14s %14s" figure 5_route 5_3_post]]
+set lines [list [format "%-28s %14s %14s" figure [file rootname [file tail $post_start]] $post_out]]
 dict for {figure value} $before {
     set value_after [dict get $after $figure]
     if {[string is integer -strict $value]} {
