@@ -55,7 +55,7 @@ $(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl fl
                      eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/post_verify.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
                      flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
-$(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl $(SETUP) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl flow/net_names.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW)/6_final.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # The placement mode is an input of the stage too.

@@ -19,7 +19,7 @@ $(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/ant
                       eco/extract.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_clean: $(FLIGHT)/5_flight_post.odb eco/flight_clean.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
                       flow/trunk_spacing.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
-$(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
+$(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl flow/net_names.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------

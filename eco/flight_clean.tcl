@@ -132,7 +132,17 @@ while {$pass < $clean_passes && $route_violations != 0} {
     puts "flight_clean: pass $pass, $marker_count checker markers, $unwired nets with markers above li1 unwired"
     lappend figures [format "eco: clean-up pass %d, %d checker markers, %d nets routed again" $pass $marker_count $unwired]
     log_time check$pass
-    if {$unwired == 0 && !($pass == 1 && [info exists ::env(ECO_CLEAN_START)])} {
+    # Nets without a wire (those that the post-route stage left after DRT-1231, or a restart's) are
+    # routed in the first pass too.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    puts "flight_clean: pass $pass, $unrouted nets without a wire"
+    if {$unwired == 0 && $unrouted == 0} {
         set route_violations 0
         break
     }

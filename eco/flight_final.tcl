@@ -34,6 +34,10 @@ log_time read
 # Flight database
 # ------------------------------------------------------------------------------
 
+# Nets that share a name with a cell are renamed (flow/net_names.tcl).
+source [file join [file dirname [info script]] .. flow net_names.tcl]
+puts "eco: [rename_clashing_nets] nets renamed where a cell has the same name"
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 connect_supplies
 check_placement -verbose

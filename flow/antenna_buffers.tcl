@@ -29,6 +29,13 @@
 set antenna_buffer_cell   sky130_fd_sc_hd__buf_8
 set antenna_buffer_diodes 4
 
+# A clock net takes no buffer, since the tree is built and balanced. The diode rounds give a clock pin
+# at most two diodes (antenna.tcl), after run 036 put up to 48 on one leg. In runs 041 and 042 the one
+# net left after the buffer steps was the clock leg clk_intake_tap14_r0_net, whose met3 island at the
+# clkbuf_16 receiver's input (0.852 um2) asks for 5 (ratio 3,018 against 400): this step gives a clock
+# pin up to antenna_buffer_clock_diodes, about 1 fF each on a leg that a clkbuf_16 drives.
+set antenna_buffer_clock_diodes 6
+
 # The layer at which each pin of a check_antennas report breaks a partial rule (its worst ratio)
 proc antenna_violation_layers {report} {
     set layers [dict create]
@@ -100,7 +107,16 @@ proc insert_antenna_buffers {report min_slack listing} {
         }
         set net [$iterm getNet]
         if {[$net getSigType] eq "CLOCK"} {
-            lappend lines [format "%-56s %-28s %8.0f/%-6.0f left: clock net" $pin_name $net_name $par $required]
+            set needed [antenna_diode_count $kind $par 0.1 1000 [antenna_diffusion $kind $required]]
+            if {$needed > $::antenna_buffer_clock_diodes} {
+                lappend lines [format "%-56s %-28s %8.0f/%-6.0f left: clock net, %d diodes" $pin_name $net_name \
+                    $par $required $needed]
+                continue
+            }
+            lappend lines [format "%-56s %-28s %8.0f/%-6.0f diodes: clock net, %d" $pin_name $net_name $par $required $needed]
+            if {$net_name ni $diode_nets} {
+                lappend diode_nets $net_name
+            }
             continue
         }
         if {![dict exists $low_nets $net_name]} {
@@ -178,7 +194,10 @@ proc antenna_buffer_step {report min_slack listing route_args log drc_report res
         $inst setPlacementStatus PLACED
     }
     if {$::antenna_diode_report ne ""} {
+        set clock_diodes $::antenna_clock_diodes
+        set ::antenna_clock_diodes $::antenna_buffer_clock_diodes
         set diode_nets [insert_antenna_diodes $::antenna_diode_report adiode_b 0.1 16]
+        set ::antenna_clock_diodes $clock_diodes
         set changed [lsort -unique [concat $changed [dict keys $diode_nets]]]
         incr ::antenna_buffers_inserted [dict size $diode_nets]
     }

@@ -26,6 +26,10 @@ if {$post_violations == 0} {
 puts "final: the post-route changes left $post_violations router violations, so the final stage reads [file tail $source]"
 read_db $source
 
+# Nets that share a name with a cell are renamed (net_names.tcl).
+source [file join [file dirname [info script]] net_names.tcl]
+puts "final: [rename_clashing_nets] nets renamed where a cell has the same name"
+
 # ------------------------------------------------------------------------------
 # Filler and supplies
 # ------------------------------------------------------------------------------

@@ -539,14 +539,19 @@ set route_args [list \
     -verbose         1]
 
 # The router can stop with DRT-1231 on a pin of a net that the repair never touched, once a new cell
-# stands beside it. That net's wire is taken off as well and the route runs again, twice at most.
+# stands beside it. That net's wire is taken off, and the route is left to the clean-up stage's new
+# session, which routes every net without a wire first. A route again in this session keeps the
+# stopped attempt's state: on run 041's route it kept 517 violations from the 6th to the 40th
+# iteration, on wires that the database did not hold, and on the flight ECO's route of run 041 it kept
+# 2,342 at the 5th, where a new session's route ended clean.
 set route_attempt 0
-while {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$route_args]} message]} {
+set route_deferred 0
+if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$route_args]} message]} {
     incr route_attempt
     set channel [open $reports/post_route_droute.log]
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {$route_attempt > 2 || ![llength $pins]} {
+    if {![llength $pins]} {
         error "post_route: detailed route stopped: $message"
     }
     foreach {line pin_name} $pins {
@@ -558,19 +563,21 @@ while {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}
             puts "post_route: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] taken off"
         }
     }
+    set route_deferred 1
+    puts "post_route: the route stopped with DRT-1231; the clean-up stage routes what is left"
 }
 log_time droute
 
 # Antenna rounds as in the route stage (antenna.tcl), and for the same reason only after a route without
 # violations. FLOW_ANTENNA_ROUNDS bounds them here too, so that a pass run without them stays without them.
 source [file join [file dirname [info script]] antenna.tcl]
-set route_violations [router_violations $reports/post_route_drc.rpt]
+set route_violations [expr {$route_deferred ? -1 : [router_violations $reports/post_route_drc.rpt]}]
 set antenna_count [check_antennas -report_file $reports/post_route_antenna.rpt]
 set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 2}]
 set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
-if {$route_violations > 0} {
-    puts "post_route: $route_violations router violations, so no antenna round follows"
+if {$route_violations != 0} {
+    puts "post_route: $route_violations router violations (-1: route left to the clean-up stage), so no antenna round follows"
 }
 while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violations == 0} {
     incr antenna_round
