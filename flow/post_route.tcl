@@ -339,6 +339,120 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Clock skew trim
+# ------------------------------------------------------------------------------
+
+# The tree's balancing works on estimated wires (cts.tcl), and the enable taps lead the rest by 0.4 ns
+# by design. On run 042's final database the clock report read clk skew 0.727 ns at ss against 0.7 ns:
+# the latest sink 3.453 ns (u_projector.a8_q[3]), and only four sinks before 2.753 ns, all on enable
+# taps: u_sched.rows_free_below_q[9] at 2.726 and three u_cmd_rx status registers at 2.743, whose
+# paths had at least 2.58 ns of setup slack from them and 0.41 ns of hold slack into them at ff. Each
+# register whose clock arrives more than trim_skew before the latest sink of its clock, on the route's
+# extraction at ss, gets a clkbuf_2 (0.21 ns at ss) ahead of its clock pin, one for the registers of a
+# leaf net, where its outputs keep trim_setup of setup slack and its inputs trim_hold of hold slack.
+# Only flip-flops, latches and SRAMs count as sinks (antenna diodes sit on clock legs too), and the
+# SRAMs' clock pins count for the latest sink but are not trimmed. Arrivals carry the late
+# derate of 1.05, so the limit is scaled by it.
+set trim_skew  0.65
+set trim_setup 0.5
+set trim_hold  0.25
+set trim_cell  sky130_fd_sc_hd__clkbuf_2
+proc clock_skew_trim {} {
+    global trim_skew trim_setup trim_hold trim_cell held
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set arrivals {}
+    set latest [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![regexp {^sky130_fd_sc_hd__(s?e?df|dl[rx])} [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1} continue
+            set arrival [get_property $pin arrival_max_rise]
+            set clocks [get_property $pin clocks]
+            if {![string is double -strict $arrival] || [llength $clocks] != 1} continue
+            set clock [get_name $clocks]
+            lappend arrivals [list $iterm $clock $arrival [$master isBlock]]
+            if {![dict exists $latest $clock] || [dict get $latest $clock] < $arrival} {
+                dict set latest $clock $arrival
+            }
+        }
+    }
+    set groups [dict create]
+    set lines {}
+    foreach entry $arrivals {
+        lassign $entry iterm clock arrival macro
+        set limit [expr {[dict get $latest $clock] - 1.05 * $trim_skew}]
+        if {$arrival >= $limit || $macro} continue
+        set inst [$iterm getInst]
+        set setup inf
+        set hold inf
+        foreach other [$inst getITerms] {
+            if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+            set pin [get_pins -quiet [$inst getName]/[[$other getMTerm] getName]]
+            if {[llength $pin] != 1} continue
+            if {[$other isOutputSignal]} {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack]} {
+                    set setup [expr {min($setup, $slack)}]
+                }
+            } else {
+                set slack [get_property $pin slack_min]
+                if {[string is double -strict $slack]} {
+                    set hold [expr {min($hold, $slack)}]
+                }
+            }
+        }
+        if {$setup < $trim_setup || $hold < $trim_hold} {
+            lappend lines [format "post_route: trim left %-48s %.3f ns (setup %.3f, hold %.3f)" [$inst getName] $arrival $setup $hold]
+            continue
+        }
+        dict lappend groups [[$iterm getNet] getName] $iterm
+        lappend lines [format "post_route: trim %-53s %.3f ns, limit %.3f (setup %.3f, hold %.3f)" [$inst getName] $arrival $limit $setup $hold]
+    }
+    set added 0
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
+        set held_net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set sx 0.0
+        set sy 0.0
+        set pins {}
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set count [llength $iterms]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trim_cell -load_pins $pins \
+            -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name clk_trim -net_name clk_trim_net]]
+        set new_net [[$buffer findITerm X] getNet]
+        $new_net setSigType CLOCK
+        if {$held_net} {
+            $net setDoNotTouch 1
+        }
+        foreach object [list $new_net $buffer] {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+        incr added
+    }
+    foreach line $lines {
+        puts $line
+    }
+    dict for {clock arrival} $latest {
+        puts [format "post_route: %s latest sink %.3f ns at ss (derated)" $clock $arrival]
+    }
+    puts "post_route: $added clock trim buffers"
+    return $added
+}
+set trim_added [clock_skew_trim]
+log_time trim
+
 # A buffer halfway from the driver for each net's loads over the slew limit on the extracted wires,
 # and a buffer beside each SRAM input over the antenna rule, were tried here in run 037 (commits
 # 6412f13 and bcf3f5b) and taken out again: the violating loads of the scheduler's nets lie spread over
@@ -639,6 +753,7 @@ lappend lines "" \
     [format "%-28s %14d" "cells moved" $moved] \
     [format "%-28s %14d" "nets rerouted" $rerouted] \
     [format "%-28s %14d" "slew drivers upsized" $slew_upsized] \
+    [format "%-28s %14d" "clock trim buffers" $trim_added] \
     [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - [dict get $before "cell area um2"]}]] \
     [format "%-28s %14.1f" "area repair setup um2" [expr {$area_setup - $area_design}]] \
     [format "%-28s %14.1f" "area repair hold um2" [expr {$area_hold - $area_setup}]] \
