@@ -453,6 +453,54 @@ proc clock_skew_trim {} {
 set trim_added [clock_skew_trim]
 log_time trim
 
+# ------------------------------------------------------------------------------
+# SRAM read outputs
+# ------------------------------------------------------------------------------
+
+# Each dout1 pin drives at most its Liberty limit of 27.56 fF at the slow corner with the max
+# extraction (specification; R11), which the constraints do not carry, so the repairs below do not see
+# it. A dout1 net over dout1_share of the limit on the route's extraction gets a buf_4 beside the
+# macro's halo, which takes all its loads. Run 042's route put u_strip.g_bank[5] dout1[29] at 27.64 fF,
+# and the post-route stage left it so, 0.08 fF over at sign-off; the read paths had 4.08 ns of setup
+# slack at the global-route stage.
+set dout1_limit 27.56
+set dout1_share 0.9
+proc dout1_buffers {} {
+    global dout1_limit dout1_share slow_corner macro_halo
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set scene [sta::find_scene $slow_corner]
+    set added 0
+    foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $units - $macro_halo - 1.0}]
+        set y0 [expr {double([$box yMin]) / $units - $macro_halo - 1.0}]
+        set x1 [expr {double([$box xMax]) / $units + $macro_halo + 1.0}]
+        set y1 [expr {double([$box yMax]) / $units + $macro_halo + 1.0}]
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {![string match */dout1* [get_full_name $pin]]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set total [expr {[$net capacitance $scene max] * 1e15}]
+            if {$total <= $dout1_share * $dout1_limit} continue
+            set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+            set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+            set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+            set moves [list [list [expr {$px - $x0}] $x0 $py] [list [expr {$x1 - $px}] $x1 $py] \
+                            [list [expr {$py - $y0}] $px $y0] [list [expr {$y1 - $py}] $px $y1]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance bx by
+            set db_net [[sta::sta_to_db_pin $pin] getNet]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$db_net getName] -location [list $bx $by] \
+                -buffer_name dout1_buffer -net_name dout1_buffer_net
+            puts [format "post_route: %s %.2f fF on the route, buffered" [get_full_name $pin] $total]
+            incr added
+        }
+    }
+    return $added
+}
+set dout1_added [dout1_buffers]
+
 # A buffer halfway from the driver for each net's loads over the slew limit on the extracted wires,
 # and a buffer beside each SRAM input over the antenna rule, were tried here in run 037 (commits
 # 6412f13 and bcf3f5b) and taken out again: the violating loads of the scheduler's nets lie spread over
@@ -682,31 +730,51 @@ if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$ro
 }
 log_time droute
 
-# Antenna rounds as in the route stage (antenna.tcl), and for the same reason only after a route without
-# violations. FLOW_ANTENNA_ROUNDS bounds them here too, so that a pass run without them stays without them.
+# Antenna steps as in the clean-up stage (antenna_buffers.tcl), and for the same reason as the route
+# stage's rounds only after a route without violations: a buffer beside each pin over the rule on met1
+# or met2 or that asks for more than 4 diodes, diodes for the rest. Plain diode rounds were run here
+# up to run 042, whose first round put 9 diodes on net9667 beside an SRAM input buffer 2,200 um from
+# the net's buf_16, and that net's slew rose to 1.598 ns at sign-off (limit 1.5 ns), after the stage's
+# repair. FLOW_ANTENNA_ROUNDS bounds the steps, so that a pass run without them stays without them. A
+# step's route that stops with DRT-1231 leaves the pin's net to the clean-up stage, as above.
 source [file join [file dirname [info script]] antenna.tcl]
+source [file join [file dirname [info script]] antenna_buffers.tcl]
+proc post_route_access_error {log message} {
+    global block
+    set channel [open $log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            puts "post_route: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] taken off"
+        }
+    }
+}
 set route_violations [expr {$route_deferred ? -1 : [router_violations $reports/post_route_drc.rpt]}]
 set antenna_count [check_antennas -report_file $reports/post_route_antenna.rpt]
 set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 2}]
-set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
 if {$route_violations != 0} {
-    puts "post_route: $route_violations router violations (-1: route left to the clean-up stage), so no antenna round follows"
+    puts "post_route: $route_violations router violations (-1: route left to the clean-up stage), so no antenna step follows"
 }
 while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violations == 0} {
     incr antenna_round
-    set diode_nets [insert_antenna_diodes $reports/post_route_antenna.rpt adiode_p$antenna_round 0.1 $antenna_max]
-    check_placement -verbose
-    foreach net_name [dict keys $diode_nets] {
-        set wire [[$block findNet $net_name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    file copy -force $reports/post_route_antenna.rpt $reports/post_route_antenna_$antenna_round.rpt
+    lassign [antenna_buffer_step $reports/post_route_antenna_$antenna_round.rpt 0.6 \
+        $reports/post_route_antenna_buffers_$antenna_round.txt $route_args $reports/post_route_droute_a$antenna_round.log \
+        $reports/post_route_drc.rpt post_route_access_error] status changed
+    if {$status eq "stopped"} {
+        set route_violations -1
+    } else {
+        set route_violations [router_violations $reports/post_route_drc.rpt]
     }
-    detailed_route {*}$route_args
-    set route_violations [router_violations $reports/post_route_drc.rpt]
     set antenna_count [check_antennas -report_file $reports/post_route_antenna.rpt]
     log_time antenna$antenna_round
+    if {!$changed} break
 }
 
 connect_supplies
@@ -754,12 +822,13 @@ lappend lines "" \
     [format "%-28s %14d" "nets rerouted" $rerouted] \
     [format "%-28s %14d" "slew drivers upsized" $slew_upsized] \
     [format "%-28s %14d" "clock trim buffers" $trim_added] \
+    [format "%-28s %14d" "dout1 buffers" $dout1_added] \
     [format "%-28s %14.1f" "area repair_design um2" [expr {$area_design - [dict get $before "cell area um2"]}]] \
     [format "%-28s %14.1f" "area repair setup um2" [expr {$area_setup - $area_design}]] \
     [format "%-28s %14.1f" "area repair hold um2" [expr {$area_hold - $area_setup}]] \
     [format "%-28s %14d" "router violations" $route_violations] \
     [format "%-28s %14d" "antenna nets" $antenna_count] \
-    [format "%-28s %14d" "antenna rounds" $antenna_round] \
+    [format "%-28s %14d" "antenna steps" $antenna_round] \
     [format "%-28s %14d" "route restarts (DRT-1231)" $route_attempt] \
     [format "%-28s %14.1f" "run time min" [expr {([clock seconds] - $stage_start) / 60.0}]]
 
