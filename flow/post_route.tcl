@@ -353,13 +353,19 @@ global_route -start_incremental
 # leaf net, where its outputs keep trim_setup of setup slack and its inputs trim_hold of hold slack.
 # Only flip-flops, latches and SRAMs count as sinks (antenna diodes sit on clock legs too), and the
 # SRAMs' clock pins count for the latest sink but are not trimmed. Arrivals carry the late
-# derate of 1.05, so the limit is scaled by it.
-set trim_skew  0.65
+# derate of 1.05, so the limit is scaled by it. ring_clk takes 0.55 ns: in run 043, with this step at
+# 0.65 ns for both clocks, the stage's later reroute slowed ring_clk's long legs (ring_clk_tap8_r0 and
+# its tap, 0.128 ns at ss, same wires, more coupling), and its skew reached 0.735 ns against 0.7 ns.
+# Its earliest sink, u_rst_ring.stage_q[0], has 0.153 ns of removal slack at its RESET_B, so an input
+# below trim_hold takes the same cell ahead of it where its setup or recovery slack is at least
+# trim_matched_setup (5.97 ns of recovery there).
+set trim_skew  {clk 0.65 ring_clk 0.55}
 set trim_setup 0.5
 set trim_hold  0.25
+set trim_matched_setup 1.0
 set trim_cell  sky130_fd_sc_hd__clkbuf_2
 proc clock_skew_trim {} {
-    global trim_skew trim_setup trim_hold trim_cell held
+    global trim_skew trim_setup trim_hold trim_matched_setup trim_cell held
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set arrivals {}
@@ -383,13 +389,15 @@ proc clock_skew_trim {} {
     }
     set groups [dict create]
     set lines {}
+    set trim_matched {}
     foreach entry $arrivals {
         lassign $entry iterm clock arrival macro
-        set limit [expr {[dict get $latest $clock] - 1.05 * $trim_skew}]
+        set limit [expr {[dict get $latest $clock] - 1.05 * [dict get $trim_skew $clock]}]
         if {$arrival >= $limit || $macro} continue
         set inst [$iterm getInst]
         set setup inf
         set hold inf
+        set matched {}
         foreach other [$inst getITerms] {
             if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
             set pin [get_pins -quiet [$inst getName]/[[$other getMTerm] getName]]
@@ -401,9 +409,15 @@ proc clock_skew_trim {} {
                 }
             } else {
                 set slack [get_property $pin slack_min]
-                if {[string is double -strict $slack]} {
-                    set hold [expr {min($hold, $slack)}]
+                if {![string is double -strict $slack]} continue
+                # An input short of hold (or removal) slack takes the same cell as the clock pin, where
+                # its own setup (or recovery) slack allows, so that its margin stays as it was.
+                set late [get_property $pin slack_max]
+                if {$slack < $trim_hold && [string is double -strict $late] && $late >= $trim_matched_setup} {
+                    lappend matched $pin
+                    continue
                 }
+                set hold [expr {min($hold, $slack)}]
             }
         }
         if {$setup < $trim_setup || $hold < $trim_hold} {
@@ -411,6 +425,9 @@ proc clock_skew_trim {} {
             continue
         }
         dict lappend groups [[$iterm getNet] getName] $iterm
+        foreach pin $matched {
+            lappend trim_matched $pin
+        }
         lappend lines [format "post_route: trim %-53s %.3f ns, limit %.3f (setup %.3f, hold %.3f)" [$inst getName] $arrival $limit $setup $hold]
     }
     set added 0
@@ -440,6 +457,10 @@ proc clock_skew_trim {} {
             lappend held $object
         }
         incr added
+    }
+    foreach pin $trim_matched {
+        insert_buffer -buffer_cell $trim_cell -load_pins $pin -buffer_name trim_data -net_name trim_data_net
+        lappend lines [format "post_route: trim %s takes a %s as well" [get_full_name $pin] $trim_cell]
     }
     foreach line $lines {
         puts $line
