@@ -373,8 +373,10 @@ global_route -start_incremental
 # taps: u_sched.rows_free_below_q[9] at 2.726 and three u_cmd_rx status registers at 2.743, whose
 # paths had at least 2.58 ns of setup slack from them and 0.41 ns of hold slack into them at ff. Each
 # register whose clock arrives more than trim_skew before the latest sink of its clock, on the route's
-# extraction at ss, gets a clkbuf_2 (0.21 ns at ss) ahead of its clock pin, one for the registers of a
-# leaf net, where its outputs keep trim_setup of setup slack and its inputs trim_hold of hold slack.
+# extraction at ss, gets a clkbuf_4 ahead of its clock pin, one for the registers of a leaf net within
+# trim_span of each other, where its outputs keep trim_setup of setup slack and its inputs trim_hold of
+# hold slack. A clkbuf_2 for all trimmed registers of a leaf net (run 043) drove u_frame_ctrl.phase_q[0]
+# and two more clock pins at 203.7 ps at tt, against the 150 ps limit of sign-off's clocks check.
 # Only flip-flops, latches and SRAMs count as sinks (antenna diodes sit on clock legs too), and the
 # SRAMs' clock pins count for the latest sink but are not trimmed. Arrivals carry the late
 # derate of 1.05, so the limit is scaled by it. ring_clk takes 0.55 ns: in run 043, with this step at
@@ -387,9 +389,10 @@ set trim_skew  {clk 0.65 ring_clk 0.55}
 set trim_setup 0.5
 set trim_hold  0.25
 set trim_matched_setup 1.0
-set trim_cell  sky130_fd_sc_hd__clkbuf_2
+set trim_cell  sky130_fd_sc_hd__clkbuf_4
+set trim_span  40.0
 proc clock_skew_trim {} {
-    global trim_skew trim_setup trim_hold trim_matched_setup trim_cell held
+    global trim_skew trim_setup trim_hold trim_matched_setup trim_cell trim_span held
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set arrivals {}
@@ -448,15 +451,30 @@ proc clock_skew_trim {} {
             lappend lines [format "post_route: trim left %-48s %.3f ns (setup %.3f, hold %.3f)" [$inst getName] $arrival $setup $hold]
             continue
         }
-        dict lappend groups [[$iterm getNet] getName] $iterm
+        # One buffer for the trimmed registers of a leaf net within trim_span of the first of them
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set key {}
+        dict for {candidate members} $groups {
+            lassign $candidate net_name gx gy
+            if {$net_name eq [[$iterm getNet] getName] && abs($x - $gx) + abs($y - $gy) <= $trim_span} {
+                set key $candidate
+                break
+            }
+        }
+        if {$key eq ""} {
+            set key [list [[$iterm getNet] getName] $x $y]
+        }
+        dict lappend groups $key $iterm
         foreach pin $matched {
             lappend trim_matched $pin
         }
         lappend lines [format "post_route: trim %-53s %.3f ns, limit %.3f (setup %.3f, hold %.3f)" [$inst getName] $arrival $limit $setup $hold]
     }
     set added 0
-    dict for {net_name iterms} $groups {
-        set net [$block findNet $net_name]
+    dict for {key iterms} $groups {
+        set net [$block findNet [lindex $key 0]]
         set held_net [$net isDoNotTouch]
         $net setDoNotTouch 0
         set sx 0.0
