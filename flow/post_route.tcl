@@ -123,7 +123,6 @@ proc slew_violators {report} {
 # (see the repair section); these buffers take only a cluster of far loads. Returns the buffers added.
 set far_load_span  100.0
 set far_load_slack 0.5
-set far_load_reach 300.0
 proc far_load_buffers {net_name pins} {
     global far_load_span far_load_slack
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -229,29 +228,6 @@ proc upsize_extracted_slew {violators margin listing} {
             }
         }
         set sizes [lsort -integer $sizes]
-        # Loads over the limit that all lie more than far_load_reach from the driver take buffers beside
-        # them, since a larger driver does not shorten their wire: run 042's post-route stage upsized
-        # gain1574 (net1565) from buf_12 to buf_16 for the two clock gates' GATE pins at the hub, 1,400 um
-        # from it, and run 043's sign-off still read 1.531 ns there (4.37 ns of setup slack).
-        set far_pins [expr {[dict exists $load_pins $name] ? [dict get $load_pins $name] : {}}]
-        if {[llength $far_pins]} {
-            lassign [$driver getLocation] dx dy
-            set units [[ord::get_db_tech] getDbUnitsPerMicron]
-            set nearest inf
-            foreach pin $far_pins {
-                set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
-                set nearest [expr {min($nearest, (abs([$box xMin] - $dx) + abs([$box yMin] - $dy)) / double($units))}]
-            }
-            if {$nearest > $::far_load_reach} {
-                set groups [far_load_buffers $name $far_pins]
-                if {$groups} {
-                    incr resized $groups
-                    lappend lines [format "%-48s %6.3f  %s: loads over the limit %.0f um or more away, %d buffers beside them" \
-                        $name $ratio [$driver getName] $nearest $groups]
-                    continue
-                }
-            }
-        }
         set wanted [expr {$size * $ratio / (1.0 - $margin)}]
         set chosen [lindex $sizes end]
         foreach candidate $sizes {
