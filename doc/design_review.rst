@@ -71,30 +71,31 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. Met at run 040's sign-off (clk 3.456 ns and skew 0.673 ns at ss, every corner     041
-       passing). On run 041's tree, built for the changed scheduler, clk insertion is 3.546
-       ns at ss behind two balancing delay cells of a scheduler leg; skew 0.662 ns; tt, ff
-       and ring_clk meet.
-R10    Met. The route stage ends clean after 17 iterations, and sign-off's routing and DRC    041
+R4     Open. clk meets at every corner from run 043 (3.453 ns and 0.650 ns at ss after the     043
+       post-route stage's clock skew trim; 0.727 ns skew at run 042); ring_clk's skew at ss
+       reached 0.735 ns at run 043 (insertion 2.798 ns). Run 044 trims ring_clk too.
+R10    Met. The route stage ends clean after 18 iterations, and sign-off's routing and DRC     043
        checks pass.
-R11    Met. The worst ``dout1`` net is 25.76 fF on the route's extraction (limit 27.56 fF).    041
-R12    Met. Setup +0.341 ns at ss and hold +0.070 ns at sign-off, in both modes.               041
-C1     Partly met. No diode before the route; the route ends clean after 17 iterations, and   041
-       the diode rounds leave 21 nets over the rule, 1 of them a clock leg (run 040: 17 and
-       3). The gap mouth's density was not measured again.
+R11    Met at sign-off from run 043: the post-route stage buffers the dout1 nets over 90% of   043
+       27.56 fF (run 042's sign-off read 27.64 fF on u_strip.g_bank[5] dout1[29]).
+R12    Met. Setup +0.554 ns at ss and hold +0.068 ns at sign-off, in both modes (run 042).     042
+C1     Met at sign-off: no net over the antenna rule at runs 042 and 043. Diodes follow the    043
+       route only; the clean-up and post-route stages put a buffer beside pins that diodes
+       do not serve (met1 and met2, or more than 4 diodes). The gap mouth's density was not
+       measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
-C3     Met at the route: 16 shared crossings take the clock across the north strip row in     039
+C3     Met at the route: 16 shared crossings take the clock across the north strip row in      039
        place of 126 legs, and from run 040 no leg runs over 1.3 times its span.
-C4     Open, as R4: met at run 040's sign-off, 46 ps over at ss on run 041's tree.             041
-C5     Open at run 041: the port registers' arrival passes, but the clock slew at registers   041
-       reaches 179 ps at tt on 9 pins of two leaf nets (150 ps). Met at run 040.
-C6     Open. The global-route stage reads -0.429 ns and the route +0.388 ns on the same        041
+C4     Open, as R4: clk met at run 043, ring_clk skew 35 ps over at ss.                        043
+C5     Met at run 042: clock slew at registers 118.4 ps at tt, port registers' arrival         042
+       within 0.368 ns of the mean. At run 043 the trim's clkbuf_2 gave 3 pins 203.7 ps;
+       run 044 uses clkbuf_4 cells within 40 um.
+C6     Open. The global-route stage reads +0.067 ns and the route +0.569 ns on the same        042
        design; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Met. The scheduler's insertion stage and one-hot head (b456e29) took setup at           041
-       sign-off from -0.349 ns (run 040) to +0.341 ns, with the post-route repair on
-       extracted parasitics as a scripted stage.
-C8     Met. Idle standard-cell power 8.80% (4.827 of 54.861 mW).                               041
+C7     Met. Setup at sign-off +0.554 ns (run 042), with the post-route repair on extracted     042
+       parasitics as a scripted stage.
+C8     Met. Idle standard-cell power 8.73% (4.819 of 55.196 mW).                               042
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze

@@ -134,6 +134,12 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 041    b456e29         droute       +0.388     +0.000    +0.074       -         0        157,713     3,736,497
 041    b456e29         post-route   +0.398     +0.000    -0.013       -         517      157,723     3,736,800
 041    b456e29         sign-off     +0.341     +0.000    +0.070       -         0        -           -
+042    b456e29         clock tree   +0.389     +0.000    +0.100       -         -        152,690     3,708,057
+042    b456e29         groute       -3.217     -63.05    +0.045       0         -        -           -
+042    b456e29         repaired     +0.067     +0.000    +0.102       0         -        153,701     3,727,146
+042    b456e29         droute       +0.569     +0.000    +0.073       -         0        158,117     3,738,196
+042    b456e29         post-route   +0.568     +0.000    -0.000       -         0        158,527     3,739,604
+042    b456e29         sign-off     +0.554     +0.000    +0.068       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -238,3 +244,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   logic gates at their largest size in the post-route stage, the clean-up stage run again after
   DRT-1231, to sign-off (run 041), and the flight ECO on the final databases of runs 040 and 041
   (runs 040a and 041a).
+- 042-sram-input-buffers.rst: buffers at the SRAM inputs, shared clock buffers split at 12 taps and wide
+  clock nets split, antenna buffers in the clean-up stage, to sign-off (run 042); the post-route
+  stage's clock skew trim, dout1 buffers and antenna steps on run 042's route, to sign-off (run 043);
+  and the flight ECO with the post-route stage on run 042's final database (run 042a).

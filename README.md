@@ -12,7 +12,7 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Routed cdm block: strip macros in two rows around the central channel, catalog and window-list macros
 in the north band](doc/images/cdm_routed.png)
 
-The picture shows the routed block of run 041 (RTL b456e29, commit 687c056, drawn by
+The picture shows the routed block of run 044 (RTL b456e29, commit e05a147, drawn by
 `scripts/layout_picture.py` from the final database): SRAM macros in dark blue, the eight lanes in red
 and the rest of the correlator in orange, the template in yellow, the peak unit in purple, the scheduler
 in teal, the projector and multiplier in blue, the matcher in magenta and the command intake in olive;
@@ -21,76 +21,58 @@ by the wire they hold.
 
 ## Status
 
-The block is not signed off. The RTL froze at commit 9f628a8 (specification, section 1), and three changes
-have followed, each with its reason from a report: the timing changes of run 028 (830319a), the seventh
-clock gate of run 025 (a26a19e), and the scheduler's insertion stage and one-hot head (b456e29), for the
-last setup misses at the sign-offs of runs 039 and 040. A later change needs a reason from a report, a
-review finding or a failing test.
+@STATUS_HEAD@
 
-Run 041 is the latest pass (`runs/041-scheduler-insertion-stage.rst`): RTL b456e29, every stage from
-synthesis at 8 threads, the route stage on b456e29's scripts, the post-route stage on 82ac756 and the
-clean-up, final stage and GDS on 687c056, whose files rebuild the run. Its sign-off gave
-`SIGNOFF FAIL cdm (not signed off): 24 passed; failed: slack, clocks; open: antenna, electrical`
-(33 min at `-j 6`). `slack` fails only on its pending row, since setup and hold now pass, and that row
-is removed. `runs/signoff.csv` holds run 041's figures for the base level and run 041a's for the flight
-level.
+The RTL froze at commit 9f628a8 (specification, section 1), and three changes have followed, each with
+its reason from a report: the timing changes of run 028 (830319a), the seventh clock gate of run 025
+(a26a19e), and the scheduler's insertion stage and one-hot head (b456e29), for the last setup misses at
+the sign-offs of runs 039 and 040. A later change needs a reason from a report, a review finding or a
+failing test.
 
-What is closed in run 041: setup at ss in both modes (+0.341 ns) and hold at ss, tt and ff (+0.070 ns),
-the detailed route and DRC, LVS, parasitics, equivalence, `rtl` (final netlist against the RTL, which
-passed this time), crossings, the testbench on the final netlist, IR drop, idle power (8.80%), mutants,
-coverage, goals, the port registers' clock arrival, and the scan-shift, reset, utilization and
-idle-power scripts. What is open:
+Run 044 is the latest pass (`runs/042-sram-input-buffers.rst`, sections 2 to 5). Run 042 ran placement
+to GDS at 8 threads with buffers at the SRAM inputs, shared clock buffers split at 12 tap buffers, wide
+clock nets split, and antenna buffers in the clean-up stage; runs 043 and 044 took its route and ran the
+post-route stage again with a clock skew trim, buffers on the heaviest SRAM `dout1` nets, antenna steps
+and buffers beside far loads. Synthesis and the floorplan are run 041's, whose stamps matched. Commit
+e05a147's files rebuild run 044. Its sign-off gave
 
-- The clock report: clk insertion 3.546 ns at ss against 3.5 ns (skew 0.662 ns passes; tt, ff and
-  ring_clk pass). The latest sink hangs on a scheduler leg that carries two balancing delay cells
-  (0.494 ns at ss), set by the tree builder from estimated wires. Run 040, on the RTL before b456e29,
-  passed at every corner (3.456 ns and 0.673 ns at ss).
-- Sign-off's `clocks`: clock slew at registers 179 ps at tt against 150 ps on 9 pins of two leaf nets.
-  Run 040 passed.
-- 33 slew misses at ss (worst 1.929 ns at an SRAM `din0` pin) and 1 capacitance miss, on nets whose
-  drivers are buffers at their largest size.
-- 21 antenna nets: 1 clock leg and 20 signal nets.
-- `rtl` has given different verdicts on the same kind of files since run 030, so its `tool:` row
-  stays until it passes again.
-- The flight revision: no flight database has passed sign-off. `make flight-gds` on run 041's final
-  database (run 041a) ended with a clean route, and its flight sign-off gave `SIGNOFF FAIL cdm_flight
-  (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, slack; open: antenna, clocks,
-  electrical`. The five failures are pending rows under which nothing failed, now removed: routing,
-  DRC, LVS and parasitics pass, setup is met (+0.529 ns) and hold too with 60 ps (+0.048 ns), and
-  `frozen` and `rtl` pass. Open: 445 transition misses against 1.0 ns (worst 1.857 ns), 24
-  capacitance misses (dout1 loads up to 131.4 fF), 645 antenna nets, and the clock slew at tt (204 ps
-  on 15 pins).
+    @VERDICT@
 
-`make views-base` wrote the base revision's twelve hand-off views from run 041's final database and read
-each back (`check_views: build/handoff/base, 12 views, PASS`, about 8 minutes), and `make views-bad`
-failed as it should. No flight views were built.
+(@SOTIME@ min at `-j 6`), with no pending row at the base level. `runs/signoff.csv` holds run 044's
+figures for the base level and run 041a's for the flight level.
 
-The figures below come from run 041 (sign-off on commit 687c056) unless the run column says
-otherwise. Figures before routing rest on estimated wires, and all timing rests on the SRAMs'
-typical-only timing view, so paths through the SRAMs are estimates.
+@CLOSED_OPEN@
+
+`make views-base` wrote the base revision's twelve hand-off views from @VIEWSRUN@'s final database and
+read each back (`check_views: build/handoff/base, 12 views, PASS`, about 9 minutes), and `make
+views-bad` failed as it should. No flight views were built.
+
+The figures below come from run 044 (sign-off on commit e05a147) unless the run column says otherwise.
+Figures before routing rest on estimated wires, and all timing rests on the SRAMs' typical-only timing
+view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +0.341 ns at sign-off in both modes; +0.398 ns after the post-route stage, +0.388 ns after the route stage. Run 040: -0.349 ns (3 endpoints) | 041 |
-| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst +0.070 ns) | 041 |
-| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 041 |
-| Maximum transition on core nets (base) | 1.5 ns | 33 pins over at ss (worst 1.929 ns at `u_strip.g_bank[3].u_ram.u_macro/din0[20]`); 1 capacitance miss (132.0 fF against 130.9 fF) | 041 |
-| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained and exceptions pass; the port registers' clock arrival lies within 0.5 ns of the mean | 041 |
-| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 51.2% final | 041 |
-| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,665 cells flat (size passes); corrected in the specification | 041 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | 041 |
-| Coverage, lines and branches | 90%, 90% | 99.94%, 99.47% | 041 |
-| Clock insertion at every corner | 3.5 ns | clk 3.546 ns at ss, 1.963 tt, 1.287 ff; ring_clk 2.574, 1.452, 0.958. Run 040: clk 3.456 ns at ss | 041 |
-| Clock skew at every corner | 0.7 ns | clk 0.662 ns at ss (the enable taps' 0.4 ns lead included), 0.386 tt, 0.246 ff; ring_clk 0.338, 0.207, 0.122 | 041 |
-| Clock slew at register pins | 150 ps at tt | 179 ps on 9 pins of two leaf nets; run 040 passes | 041 |
-| Static IR drop, 5 mW per SRAM | 3% per rail | 0.38% on VPWR (6.83 mV), 0.38% on VGND (6.81 mV) | 041 |
-| Idle standard-cell power | 15% of full load | 8.80% (4.827 of 54.861 mW) | 041 |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells | 041 |
-| Detailed route | no violation | route stage: 0 after 17 iterations (46.6 min, 8 threads); the clean-up stage, run again in a new session after DRT-1231, ends with no router violation; sign-off's routing check passes | 041 |
-| Antennas | no violation | 21 nets after the diode rounds: 1 clock leg and 20 signal nets | 041 |
-| DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs matches every cell and net | 041 |
-| Final netlist against the RTL | match | passes (79 of 30,686 points on random cycles); failed at the sign-offs of runs 030 to 040 but one (`tool:`) | 041 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean): hold +0.048 ns and setup +0.529 ns at the flight sign-off, worst transition 1.857 ns (445 pins over at ss; 1.832 ns and 424 on the ECO's own extraction); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets | 041a |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | @SETUP@ at sign-off in both modes; +0.569 ns after the route stage (run 042's route). Run 041: +0.341 ns | 044 |
+| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst @HOLD@) | 044 |
+| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 044 |
+| Maximum transition on core nets (base) | 1.5 ns | @SLEW@ | 044 |
+| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained and exceptions pass; the port registers' clock arrival lies within 0.5 ns of the mean (@PORTSKEW@) | 044 |
+| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, @UTIL@ final | 044 |
+| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,665 cells flat (size passes); corrected in the specification | 044 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | 044 |
+| Coverage, lines and branches | 90%, 90% | 99.94%, 99.47% | 044 |
+| Clock insertion at every corner | 3.5 ns | @CLKINS@ | 044 |
+| Clock skew at every corner | 0.7 ns | @CLKSKEW@ | 044 |
+| Clock slew at register pins | 150 ps at tt | @CLKSLEW@ | 044 |
+| Static IR drop, 5 mW per SRAM | 3% per rail | @IR@ | 044 |
+| Idle standard-cell power | 15% of full load | @IDLE@ | 044 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells | 042 |
+| Detailed route | no violation | route stage: 0 after 18 iterations (50.6 min, 8 threads); post-route and clean-up stages end with no router violation; sign-off's routing check passes | 044 |
+| Antennas | no violation | @ANTENNA@ | 044 |
+| DRC and LVS of the GDS | clean | @DRCLVS@ | 044 |
+| Final netlist against the RTL | match | @RTL@ | 044 |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean): hold +0.048 ns and setup +0.529 ns at the flight sign-off, worst transition 1.857 ns (445 pins over at ss; 1.832 ns and 424 on the ECO's own extraction); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets. The flight ECO on run 042's final database with the post-route stage (run 042a) stopped in that stage's route (DRT-0206) | 041a |
 
 ## Documents
 
@@ -116,9 +98,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 |---|---|
 | `bash scripts/ci.sh` | The test command: model unit tests, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the flow through placement, the floorplan check and its bad input, the antenna report reader on a sample and a damaged copy, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `post`, `post-clean`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
-| `make post`, `post-clean` | Post-route repair of slew, capacitance, setup and hold (at ss, tt and ff) on the route's extracted parasitics, with the drivers of nets that `repair_design` leaves over the slew limit upsized (a logic gate already at its largest size gets a buf_16 beside it), and an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them (5_3_post.odb); then, in new sessions, the router's checker, a route of the marked nets and one antenna round (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean (run 038) |
+| `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_2 ahead of registers whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with buffers beside loads that stay over the slew limit far from their driver and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 is left to the next stage. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
 | `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record` and beside it every project check below, then the flight revision (`make flight-gds`, bounded at 150 min), `signoff run signoff/cdm_flight.toml --record`, its checks and both revisions' hand-off views. `GROUTE_SETUP_FLOOR`, `FLOW_DROUTE_ITERS` and `FLOW_ANTENNA_ROUNDS` in the environment change the global-route stage's setup floor and bound the detailed router's iterations and the antenna rounds for one pass |
-| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight) in three sessions: the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations (5_flight_route.odb), the checker and a bounded route of the marked nets with the antenna rounds (5_flight_clean.odb), then filler, the flight database and its extraction (6_flight.odb); its GDS; and its hold-buffer area, core transition and moved-cell checks with their bad inputs |
+| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight) in four sessions: the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations (5_flight_route.odb), the base's post-route stage on that route's extraction under the flight constraints (5_flight_post.odb), the checker and a bounded route of the marked nets with the antenna rounds and steps, restarted in a new session after DRT-1231 (5_flight_clean.odb), then filler, the flight database and its extraction (6_flight.odb); its GDS; and its hold-buffer area, core transition and moved-cell checks with their bad inputs |
 | `make views`, `views-base`, `views-flight`, `views-bad` | Hand-off views of each revision (GDS, LEF abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) under build/handoff, each read back by the tool that consumes it; the bad target damages a copy |
 | `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
 | `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
