@@ -71,26 +71,26 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Open. clk meets at every corner from run 043 (3.453 ns and 0.650 ns at ss after the     043
-       post-route stage's clock skew trim; 0.727 ns skew at run 042); ring_clk's skew at ss
-       reached 0.735 ns at run 043 (insertion 2.798 ns). Run 044 trims ring_clk too.
+R4     Met on run 044's tree: clk 3.453 ns and 0.648 ns, ring_clk 2.675 ns and 0.457 ns        044
+       at ss, every corner passing, after the post-route clock skew trim (clk skew 0.727 ns
+       at run 042, ring_clk 0.735 ns at run 043). Run 044 is not signed off (electrical).
 R10    Met. The route stage ends clean after 18 iterations, and sign-off's routing and DRC     043
        checks pass.
 R11    Met at sign-off from run 043: the post-route stage buffers the dout1 nets over 90% of   043
        27.56 fF (run 042's sign-off read 27.64 fF on u_strip.g_bank[5] dout1[29]).
 R12    Met. Setup +0.554 ns at ss and hold +0.068 ns at sign-off, in both modes (run 042).     042
-C1     Met at sign-off: no net over the antenna rule at runs 042 and 043. Diodes follow the    043
-       route only; the clean-up and post-route stages put a buffer beside pins that diodes
-       do not serve (met1 and met2, or more than 4 diodes). The gap mouth's density was not
-       measured again.
+C1     Met at sign-off: no net over the antenna rule at runs 042, 043 and 044. Diodes          044
+       follow the route only; the post-route and clean-up stages put a buffer beside pins
+       that diodes do not serve (met1 and met2, or more than 4 diodes). The gap mouth's
+       density was not measured again.
 C2     Counted. No placement region, since moving the peak unit would raise the central        027
        channel to 49% (specification, section 9.1).
 C3     Met at the route: 16 shared crossings take the clock across the north strip row in      039
        place of 126 legs, and from run 040 no leg runs over 1.3 times its span.
-C4     Open, as R4: clk met at run 043, ring_clk skew 35 ps over at ss.                        043
-C5     Met at run 042: clock slew at registers 118.4 ps at tt, port registers' arrival         042
-       within 0.368 ns of the mean. At run 043 the trim's clkbuf_2 gave 3 pins 203.7 ps;
-       run 044 uses clkbuf_4 cells within 40 um.
+C4     Met, as R4, on run 044's final database.                                                044
+C5     Met at runs 042 and 044: clock slew at registers 118.4 and 117.9 ps at tt, port         044
+       registers' arrival within 0.366 ns of the mean. At run 043 a trim clkbuf_2 gave 3
+       pins 203.7 ps; run 044's trim uses clkbuf_4 cells within 40 um.
 C6     Open. The global-route stage reads +0.067 ns and the route +0.569 ns on the same        042
        design; calibrated wire values exist (run 027) but the flow does not use them.
 C7     Met. Setup at sign-off +0.554 ns (run 042), with the post-route repair on extracted     042

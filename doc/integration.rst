@@ -159,19 +159,19 @@ The budgets hold as plain cycle budgets only when the parent clocks its own regi
 clock arrival. The parent must therefore balance its tree to the mean insertion delay of Table 8, measured
 from the block's clock pin. Each budget in the hand-off SDC refers to one register near that mean at every
 corner (``-reference_pin``). The means are those of the port registers from sign-off, and the earliest and
-latest sinks come from the project's clock report, both on run 041's final database.
+latest sinks come from the project's clock report, both on run 044's final database.
 
 ==============  ===========================  ===========================
 Corner          ``clk`` mean (min to max)    ``ring_clk`` mean (min to max)
 ==============  ===========================  ===========================
-ss_100C_1v60    3.346 ns (2.88 to 3.55)      2.446 ns (2.24 to 2.57)
-tt_025C_1v80    1.853 ns (1.58 to 1.96)      1.388 ns (1.25 to 1.45)
-ff_n40C_1v95    1.225 ns (1.04 to 1.29)      0.919 ns (0.84 to 0.96)
+ss_100C_1v60    3.202 ns (2.81 to 3.45)      2.382 ns (2.22 to 2.68)
+tt_025C_1v80    1.777 ns (1.55 to 1.92)      1.353 ns (1.25 to 1.52)
+ff_n40C_1v95    1.176 ns (1.01 to 1.25)      0.899 ns (0.84 to 0.99)
 ==============  ===========================  ===========================
 
-Run 041's clock tree misses the specification's 3.5 ns insertion at ss by 46 ps, so these figures will
-change with the tree. The parent must take them from the Liberty models and SDC of the revision that it
-places.
+Run 044's clock tree meets the specification's 3.5 ns insertion and 0.7 ns skew at every corner, after
+the post-route stage's clock skew trim. The block is not signed off, so these figures may still change;
+the parent must take them from the Liberty models and SDC of the revision that it places.
 
 6 SRAM timing
 =============
@@ -251,12 +251,11 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow last ran on run 041's final database (commit 687c056), which is not signed off (clk
-insertion 3.546 ns at ss, clock slew at 9 register pins, 33 slew misses, 21 antenna nets): ``make
-views-base`` took about 8 min, every view passed the check (``check_views: build/handoff/base, 12 views,
-PASS``), the mean arrivals that it wrote match the sign-off's port registers within 6 ps, and ``make
+The hand-off flow last ran on run 043's final database (commit 2c62eda), which is not signed off (clock
+slew at 3 register pins, 2 slew misses, ring_clk skew 35 ps over): ``make views-base`` took about 9 min,
+every view passed the check (``check_views: build/handoff/base, 12 views, PASS``), and ``make
 views-bad`` failed as it should. ``make views-base`` gave the same result on the final databases of runs
-037, 038c and 040. Table 11 gives the views' sizes on run 036's database and the session that writes
+037, 038c, 040 and 041. Table 11 gives the views' sizes on run 036's database and the session that writes
 each, with the session times of the first trial on run 017's.
 
 =========================  ==============  ======================================

@@ -236,7 +236,7 @@ latest sign-off therefore stays run 041a's.
 7 Not run, and open
 ===================
 
-- Run 044's sign-off: see the README for its verdict where it finished within the session.
+- Run 044's sign-off failed on ``electrical`` alone (section 5); the block is not signed off.
 - The flow of commit 75f6504 (run 044 without the far-load rule) has not been run, nor a pass from
   synthesis on it.
 - ``net1565`` (``gain1574``, buf_16) reaches the two clock gates' ``GATE`` pins at the hub 1,327 um away
@@ -246,3 +246,36 @@ latest sign-off therefore stays run 041a's.
   flight database of runs 042 to 044 exists, and no flight views were built.
 - The leaf-split step of the clock tree also splits the builder's root nets (5 of 16 in run 042),
   which its comment does not say.
+
+The post-route stage trimmed the same 12 ``clk`` registers and ``u_rst_ring.stage_q[0]`` with 9 buffers
+and its ``SCD`` input with one more, buffered the two dout1 nets, gave 51 pins a buf_8 and 6 nets 10
+diodes in its first antenna step and 2 buffers and 3 diodes in its second, and ended with no antenna
+net and a clean route (20.3 min); on its own extraction it left 7 slew and 3 capacitance misses (see
+below). The clean-up stage routed the one marked net and found no antenna net (4.7 min); both checking
+sessions found no marker.
+
+Its sign-off (``signoff run signoff/cdm.toml --record -j 6``, 36 min, with no pending row at the
+base level) gave::
+
+    SIGNOFF FAIL cdm (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=====================================  ======================  ======================  ======================
+Figure                                 Run 042                 Run 043                 Run 044
+=====================================  ======================  ======================  ======================
+Setup at ss, both modes                +0.554 ns               +0.553 ns               +0.553 ns
+Hold, worst corner (ff)                +0.068 ns               +0.030 ns               +0.066 ns
+Slew misses at ss, each mode           4 (1.598 ns)            2 (1.531 ns)            7 (2.063 ns)
+Capacitance misses at ss               1 (27.64 fF)            0                       3 (186 fF)
+Nets over the antenna rule             0                       0                       0
+Clock slew at registers, tt            118.4 ps                203.7 ps on 3 pins      117.9 ps
+clk insertion and skew at ss           3.453, 0.727 ns         3.453, 0.650 ns         3.453, 0.648 ns
+ring_clk insertion and skew at ss      2.670, 0.607 ns         2.798, 0.735 ns         2.675, 0.457 ns
+Idle power, standard cells             8.73%                   8.76%                   8.77%
+=====================================  ======================  ======================  ======================
+
+The project's clock report passed at every corner for both clocks (clk 3.453, 1.922 and 1.249 ns of
+insertion and 0.648, 0.371 and 0.234 ns of skew at ss, tt and ff; ring_clk 2.675, 1.518 and 0.993 ns
+and 0.457, 0.272 and 0.156 ns). Scan shift, the reset checks, utilization, idle power and its breakdown
+passed too, each bad input failing as it should. ``electrical`` failed on the far-load rule's nets, as
+the post-route stage's own extraction had shown; it is the only check that failed, and the verdict
+counts its misses as failures because the run had no pending row at the base level.

@@ -140,6 +140,10 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 042    b456e29         droute       +0.569     +0.000    +0.073       -         0        158,117     3,738,196
 042    b456e29         post-route   +0.568     +0.000    -0.000       -         0        158,527     3,739,604
 042    b456e29         sign-off     +0.554     +0.000    +0.068       -         0        -           -
+043    b456e29         post-route   +0.568     +0.000    -0.000       -         0        158,210     3,739,526
+043    b456e29         sign-off     +0.553     +0.000    +0.030       -         0        -           -
+044    b456e29         post-route   +0.568     +0.000    -0.001       -         0        158,212     3,739,461
+044    b456e29         sign-off     +0.553     +0.000    +0.066       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
