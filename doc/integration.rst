@@ -100,6 +100,11 @@ Clock         ``func``            ``shift``           Uncertainty (setup, hold)
 ``ring_clk``  40 ns, 25 MHz       40 ns, 25 MHz       0.40 ns, 0.04 ns (base) or 0.06 ns (flight)
 ============  ==================  ==================  ===========================================
 
+The minimum reset lengths and the cycle counts of the interface hold at the rated frequencies, ``clk`` at
+75 MHz and ``ring_clk`` at 25 MHz. ``ring_clk`` may stop at any time while ``rst_n`` is high. The core
+keeps its configuration, and the ring operations and transfers in progress complete when the clock runs
+again.
+
 The maximum transition on core nets is 1.5 ns in the base revision and 1.0 ns in the flight revision.
 
 4.2 Resets

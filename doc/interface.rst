@@ -74,14 +74,15 @@ The rules below decide where frames and rows end.
 - A row ends at its ``pix_tlast`` or after 128 beats, whichever comes first. A row is received whole when
   its 128th beat carries ``pix_tlast``. Any other row is bad.
 - A frame ends after the last beat of its 512th row, at its first bad row, or at a beat with ``pix_tuser``
-  (which is not taken: it stays at the port as the first beat of the next frame).
+  (which becomes the first beat of the next frame).
 - After a bad row, beats are taken and dropped up to the next beat with ``pix_tuser``.
-- Outside a frame, beats without ``pix_tuser`` are taken and dropped.
+- Outside a frame, beats without ``pix_tuser`` are taken and dropped, one a cycle.
 - A beat with ``pix_tuser`` is taken into the port's two-beat input buffer and waits there, with at most one
   beat after it, while a frame is being finished, a command is still arriving (section 2.2), or the previous
   frame's records are being sent.
 - Within a frame, a beat waits at the port (``pix_tready`` low) while the strip slot of its row is still
-  needed by a window.
+  needed by a window. ``pix_tready`` rises in the second cycle after the last window that needs the slot
+  finishes (*cdm specification*, section 5.2).
 
 A frame is *short* when any of its rows is missing or bad. Row *r* counts as received only if every row
 before it was received whole.
@@ -131,11 +132,15 @@ at most 128. The rules below cover every other case.
 - Words with bit 31 clear are dropped while no command is open, for example after a core reset.
 - A complete command becomes the stored command and is counted as *accepted*. It is valid until a frame
   uses it or the next header arrives.
-- While a frame's projection runs (phase B), ``cmd_tready`` is low.
+- While the ports are open, ``cmd_tready`` is high, except from the second cycle of a frame's projection
+  (phase B) to the first cycle after it, and for one cycle when a header discards an open command. A word
+  taken in the first cycle of B waits in the input buffer until B ends.
 
-A frame uses the stored command at its first beat. If a command is open at that moment, the frame waits
-until it completes or is discarded. A frame that finds no valid command is *stale*: its pixels are taken
-and dropped, and it produces only the end-of-frame record.
+A frame starts, and uses the stored command, at the first rising edge, after the one that takes its first
+beat, at which the block is idle and no command is open. A header taken at an earlier edge counts as an open
+command, so the frame waits until that command completes or is discarded. A header taken at the frame's
+start edge or later waits in the input buffer until B ends. A frame that finds no valid command is *stale*:
+its pixels are taken and dropped, and it produces only the end-of-frame record.
 
 2.3 Match stream
 ----------------
@@ -219,8 +224,10 @@ Bits     Field               Reset      Meaning
 ---------------
 
 The status copy in Table 7 is refreshed continuously from the core. When ``ring_capture`` loads it, every
-field is at most 12 ``ring_clk`` cycles older than the core's value. Counters saturate at their largest value
-and are cleared by a core reset.
+field is at most 12 ``ring_clk`` cycles older than the core's value, except in the first five ``ring_clk``
+cycles after ``ring_rst_n`` rises, when a capture reads 0, and from the assertion of ``rst_n`` until 12
+``ring_clk`` cycles after it rises, when the copy keeps its last value. Counters saturate at their largest
+value and are cleared by a core reset.
 
 =======  ===================  =================================================
 Bits     Field                Meaning
@@ -270,10 +277,10 @@ directly.
 
 The cases below are those where two requests can meet on one resource. Each has a fixed outcome.
 
-- Pixel and command streams at a frame start: the frame waits for an open command (section 2.2), and the
-  command port is closed while that frame's projection runs.
-- A header arriving while a frame uses the stored command: it cannot, because the command port is closed
-  in phase B and the frame has copied the pose and catalog by the end of B.
+- Pixel and command streams at a frame start: the frame waits for an open command (section 2.2), and
+  ``cmd_tready`` is low from the second cycle of that frame's projection to the first cycle after it.
+- A header arriving while a frame uses the stored command: it cannot, because a header taken in phase B
+  waits in the input buffer until B ends, and the frame has copied the pose and catalog by then.
 - Strip write and read of one row: cannot meet, because a row is read only while resident and written only
   while its slot is free.
 - ``ring_capture`` and ``ring_shift`` in one cycle: capture wins and the shift is lost.

@@ -230,7 +230,7 @@ For two tentative candidates *j* and *m*, with coordinates taken as q4 >> 2:
     consistent when |dd - dp| <= dp >> tol_shift
 
 support (*j*) counts the tentative *m* other than *j* that are consistent with *j*. With *T* tentative
-candidates, *j* is *matched* when support (*j*) >= min(``min_support``, *T* - 1).
+candidates, a tentative candidate *j* is *matched* when support (*j*) >= min(``min_support``, *T* - 1).
 
 4.8 Records
 -----------
