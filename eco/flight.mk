@@ -8,7 +8,7 @@ FLIGHT_SDC      := constraints/cdm_flight_func.sdc constraints/cdm_flight_shift.
 FLIGHT_OPENROAD := FLOW_DIR=$(FLIGHT) $(OPENROAD_2)
 
 .PHONY: flight flight-gds flight-checks flight-hold-area flight-hold-area-bad flight-transition \
-        flight-transition-bad flight-moved flight-moved-bad
+        flight-transition-bad flight-moved flight-moved-bad flight-clock-bad
 
 flight:     $(FLIGHT)/6_flight.odb
 flight-gds: $(FLIGHT)/6_flight.gds
@@ -43,13 +43,17 @@ $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight.log eco/flight.tcl
 	@grep '^eco:' $(FLIGHT_LOGS)/1_flight.log
 
+FLIGHT_POST := POST_START=$(FLIGHT)/5_flight_route.odb POST_SPEF='$(FLIGHT)/route_{corner}.spef' \
+               POST_SDC=constraints/cdm_flight_func.sdc POST_CLOCK_FROZEN=1
+
 $(FLIGHT)/5_flight_post.odb: $(STAMPS)/flight_post
 	EXTRACT_DB=$(FLIGHT)/5_flight_route.odb EXTRACT_SPEF='$(FLIGHT)/route_{corner}.spef' \
 	    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_extract.log eco/extract.tcl
-	POST_START=$(FLIGHT)/5_flight_route.odb POST_SPEF='$(FLIGHT)/route_{corner}.spef' \
-	    POST_SDC=constraints/cdm_flight_func.sdc POST_OUT=5_flight_post \
-	    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post.log flow/post_route.tcl
-	@grep '^post_route: ' $(FLIGHT_LOGS)/1_flight_post.log | tail -28
+	$(FLIGHT_POST) POST_OUT=5_flight_post FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post.log \
+	    flow/post_route.tcl
+	@grep '^post_route: ' $(FLIGHT_LOGS)/1_flight_post.log | tail -30
+	@grep -q '^post_route: clock tree frozen, no clock skew trim' $(FLIGHT_LOGS)/1_flight_post.log
+	@grep -q '^post_route: clock tree unchanged at the end' $(FLIGHT_LOGS)/1_flight_post.log
 
 $(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
 	rm -f $(FLIGHT)/5_flight_restart.odb $(FLIGHT_LOGS)/2_flight_clean_restart.log
@@ -72,7 +76,7 @@ $(FLIGHT)/6_flight.gds: $(STAMPS)/flight_gds
 # ------------------------------------------------------------------------------
 
 flight-checks: flight-hold-area flight-hold-area-bad flight-transition flight-transition-bad \
-               flight-moved flight-moved-bad
+               flight-moved flight-moved-bad flight-clock-bad
 
 flight-hold-area: $(FLOW)/6_final.odb $(FLIGHT)/6_flight.odb
 	$(FLIGHT_OPENROAD) scripts/hold_buffer_area.tcl | tee $(FLIGHT_LOGS)/hold_buffer_area.txt
@@ -127,3 +131,15 @@ flight-moved-bad: $(FLOW)/6_final.odb $(FLIGHT)/6_flight.odb
 	    > $(FLIGHT_LOGS)/cells_moved_missing.txt 2>&1; then \
 	    echo "flight-moved-bad: a missing database passed"; exit 1; fi
 	@echo "flight-moved-bad: failed as expected"
+
+# A clock buffer added in the flight post-route stage must stop it. The damaged run stops before
+# the stage writes a report or a database.
+flight-clock-bad: $(FLIGHT)/5_flight_route.odb
+	@if POST_DAMAGE=tests/cases/clock_trim_bad.tcl $(FLIGHT_POST) POST_OUT=5_flight_post_bad FLOW_DIR=$(FLIGHT) \
+	    $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post_bad.log flow/post_route.tcl > /dev/null 2>&1; then \
+	    echo "flight-clock-bad: the added clock buffer passed"; exit 1; fi
+	@grep -q '^post_route: clock tree frozen, no clock skew trim' $(FLIGHT_LOGS)/1_flight_post_bad.log || \
+	    { echo "flight-clock-bad: the trim was not skipped"; exit 1; }
+	@grep -q 'post_route: the frozen clock tree changed after the trim' $(FLIGHT_LOGS)/1_flight_post_bad.log || \
+	    { echo "flight-clock-bad: no failure on the clock tree"; exit 1; }
+	@echo "flight-clock-bad: failed as expected"

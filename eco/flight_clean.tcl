@@ -162,6 +162,9 @@ write_db $build/5_flight_clean.odb
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow antenna.tcl]
+
+# The clock tree is frozen, so clock pins take no diodes
+set antenna_clock_diodes 0
 set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
 file copy -force $reports/flight_antenna.rpt $reports/flight_antenna_0.rpt
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
@@ -209,6 +212,7 @@ while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
     incr buffer_pass
     if {$buffer_pass == 1} {
         source [file join [file dirname [info script]] .. flow antenna_buffers.tcl]
+        set ::antenna_buffer_clock_diodes 0
         set ::clock_tree_built 1
         set_wire_estimates
         read_constraints [file join $root constraints cdm_flight_func.sdc]

@@ -21,9 +21,12 @@ set step_start  $stage_start
 # The flight ECO runs this stage on its own route (eco/flight.mk): POST_START names the database,
 # POST_SPEF its parasitics with {corner} for each corner's name, POST_SDC the constraints and POST_OUT
 # the name of the database and parasitics written. Without them the stage reads the route stage's.
+# POST_CLOCK_FROZEN=1 keeps the clock tree exactly as it arrives: no skew trim, no diode on a clock
+# pin, and the stage stops if any clock cell or clock net has changed.
 set post_start [expr {[info exists ::env(POST_START)] ? $::env(POST_START) : "$build/5_route.odb"}]
 set post_sdc   [expr {[info exists ::env(POST_SDC)] ? [file normalize $::env(POST_SDC)] : $func_sdc}]
 set post_out   [expr {[info exists ::env(POST_OUT)] ? $::env(POST_OUT) : "5_3_post"}]
+set post_clock_frozen [expr {[info exists ::env(POST_CLOCK_FROZEN)] && $::env(POST_CLOCK_FROZEN) eq "1"}]
 if {[info exists ::env(POST_SPEF)]} {
     set post_spefs [dict create]
     foreach corner $corners {
@@ -111,6 +114,56 @@ proc slew_violators {report} {
     return $pins
 }
 
+# A net whose loads over the slew limit form one cluster far from its driver gets a buf_8 halfway
+# along, which takes that cluster. Run 043 left net1565 at 1.531 ns on the two clock gates' GATE pins,
+# 1,327 um from their buf_16, where the wire's own delay sets the slew and no driver size helps. A
+# buffer beside the loads (commit de2f426, run 044) left the whole wire on the driver. The cluster must
+# lie within repeater_span of its centre and more than repeater_distance from the driver, and every
+# load in it must keep far_load_slack of setup slack.
+set repeater_span     250.0
+set repeater_distance 800.0
+proc midway_repeater {driver_pin pins} {
+    global repeater_span far_load_slack repeater_distance
+    if {![llength $pins]} {
+        return 0
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$driver_pin getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set points {}
+    foreach pin $pins {
+        set slack [get_property [get_pins $pin] slack_max]
+        if {[string is double -strict $slack] && $slack < $far_load_slack} {
+            return 0
+        }
+        set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set cx [expr {$sx / [llength $points]}]
+    set cy [expr {$sy / [llength $points]}]
+    foreach point $points {
+        lassign $point x y
+        if {abs($x - $cx) + abs($y - $cy) > $repeater_span} {
+            return 0
+        }
+        if {abs($x - $dx) + abs($y - $dy) <= $repeater_distance} {
+            return 0
+        }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $pins] \
+        -location [list [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]] \
+        -buffer_name slew_repeater -net_name slew_repeater
+    return 1
+}
+
 # Drivers of the nets that stay over the slew limit on their extracted wires, upsized within their
 # function. See the repair section for why. A logic gate that is already at its largest size gets a
 # buf_16 beside it, which takes the net's loads.
@@ -193,9 +246,11 @@ proc upsize_extracted_slew {violators margin listing} {
     dict for {name ratio} $worst {
         set net [$block findNet $name]
         set driver NULL
+        set driver_pin NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+                set driver_pin $iterm
                 break
             }
         }
@@ -211,6 +266,13 @@ proc upsize_extracted_slew {violators margin listing} {
         }
         if {$reason ne ""} {
             lappend lines [format "%-48s %6.3f  left: %s" $name $ratio $reason]
+            continue
+        }
+        set far_pins [expr {[dict exists $load_pins $name] ? [dict get $load_pins $name] : {}}]
+        if {[midway_repeater $driver_pin $far_pins]} {
+            incr resized
+            lappend lines [format "%-48s %6.3f  %s: buf_8 halfway to its %d loads over the limit" \
+                $name $ratio [$driver getName] [llength $far_pins]]
             continue
         }
         set sizes {}
@@ -272,6 +334,47 @@ proc upsize_extracted_slew {violators margin listing} {
     return $resized
 }
 
+# Clock nets with their pins, and the cells that drive them with master, place and orientation
+proc clock_tree_cells {} {
+    set cells [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                dict set cells inst:[$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            }
+        }
+        dict set cells net:[$net getName] [lsort $pins]
+    }
+    return $cells
+}
+
+proc check_clock_frozen {when} {
+    global post_clock_frozen clock_tree_before
+    if {!$post_clock_frozen} return
+    set after [clock_tree_cells]
+    set changes {}
+    dict for {key value} $clock_tree_before {
+        if {![dict exists $after $key]} {
+            lappend changes "$key removed"
+        } elseif {[dict get $after $key] ne $value} {
+            lappend changes "$key changed"
+        }
+    }
+    dict for {key value} $after {
+        if {![dict exists $clock_tree_before $key]} {
+            lappend changes "$key added"
+        }
+    }
+    if {[llength $changes]} {
+        error "post_route: the frozen clock tree changed $when ([llength $changes]): [lrange $changes 0 9]"
+    }
+    puts "post_route: clock tree unchanged $when ([dict size $after] clock nets and drivers)"
+}
+
 proc router_violations {report} {
     set channel [open $report]
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -296,6 +399,7 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+set clock_tree_before [clock_tree_cells]
 log_time snapshot
 
 # ------------------------------------------------------------------------------
@@ -489,7 +593,16 @@ proc clock_skew_trim {} {
     puts "post_route: $added clock trim buffers"
     return $added
 }
-set trim_added [clock_skew_trim]
+if {$post_clock_frozen} {
+    set trim_added 0
+    puts "post_route: clock tree frozen, no clock skew trim"
+} else {
+    set trim_added [clock_skew_trim]
+}
+if {[info exists ::env(POST_DAMAGE)]} {
+    source $::env(POST_DAMAGE)
+}
+check_clock_frozen "after the trim"
 log_time trim
 
 # ------------------------------------------------------------------------------
@@ -571,6 +684,7 @@ log_time repair_hold
 foreach object $held {
     $object setDoNotTouch 0
 }
+check_clock_frozen "after repair"
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -778,6 +892,10 @@ log_time droute
 # step's route that stops with DRT-1231 leaves the pin's net to the clean-up stage, as above.
 source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] antenna_buffers.tcl]
+if {$post_clock_frozen} {
+    set antenna_clock_diodes 0
+    set antenna_buffer_clock_diodes 0
+}
 proc post_route_access_error {log message} {
     global block
     set channel [open $log]
@@ -816,6 +934,7 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
     if {!$changed} break
 }
 
+check_clock_frozen "at the end"
 connect_supplies
 log_stage post_route
 write_db $build/$post_out.odb
