@@ -171,7 +171,7 @@ check-floorplan-bad: $(FLOW)/3_place.odb
 # Scan shift and reset simulations
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth random-start random-start-bad
 
 VERIF         := build/verif
 
@@ -206,6 +206,23 @@ reset-xcheck-bad: $(RTL_FILES) tb/cdm_xcheck_tb.sv
 # The same reset sequence on the synthesized gates, where unknowns are not hidden by the RTL's if.
 reset-xcheck-synth: $(FLOW)/1_synth.v
 	python3 scripts/reset_xcheck.py --netlist $(FLOW)/1_synth.v --build $(VERIF)/reset_xcheck_synth
+
+# The stale_start case after both resets at their minimum lengths, from eight random power-up states.
+random-start: $(RTL_FILES) tb/cdm_tb.sv tests/cases/stale_start.evt
+	python3 scripts/random_start.py --build $(VERIF)/random_start
+
+# The patched copy must fail, and every failing seed on the assertion of the lane copies.
+random-start-bad: $(RTL_FILES) tb/cdm_tb.sv tests/cases/stale_start.evt
+	@mkdir -p $(VERIF)
+	@if python3 scripts/random_start.py --build $(VERIF)/random_start_bad \
+	    --patch tests/cases/assert_unqualified.patch | tee $(VERIF)/random_start_bad.log; then \
+	    echo "random-start-bad: the unqualified assertion passed"; exit 1; fi
+	@failed=$$(grep -c '^seed .* FAIL' $(VERIF)/random_start_bad.log || true); \
+	lanes=$$(grep -c -E '^seed .* FAIL assertion cdm_corr\.sv:[0-9]+ in [^ ]*u_corr\.g_lane\[[1-7,]+\]\.g_copy$$' \
+	    $(VERIF)/random_start_bad.log || true); \
+	test "$$failed" -gt 0 -a "$$failed" -eq "$$lanes" || \
+	    { echo "random-start-bad: $$lanes of $$failed failing seeds on the lane copy assertion"; exit 1; }
+	@echo "random-start-bad: failed as expected"
 
 # ------------------------------------------------------------------------------
 # Clock tree, power and utilization targets

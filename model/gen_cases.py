@@ -701,6 +701,20 @@ def main():
     case.status()
     cases.append(case)
 
+    # stale_start
+    # The bench runs this case after both resets at their minimum lengths, so the one-beat frame meets
+    # registers that no reset has cleared and that no earlier frame has loaded.
+    case = Case("stale_start", images)
+    result = case.frame("figure", rows=1, mod="short", row=0, arg=1)
+    require(result.stale and result.short and result.records == [0xF << 60], "stale one-beat frame")
+    case.cfg(LOOSE)
+    case.cmd(command_words(figure.command(0xA1, (0, 9, 16, 25, 32, 41, 48, 57))))
+    result = case.frame("figure", rows=0x20, mod="short", row=0x1F, arg=0x10)
+    require(set(result.outcomes) == {0, 1, 2}, "stale_start outcomes")
+    case.drain()
+    case.status()
+    cases.append(case)
+
     summary = []
     for case in cases:
         case.write()

@@ -440,10 +440,13 @@ module cdm_corr #(
             assign lane_half  = half_q;
             assign lane_first = first_q;
 
+            // The copies and the originals have no reset, so they are compared
+            // only where the lanes use them: while acc_valid_q is high, both were
+            // loaded from tree_half_q and tree_first_q at the same edge.
             // disable iff is asynchronous, so the reset is not used as a data input
             /* verilator lint_off SYNCASYNCNET */
             assert property (@(posedge clk) disable iff (!rst_n)
-                (half_q == acc_half_q) && (first_q == acc_first_q));
+                !acc_valid_q || ((half_q == acc_half_q) && (first_q == acc_first_q)));
             /* verilator lint_on SYNCASYNCNET */
         end
 

@@ -38,6 +38,8 @@ step lock       signoff lock
 step function   signoff run signoff/cdm.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-function
 step xcheck     make reset-xcheck
 step xcheck-bad make reset-xcheck-bad
+step random-start make random-start
+step random-start-bad make random-start-bad
 step place      make place
 step floorplan  make check-floorplan
 step bad-input  make check-floorplan-bad

@@ -110,6 +110,7 @@ int          max_errors   = 1;
 int          gap_percent  = 0;
 int          sweep_count  = 0;
 bit          mid_reset    = 1'b0;
+bit          minimum_reset = 1'b0;
 longint      timeout_cycles = 3000000;
 
 bit          finished     = 1'b0;
@@ -783,6 +784,42 @@ task automatic pulse(string kind, int cycles);
         ring_config = CONFIG_RESET;
 endtask
 
+// Power-on reset of both domains for exactly their minimum counts of rising edges, 16 of clk and 4 of
+// ring_clk. The port and ring checks start at the first rising edge of their clock.
+task automatic power_on_minimum();
+    // A reset that is low from time zero gives the simulator no falling edge, so flops behind a stopped
+    // clock gate would keep their power-up values, which no flop with its reset held low can do. Both
+    // pins therefore fall once before the first clock edge, with test_mode high so that each internal
+    // reset follows its pin (cdm interface, section 4).
+    test_mode  = 1'b1;
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    #(clk_period / 16.0);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    #(clk_period / 16.0);
+    test_mode  = 1'b0;
+
+    fork
+        begin
+            @(posedge ring_clk);
+            ring_reset_done = 1'b1;
+            repeat (3) @(posedge ring_clk);
+            @(negedge ring_clk);
+            #(ring_period / 4.0);
+            ring_rst_n = 1'b1;
+        end
+        begin
+            @(posedge clk);
+            first_reset_done = 1'b1;
+            repeat (15) @(posedge clk);
+            @(negedge clk);
+            #(clk_period / 4.0);
+            release_core_reset();
+        end
+    join
+endtask
+
 // A command word with bit 31 clear and a pixel beat without pix_tuser are
 // offered from the cycle in which the reset ends. Outside a command and a
 // frame both are taken and dropped, once the configuration has landed.
@@ -1404,23 +1441,29 @@ initial begin
         sweep_count = value;
     if ($test$plusargs("midreset"))
         mid_reset = 1'b1;
+    if ($test$plusargs("minimum_reset"))
+        minimum_reset = 1'b1;
     case_name = test;
     read_events({case_dir, "/", test, ".evt"});
     wait (!finished);
     $display("BENCH case %s: %0d events, clk %0.3f ns, ring_clk %0.1f ns from %0.2f ns, seed %0d", case_name,
              ev_kind.size(), clk_period, ring_period, ring_start, seed);
 
-    // power-on reset, both domains, longer than either minimum
+    // power-on reset, both domains, longer than either minimum unless +minimum_reset is given
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (8) @(negedge ring_clk);
-    #(ring_period / 4.0);
-    ring_rst_n      = 1'b1;
-    ring_reset_done = 1'b1;
-    repeat (8) @(negedge clk);
-    #(clk_period / 4.0);
-    release_core_reset();
-    first_reset_done = 1'b1;
+    if (minimum_reset) begin
+        power_on_minimum();
+    end else begin
+        repeat (8) @(negedge ring_clk);
+        #(ring_period / 4.0);
+        ring_rst_n      = 1'b1;
+        ring_reset_done = 1'b1;
+        repeat (8) @(negedge clk);
+        #(clk_period / 4.0);
+        release_core_reset();
+        first_reset_done = 1'b1;
+    end
     @(negedge clk);
 
     play_events();
