@@ -33,7 +33,7 @@ record flow PASS "GDS in $(( ($(date +%s) - start) / 60 )) min"
 # after another, each extracting its own parasitics.
 project_checks() {
     for check in scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-synth \
-                 clock-report clock-report-bad utilization utilization-bad idle-power idle-power-bad \
+                 random-start random-start-bad clock-report clock-report-bad utilization utilization-bad idle-power idle-power-bad \
                  idle-breakdown idle-breakdown-bad; do
         local begin=$(date +%s)
         if make "$check" > "$LOG/$check.log" 2>&1; then
@@ -98,7 +98,7 @@ fi
 wait "$checks_pid"
 tee -a "$LOG/summary.txt" < "$LOG/checks.txt"
 grep -q ' FAIL ' "$LOG/checks.txt" && failed=1
-[ "$(wc -l < "$LOG/checks.txt")" -eq 13 ] || { record checks FAIL "not every check reported"; failed=1; }
+[ "$(wc -l < "$LOG/checks.txt")" -eq 15 ] || { record checks FAIL "not every check reported"; failed=1; }
 
 echo
 cat "$LOG/summary.txt"
