@@ -132,7 +132,7 @@ while {$pass < $clean_passes && $route_violations != 0} {
     puts "flight_clean: pass $pass, $marker_count checker markers, $unwired nets with markers above li1 unwired"
     lappend figures [format "eco: clean-up pass %d, %d checker markers, %d nets routed again" $pass $marker_count $unwired]
     log_time check$pass
-    # Nets without a wire (those that the post-route stage left after DRT-1231, or a restart's) are
+    # Nets without a wire (those that the post-route stage left when its route stopped, or a restart's) are
     # routed in the first pass too.
     set unrouted 0
     foreach net [$block getNets] {

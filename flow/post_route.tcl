@@ -854,8 +854,9 @@ set route_args [list \
     -verbose         1]
 
 # The router can stop with DRT-1231 on a pin of a net that the repair never touched, once a new cell
-# stands beside it. That net's wire is taken off, and the route is left to the clean-up stage's new
-# session, which routes every net without a wire first. A route again in this session keeps the
+# stands beside it, and that net's wire is taken off. It can also stop with DRT-0206 (checkConnectivity)
+# in an early iteration, as on the flight route of run 042a. Either way the route is left to the clean-up
+# stage's new session, which checks the database and routes every net without a wire first. A route again in this session keeps the
 # stopped attempt's state: on run 041's route it kept 517 violations from the 6th to the 40th
 # iteration, on wires that the database did not hold, and on the flight ECO's route of run 041 it kept
 # 2,342 at the 5th, where a new session's route ended clean.
@@ -864,9 +865,11 @@ set route_deferred 0
 if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$route_args]} message]} {
     incr route_attempt
     set channel [open $reports/post_route_droute.log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+    set route_log [read $channel]
     close $channel
-    if {![llength $pins]} {
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+    set connectivity [regexp {DRT-0206} "$route_log $message"]
+    if {![llength $pins] && !$connectivity} {
         error "post_route: detailed route stopped: $message"
     }
     foreach {line pin_name} $pins {
@@ -879,7 +882,7 @@ if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$ro
         }
     }
     set route_deferred 1
-    puts "post_route: the route stopped with DRT-1231; the clean-up stage routes what is left"
+    puts "post_route: the route stopped with [expr {$connectivity ? "DRT-0206" : "DRT-1231"}]; the clean-up stage routes what is left"
 }
 log_time droute
 
