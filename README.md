@@ -119,9 +119,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 |---|---|
 | `bash scripts/ci.sh` | The test command: model unit tests, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the random-start bench runs and their bad input, the flow through placement, the floorplan check and its bad input, the antenna report reader on a sample and a damaged copy, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `post`, `post-clean`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
-| `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_2 ahead of registers whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with buffers beside loads that stay over the slew limit far from their driver and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 is left to the next stage. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
+| `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_4 ahead of the registers of a leaf net, within 40 um of each other, whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with a buf_8 halfway along a net whose loads over the slew limit form one cluster more than 800 um from its driver, buffers beside such loads where the driver is a buffer at its largest size, and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 or DRT-0206 is left to the next stage. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
 | `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record` and beside it every project check below, then the flight revision (`make flight-gds`, bounded at 150 min), `signoff run signoff/cdm_flight.toml --record`, its checks and both revisions' hand-off views. `GROUTE_SETUP_FLOOR`, `FLOW_DROUTE_ITERS` and `FLOW_ANTENNA_ROUNDS` in the environment change the global-route stage's setup floor and bound the detailed router's iterations and the antenna rounds for one pass |
-| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight) in four sessions: the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations (5_flight_route.odb), the base's post-route stage on that route's extraction under the flight constraints (5_flight_post.odb), the checker and a bounded route of the marked nets with the antenna rounds and steps, restarted in a new session after DRT-1231 (5_flight_clean.odb), then filler, the flight database and its extraction (6_flight.odb); its GDS; and its hold-buffer area, core transition and moved-cell checks with their bad inputs |
+| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight) in four sessions: the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations (5_flight_route.odb), the base's post-route stage on that route's extraction under the flight constraints with the clock tree frozen (`POST_CLOCK_FROZEN=1`: no skew trim and no diode on a clock pin, and the stage stops if a clock net's pins or a clock driver change; 5_flight_post.odb), the checker and a bounded route of the marked nets with the antenna rounds and steps, restarted in a new session after DRT-1231, no clock pin taking a diode (5_flight_clean.odb), then filler, the flight database and its extraction (6_flight.odb); its GDS; its hold-buffer area, core transition and moved-cell checks with their bad inputs; and `flight-clock-bad`, the post-route stage on the flight route with a clock buffer added (tests/cases/clock_trim_bad.tcl), which must stop on the clock tree |
 | `make views`, `views-base`, `views-flight`, `views-bad` | Hand-off views of each revision (GDS, LEF abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) under build/handoff, each read back by the tool that consumes it; the bad target damages a copy |
 | `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
 | `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
