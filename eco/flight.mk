@@ -44,7 +44,7 @@ $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@grep '^eco:' $(FLIGHT_LOGS)/1_flight.log
 
 FLIGHT_POST := POST_START=$(FLIGHT)/5_flight_route.odb POST_SPEF='$(FLIGHT)/route_{corner}.spef' \
-               POST_SDC=constraints/cdm_flight_func.sdc POST_CLOCK_FROZEN=1
+               POST_SDC=constraints/cdm_flight_func.sdc POST_SLEW_LIMIT=1.0 POST_CLOCK_FROZEN=1
 
 $(FLIGHT)/5_flight_post.odb: $(STAMPS)/flight_post
 	EXTRACT_DB=$(FLIGHT)/5_flight_route.odb EXTRACT_SPEF='$(FLIGHT)/route_{corner}.spef' \

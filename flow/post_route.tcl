@@ -671,7 +671,16 @@ log_time repair_design
 # route 15 of the 16 nets left had their driver at its largest size, 6 of them logic gates such as the
 # o21ai_4 on u_windows.p0_addr[6], so such a gate gets a buf_16 beside it that takes the net. Clock nets stay as built. The extraction at the end
 # of the stage shows what this gained.
+#
+# Pins within slew_guard of the limit count as well. Run 045's sign-off read u_template.count_q[2], [5]
+# and [6] RESET_B at 1.508 ns, which the stage's own extraction had put at 1.476 ns: net7969 runs
+# 1,800 um from its buf_16 to them. The limit is the constraints' (POST_SLEW_LIMIT, 1.5 ns unless the
+# flight ECO gives 1.0) and is set back after the report.
+set slew_guard 0.95
+set slew_limit [expr {[info exists ::env(POST_SLEW_LIMIT)] ? $::env(POST_SLEW_LIMIT) : 1.5}]
+set_max_transition [expr {$slew_guard * $slew_limit}] [current_design]
 set slew_left [slew_violators $reports/post_route_slew_left.rpt]
+set_max_transition $slew_limit [current_design]
 set slew_upsized [upsize_extracted_slew $slew_left 0.2 $reports/post_route_slew_upsized.txt]
 set area_design [expr {[rsz::design_area] * 1e12}]
 log_time slew_upsize
