@@ -136,10 +136,10 @@ flight-moved-bad: $(FLOW)/6_final.odb $(FLIGHT)/6_flight.odb
 # the stage writes a report or a database.
 flight-clock-bad: $(FLIGHT)/5_flight_route.odb
 	@if POST_DAMAGE=tests/cases/clock_trim_bad.tcl $(FLIGHT_POST) POST_OUT=5_flight_post_bad FLOW_DIR=$(FLIGHT) \
-	    $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post_bad.log flow/post_route.tcl > /dev/null 2>&1; then \
+	    $(OPENROAD) -log $(FLIGHT_LOGS)/1_flight_post_bad.log flow/post_route.tcl > $(FLIGHT_LOGS)/1_flight_post_bad.out 2>&1; then \
 	    echo "flight-clock-bad: the added clock buffer passed"; exit 1; fi
 	@grep -q '^post_route: clock tree frozen, no clock skew trim' $(FLIGHT_LOGS)/1_flight_post_bad.log || \
 	    { echo "flight-clock-bad: the trim was not skipped"; exit 1; }
-	@grep -q 'post_route: the frozen clock tree changed after the trim' $(FLIGHT_LOGS)/1_flight_post_bad.log || \
+	@grep -q 'post_route: the frozen clock tree changed after the trim' $(FLIGHT_LOGS)/1_flight_post_bad.out || \
 	    { echo "flight-clock-bad: no failure on the clock tree"; exit 1; }
 	@echo "flight-clock-bad: failed as expected"
