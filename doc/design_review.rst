@@ -71,15 +71,15 @@ revision (C1 to C8), from the runs in the run table.
 =====  ======================================================================================  =======
 No.    State                                                                                   Run
 =====  ======================================================================================  =======
-R4     Met on run 044's tree: clk 3.453 ns and 0.648 ns, ring_clk 2.675 ns and 0.457 ns        044
-       at ss, every corner passing, after the post-route clock skew trim (clk skew 0.727 ns
-       at run 042, ring_clk 0.735 ns at run 043). Run 044 is not signed off (electrical).
-R10    Met. The route stage ends clean after 18 iterations, and sign-off's routing and DRC     043
+R4     Met at sign-off on run 046's tree: clk 3.455 ns and 0.648 ns, ring_clk 2.680 ns and      046
+       0.447 ns at ss, every corner passing, after the post-route clock skew trim (clk skew
+       0.727 ns at run 042, ring_clk 0.735 ns at run 043).
+R10    Met. The route stage ends clean after 13 iterations, and sign-off's routing and DRC     046
        checks pass.
-R11    Met at sign-off from run 043: the post-route stage buffers the dout1 nets over 90% of   043
+R11    Met at sign-off from run 043: the post-route stage buffers the dout1 nets over 90% of   046
        27.56 fF (run 042's sign-off read 27.64 fF on u_strip.g_bank[5] dout1[29]).
-R12    Met. Setup +0.554 ns at ss and hold +0.068 ns at sign-off, in both modes (run 042).     042
-C1     Met at sign-off: no net over the antenna rule at runs 042, 043 and 044. Diodes          044
+R12    Met. Setup +0.612 ns at ss and hold +0.073 ns at sign-off, in both modes (run 046).     046
+C1     Met at sign-off: no net over the antenna rule at runs 042 to 046. Diodes                046
        follow the route only; the post-route and clean-up stages put a buffer beside pins
        that diodes do not serve (met1 and met2, or more than 4 diodes). The gap mouth's
        density was not measured again.
@@ -87,15 +87,15 @@ C2     Counted. No placement region, since moving the peak unit would raise the 
        channel to 49% (specification, section 9.1).
 C3     Met at the route: 16 shared crossings take the clock across the north strip row in      039
        place of 126 legs, and from run 040 no leg runs over 1.3 times its span.
-C4     Met, as R4, on run 044's final database.                                                044
-C5     Met at runs 042 and 044: clock slew at registers 118.4 and 117.9 ps at tt, port         044
-       registers' arrival within 0.366 ns of the mean. At run 043 a trim clkbuf_2 gave 3
-       pins 203.7 ps; run 044's trim uses clkbuf_4 cells within 40 um.
-C6     Open. The global-route stage reads +0.067 ns and the route +0.569 ns on the same        042
+C4     Met, as R4, on run 046's final database.                                                046
+C5     Met at sign-off at run 046: clock slew at registers 119.1 ps at tt, port registers'     046
+       arrival within 0.340 ns of the mean. At run 043 a trim clkbuf_2 gave 3 pins
+       203.7 ps; the trim uses clkbuf_4 cells within 40 um from run 044.
+C6     Open. The global-route stage reads +0.067 ns and the route +0.630 ns on the same        045
        design; calibrated wire values exist (run 027) but the flow does not use them.
-C7     Met. Setup at sign-off +0.554 ns (run 042), with the post-route repair on extracted     042
+C7     Met. Setup at sign-off +0.612 ns (run 046), with the post-route repair on extracted     046
        parasitics as a scripted stage.
-C8     Met. Idle standard-cell power 8.73% (4.819 of 55.196 mW).                               042
+C8     Met. Idle standard-cell power 8.78% (4.853 of 55.247 mW).                               046
 =====  ======================================================================================  =======
 
 3 Changes after the RTL freeze

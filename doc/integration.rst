@@ -164,19 +164,19 @@ The budgets hold as plain cycle budgets only when the parent clocks its own regi
 clock arrival. The parent must therefore balance its tree to the mean insertion delay of Table 8, measured
 from the block's clock pin. Each budget in the hand-off SDC refers to one register near that mean at every
 corner (``-reference_pin``). The means are those of the port registers from sign-off, and the earliest and
-latest sinks come from the project's clock report, both on run 044's final database.
+latest sinks come from the project's clock report, both on run 046's final database.
 
 ==============  ===========================  ===========================
 Corner          ``clk`` mean (min to max)    ``ring_clk`` mean (min to max)
 ==============  ===========================  ===========================
-ss_100C_1v60    3.202 ns (2.81 to 3.45)      2.382 ns (2.22 to 2.68)
-tt_025C_1v80    1.777 ns (1.55 to 1.92)      1.353 ns (1.25 to 1.52)
-ff_n40C_1v95    1.176 ns (1.01 to 1.25)      0.899 ns (0.84 to 0.99)
+ss_100C_1v60    3.183 ns (2.81 to 3.46)      2.389 ns (2.23 to 2.68)
+tt_025C_1v80    1.763 ns (1.54 to 1.92)      1.357 ns (1.25 to 1.52)
+ff_n40C_1v95    1.167 ns (1.02 to 1.25)      0.900 ns (0.84 to 1.00)
 ==============  ===========================  ===========================
 
-Run 044's clock tree meets the specification's 3.5 ns insertion and 0.7 ns skew at every corner, after
-the post-route stage's clock skew trim. The block is not signed off, so these figures may still change;
-the parent must take them from the Liberty models and SDC of the revision that it places.
+Run 046's clock tree meets the specification's 3.5 ns insertion and 0.7 ns skew at every corner, after
+the post-route stage's clock skew trim, and the base revision is signed off on that database. The parent
+must take these figures from the Liberty models and SDC of the revision that it places.
 
 6 SRAM timing
 =============
@@ -256,11 +256,10 @@ those names.
 7.3 Trial
 ---------
 
-The hand-off flow last ran on run 043's final database (commit 2c62eda), which is not signed off (clock
-slew at 3 register pins, 2 slew misses, ring_clk skew 35 ps over): ``make views-base`` took about 9 min,
-every view passed the check (``check_views: build/handoff/base, 12 views, PASS``), and ``make
-views-bad`` failed as it should. ``make views-base`` gave the same result on the final databases of runs
-037, 038c, 040 and 041. Table 11 gives the views' sizes on run 036's database and the session that writes
+The hand-off flow last ran on run 046's final database (commit f6b26f1), which is signed off: ``make
+views-base`` took about 10 min, every view passed the check (``check_views: build/handoff/base, 12 views,
+PASS``), and ``make views-bad`` failed as it should. ``make views-base`` gave the same result on the final
+databases of runs 037, 038c, 040, 041, 043 and 045. No flight views were built. Table 11 gives the views' sizes on run 036's database and the session that writes
 each, with the session times of the first trial on run 017's.
 
 =========================  ==============  ======================================

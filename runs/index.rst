@@ -144,6 +144,15 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 043    b456e29         sign-off     +0.553     +0.000    +0.030       -         0        -           -
 044    b456e29         post-route   +0.568     +0.000    -0.001       -         0        158,212     3,739,461
 044    b456e29         sign-off     +0.553     +0.000    +0.066       -         0        -           -
+045    7367b6c         clock tree   +0.389     +0.000    +0.100       -         -        152,690     3,708,057
+045    7367b6c         groute       -3.217     -63.05    +0.045       0         -        -           -
+045    7367b6c         repaired     +0.067     +0.000    +0.102       0         -        153,701     3,727,146
+045    7367b6c         droute       +0.630     +0.000    +0.076       -         0        158,092     3,738,134
+045    7367b6c         post-route   +0.625     +0.000    +0.034       -         0        158,180     3,739,325
+045    7367b6c         sign-off     +0.612     +0.000    +0.034       -         0        -           -
+045a   7367b6c         flight ECO   +0.655     +0.000    +0.039       -         68       -           -
+046    7367b6c         post-route   +0.625     +0.000    +0.072       -         0        158,190     3,739,375
+046    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -252,3 +261,6 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   clock nets split, antenna buffers in the clean-up stage, to sign-off (run 042); the post-route
   stage's clock skew trim, dout1 buffers and antenna steps on run 042's route, to sign-off (run 043);
   and the flight ECO with the post-route stage on run 042's final database (run 042a).
+- 045-frozen-flight-clock-tree.rst: a whole pass with the lane assertion mended and the flight ECO's
+  post-route stage keeping the frozen clock tree (run 045, flight run 045a), and the post-route
+  stage's 95% slew guard on run 045's route (run 046).

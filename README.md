@@ -12,7 +12,7 @@ correlator lanes, and a configuration ring on its own 25 MHz clock.
 ![Routed cdm block: strip macros in two rows around the central channel, catalog and window-list macros
 in the north band](doc/images/cdm_routed.png)
 
-The picture shows the routed block of run 044 (RTL b456e29, commit e05a147, drawn by
+The picture shows the routed block of run 046 (RTL 7367b6c, commit f6b26f1, drawn by
 `scripts/layout_picture.py` from the final database): SRAM macros in dark blue, the eight lanes in red
 and the rest of the correlator in orange, the template in yellow, the peak unit in purple, the scheduler
 in teal, the projector and multiplier in blue, the matcher in magenta and the command intake in olive;
@@ -21,79 +21,81 @@ by the wire they hold.
 
 ## Status
 
-The block is not signed off. Run 044's sign-off failed on `electrical` alone, on the slew and capacitance misses that one post-route rule of that run introduced and that commit 75f6504 takes out again; that commit's flow has not been run. Every other check of the sign-off command and every project check passed on run 044's final database.
+The base revision is signed off: run 046's final database gave `SIGNOFF PASS cdm`, and every project
+check passed on it. The flight revision is not signed off (see below).
 
-The RTL froze at commit 9f628a8 (specification, section 1), and three changes have followed, each with
-its reason from a report: the timing changes of run 028 (830319a), the seventh clock gate of run 025
-(a26a19e), and the scheduler's insertion stage and one-hot head (b456e29), for the last setup misses at
-the sign-offs of runs 039 and 040. A later change needs a reason from a report, a review finding or a
-failing test.
+The RTL froze at commit 9f628a8 (specification, section 1), and four changes have followed, each with
+its reason from a report or a failing test: the timing changes of run 028 (830319a), the seventh clock
+gate of run 025 (a26a19e), the scheduler's insertion stage and one-hot head (b456e29), for the last
+setup misses at the sign-offs of runs 039 and 040, and the lane copy assertion of the correlator
+(7367b6c), which failed after power-up while the design was right. That last change is to an assertion
+only: the synthesized netlist is byte-identical to that of b456e29's RTL. A later change needs a reason
+from a report, a review finding or a failing test.
 
-Run 044 is the latest pass (`runs/042-sram-input-buffers.rst`, sections 2 to 5). Run 042 ran placement
-to GDS at 8 threads with buffers at the SRAM inputs, shared clock buffers split at 12 tap buffers, wide
-clock nets split, and antenna buffers in the clean-up stage; runs 043 and 044 took its route and ran the
-post-route stage again with a clock skew trim, buffers on the heaviest SRAM `dout1` nets, antenna steps
-and buffers beside far loads. Synthesis and the floorplan are run 041's, whose stamps matched. Commit
-e05a147's files rebuild run 044. Its sign-off gave
+Run 045 ran every stage from synthesis at 8 threads on commit 96b046b
+(`runs/045-frozen-flight-clock-tree.rst`). Its sign-off left three pins 8 ps over the slew limit on a
+reset net that runs 1,800 um from its buffer. Run 046 took its route and ran the post-route stage
+again with a 95% slew guard, which gave that net a repeater halfway along, then the clean-up and final
+stages and GDS. Commit f6b26f1's files rebuild run 046. Its sign-off (`signoff run signoff/cdm.toml
+--record -j 8`, 47 min, in a clone of the checkout beside the flight sign-off) gave
 
-    SIGNOFF FAIL cdm (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cdm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-(36 min at `-j 6`). The run had no pending row at the base level; the `electrical` row was
-added after it. `runs/signoff.csv` holds run 044's figures for the base level and run 041a's for the
-flight level.
+The clone lay outside the project's usual folder, so the command found no locked limits to compare
+(`lock` not applicable there); run 045's sign-off in the checkout and CI compared them and passed.
+`runs/signoff.csv` holds run 046's figures for the base level and run 041a's for the flight level, since
+run 045a's flight sign-off gave no verdict.
 
-What is closed in run 044: setup at ss in both modes and hold at ss, tt and ff (figures below), the
-detailed route and DRC, LVS, parasitics, antennas (no net over the rule), sign-off's `clocks` check
-(clock slew at registers and the port registers' clock arrival), equivalence, `rtl`, crossings, the
-testbench on the final netlist, IR drop, power, mutants, coverage and goals; and the project's clock
-report (insertion and skew of both clocks at ss, tt and ff), scan shift, reset, utilization and
-idle-power scripts, each with its bad input failing as it should. What is open:
+What is closed in run 046: setup at ss in both modes and hold at ss, tt and ff, slew, capacitance and
+fanout, the detailed route, DRC and LVS, parasitics, antennas, sign-off's `clocks` check (clock slew at
+registers and the port registers' clock arrival), equivalence, `rtl`, crossings, the testbench on the
+final netlist, IR drop, power, mutants, coverage and goals. The project's checks passed on the same
+database, each bad input failing as it should: the clock report (insertion and skew of both clocks at
+ss, tt and ff), scan shift, the reset checks, the random-start runs, utilization, idle power and its
+breakdown, and the base hand-off views (`check_views: build/handoff/base, 12 views, PASS`).
 
-- `electrical`: 7 slew misses at ss (worst 2.063 ns) and 3 capacitance misses, all on nets that the
-  post-route stage's far-load rule of commit de2f426 split: it gave the far loads of four logic gates
-  and of one buf_16 buffers of their own, but each gate still drives the long wire to them. Commit
-  75f6504 takes the rule out again; the flow of that commit has not been run. Without the rule (run
-  043), two pins stayed at 1.531 ns: the clock gates' `GATE` pins on `net1565`, 1,327 um from their
-  buf_16, which need a repeater on the wire, not yet in the flow.
-- The flight revision: no flight database has passed sign-off. The latest flight sign-off is run
-  041a's (`SIGNOFF FAIL cdm_flight`, open: 645 antenna nets, 445 transition misses against 1.0 ns
-  and 24 capacitance misses, clock slew 204 ps at tt on 15 pins; setup, hold with 60 ps, routing,
-  DRC, LVS, `frozen` and `rtl` passed). The flight ECO now runs the base's post-route stage on its
-  route; on run 042's final database (run 042a) that stage's route stopped with DRT-0206, so no
-  flight database of runs 042 to 044 exists.
+What is open:
+
+- The flight revision. The flight ECO on run 045's final database (run 045a) kept the clock tree as
+  the base built it: its post-route stage skipped the trim, found the tree unchanged after each step,
+  and the flight sign-off's `frozen` check passed. Its post-route route stopped with DRT-1231 and left
+  581 nets to the clean-up stage, whose bounded route ended with 68 violations (51 shorts, most of them
+  on met1 and met2 near x 300 to 450 um, y 1,550 to 1,650 um), so no antenna round followed and 663 nets
+  stayed over the antenna rule. 64 pins stayed over the flight's 1.0 ns transition limit (worst 1.448
+  ns). Its sign-off (`signoff run signoff/cdm_flight.toml --record -j 6`) was stopped by the system's
+  out-of-memory handler after 12 of its checks, while two sign-offs and the project checks ran side by
+  side: `frozen`, `gatesim`, `bench`, `equiv`, `crossings`, `grid` and the rest before them passed, and
+  `antenna` failed (663 nets); the timing, electrical, routing, DRC and LVS checks did not run, and it
+  gave no verdict. No flight ECO has run on run 046's database, and no flight views were built.
 - Closure items C2 (no placement region) and C6 (wire estimates not calibrated in the flow) of the
   design review.
 
-`make views-base` wrote the base revision's twelve hand-off views from run 043's final database and
-read each back (`check_views: build/handoff/base, 12 views, PASS`, about 9 minutes), and `make
-views-bad` failed as it should. No flight views were built.
-
-The figures below come from run 044 (sign-off on commit e05a147) unless the run column says otherwise.
+The figures below come from run 046 (sign-off on commit f6b26f1) unless the run column says otherwise.
 Figures before routing rest on estimated wires, and all timing rests on the SRAMs' typical-only timing
 view, so paths through the SRAMs are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +0.553 ns at sign-off in both modes; +0.569 ns after the route stage (run 042's route). Run 041: +0.341 ns | 044 |
-| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | met at ss, tt and ff in both modes (worst +0.066 ns) | 044 |
-| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 044 |
-| Maximum transition on core nets (base) | 1.5 ns | 7 pins over at ss (worst 2.063 ns at the inputs of `slew_load9694` and `slew_load9695`) and 3 capacitance misses (worst `_095061_/Y` 186 fF against 131.8 fF), all from the far-load rule of commit de2f426, which commit 75f6504 takes out. Run 043, without it: 2 pins at 1.531 ns (the two clock gates' `GATE` pins on `net1565`, 1,327 um from their buf_16), no capacitance miss | 044 |
-| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained and exceptions pass; the port registers' clock arrival lies within 0.5 ns of the mean (0.366 ns at ss) | 044 |
-| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.2% final | 044 |
-| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,665 cells flat (size passes); corrected in the specification | 044 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | 044 |
-| Coverage, lines and branches | 90%, 90% | 99.94%, 99.47% | 044 |
-| Clock insertion at every corner | 3.5 ns | clk 3.453 ns at ss, 1.922 tt, 1.249 ff; ring_clk 2.675, 1.518, 0.993 (own clock report, pass). Run 041: clk 3.546 ns at ss | 044 |
-| Clock skew at every corner | 0.7 ns | clk 0.648 ns at ss (after the post-route clock skew trim), 0.371 tt, 0.234 ff; ring_clk 0.457, 0.272, 0.156 (pass). Run 042: clk 0.727 ns at ss, run 043: ring_clk 0.735 ns | 044 |
-| Clock slew at register pins | 150 ps at tt | 117.9 ps, 0 pins over (sign-off's clocks check passes). Run 041: 179 ps on 9 pins; run 043: 203.7 ps on 3 pins behind a trim cell | 044 |
-| Static IR drop, 5 mW per SRAM | 3% per rail | 0.38% on VGND (6.88 mV); VPWR passes too | 044 |
-| Idle standard-cell power | 15% of full load | 8.77% (4.8458 of 55.2315 mW) | 044 |
-| Global-route overflow, at the macros too | 0 | 0 congested gcells | 042 |
-| Detailed route | no violation | route stage: 0 after 18 iterations (50.6 min, 8 threads); post-route and clean-up stages end with no router violation; sign-off's routing check passes | 044 |
-| Antennas | no violation | 0 nets (run 041: 21): diodes after the route, and buffers beside the pins that diodes do not serve in the post-route and clean-up stages | 044 |
-| DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs passes, every cell and net matched | 044 |
-| Final netlist against the RTL | match | passes (79 of 30,686 points on random cycles), as at runs 041, 041a, 042 and 043; its `tool:` row is removed | 044 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 041's final database, before the ECO: hold +0.388, +0.140 and +0.053 ns at ss, tt and ff against 0.06 ns, worst transition 1.920 ns (4,435 pins over 1.0 ns); after the ECO (run 041a, route clean): hold +0.048 ns and setup +0.529 ns at the flight sign-off, worst transition 1.857 ns (445 pins over at ss; 1.832 ns and 424 on the ECO's own extraction); hold buffers 0.25% of cell area before and after, 0.29% of the standard cells and no macro moved; 645 antenna nets. The flight ECO on run 042's final database with the post-route stage (run 042a) stopped in that stage's route (DRT-0206) | 041a |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +0.612 ns at sign-off in func (+7.00 ns in shift); +0.630 ns after the route stage (run 045's route) | 046 |
+| Hold at every corner, 0.04 ns uncertainty (base) | slack >= 0 | +0.405, +0.134 and +0.073 ns at ss, tt and ff in both modes | 046 |
+| Window time, 16 x 16 positions and template | <= 280 cycles | 257 (`FIGURE window_cycles`); about 276 per window, first read to write-back (specification, Table 7) | 046 |
+| Maximum transition on core nets (base) | 1.5 ns | 0 pins over at any corner, 0 capacitance misses (sign-off's electrical check passes). Run 045: 3 pins at up to 1.508 ns on `net7969`, 1,800 um from its buf_16 | 046 |
+| Port budgets (pix 5.3, cmd 6.7, match 6.0, ring 16 ns) | in the SDC | sdc, constrained and exceptions pass; the port registers' clock arrival lies within 0.5 ns of the mean (0.340 ns at ss) | 046 |
+| Outline and starting utilization | 3:2, 45%, die 7.35 to 7.50 mm2 | 3,337.30 x 2,222.24 um (7.416 mm2, goal met), 45.3% at the floorplan, 51.2% final | 046 |
+| Planned size | 38,000 cells (limit 76,000, 1.5 times for synthesis) | 83,665 cells flat (size passes); corrected in the specification | 046 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | 046 |
+| Coverage, lines and branches | 90%, 90% | 99.94%, 99.47% | 046 |
+| Clock insertion at every corner | 3.5 ns | clk 3.455 ns at ss, 1.923 tt, 1.248 ff; ring_clk 2.680, 1.521, 0.995 (own clock report, pass) | 046 |
+| Clock skew at every corner | 0.7 ns | clk 0.648 ns at ss (after the post-route clock skew trim), 0.383 tt, 0.232 ff; ring_clk 0.447, 0.275, 0.158 (pass) | 046 |
+| Clock slew at register pins | 150 ps at tt | 119.1 ps, 0 pins over (sign-off's clocks check passes) | 046 |
+| Static IR drop, 5 mW per SRAM | 3% per rail | 0.38% on VGND (6.89 mV); VPWR 0.38% | 046 |
+| Idle standard-cell power | 15% of full load | 8.78% (4.8534 of 55.2465 mW) | 046 |
+| Global-route overflow, at the macros too | 0 | 0 congested gcells | 045 |
+| Detailed route | no violation | route stage: 0 after 13 iterations (49.0 min, 8 threads); post-route and clean-up stages end with no router violation; sign-off's routing check passes | 046 |
+| Antennas | no violation | 0 nets: diodes after the route, and buffers beside the pins that diodes do not serve in the post-route and clean-up stages | 046 |
+| DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs passes, every cell and net matched | 046 |
+| Final netlist against the RTL | match | passes (9,942 of 10,021 registers' next states proved, the rest equal in 64 random runs of 20,000 cycles) | 046 |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | on run 045's final database before the ECO: worst transition 1.476 ns (3,954 pins over 1.0 ns); after the ECO (run 045a): hold +0.336, +0.114 and +0.039 ns at ss, tt and ff on the ECO's extraction, worst transition 1.448 ns (64 pins over 1.0 ns), hold buffers 0.24% of cell area, 0.29% of the standard cells moved and no macro; 68 router violations and 663 antenna nets (see above) | 045a |
 
 ## Documents
 
@@ -136,10 +138,10 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 
 CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 15 minutes for commit 18ea04e on a clean clone
 (11 passed), beside other runs, most of it the placement and the mutants.
-Run 042 took 6 minutes for placement, 4 for the clock tree, 13 for the global-route stage, 81 for the
-route stage (51 of them the detailed route and 27 the two antenna rounds), 20 for the post-route stage
-and 16 for the clean-up stage at 8 threads, and a few for the finish and GDS. Runs 043 and 044 took
-about 30 minutes each from the post-route stage to GDS, and each sign-off about 35 minutes at `-j 6`,
-beside the project checks.
+Run 045 took 2 h 34 min from synthesis to GDS at 8 threads: 80 min for the route stage (49 of them the
+detailed route and 30 the two antenna rounds), 23 for the post-route stage and 14 for the clean-up
+stage. Run 046 took 41 min from the post-route stage to GDS, and each sign-off 45 to 47 min at `-j 6`
+or `-j 8`, beside the project checks and the flight ECO. The flight ECO of run 045a took 62 min for the
+ECO and its whole reroute, 10 for the post-route stage and 31 for the clean-up stage.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
