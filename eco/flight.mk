@@ -18,7 +18,8 @@ $(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/tr
 $(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl flow/trunk_spacing.tcl \
                       eco/extract.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_clean: $(FLIGHT)/5_flight_post.odb eco/flight_clean.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
-                      flow/trunk_spacing.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
+                      flow/trunk_spacing.tcl flow/post_route.tcl flow/report.tcl eco/extract.tcl $(SETUP) $(FLIGHT_SDC) \
+                      FORCE ; $(stamp)
 $(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl flow/net_names.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
@@ -35,6 +36,11 @@ $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORC
 # which left 424 pins over 1.0 ns in run 041a. A new session checks that database and routes its
 # marked nets again, with the antenna rounds and buffers (5_flight_clean.odb); the last session adds
 # filler, writes the flight database and extracts it.
+# When the post-route stage's route stops (DRT-1231 or DRT-0206), the clean-up session routes the nets
+# that it left without wires, and the stage's repairs were timed with those nets unwired: in run 045a
+# it ended with no pin over the limit, and the flight database had 64. The post-route stage and the
+# clean-up session then run once more, on the clean-up session's route and its own extraction
+# (5_flight_post2.odb, then 5_flight_clean.odb again).
 $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@mkdir -p $(FLIGHT_LOGS)
 	ln -sfn ../flow/views $(FLIGHT)/views
@@ -55,21 +61,36 @@ $(FLIGHT)/5_flight_post.odb: $(STAMPS)/flight_post
 	@grep -q '^post_route: clock tree frozen, no clock skew trim' $(FLIGHT_LOGS)/1_flight_post.log
 	@grep -q '^post_route: clock tree unchanged at the end' $(FLIGHT_LOGS)/1_flight_post.log
 
+# One clean-up session on the post-route database $(1), logged as $(2), and once more from its restart
+# database when its route stops with DRT-1231 (one shell command).
+define flight_clean_session
+rm -f $(FLIGHT)/5_flight_restart.odb $(FLIGHT_LOGS)/$(2).log $(FLIGHT_LOGS)/$(2)_restart.log && \
+{ ECO_CLEAN_INPUT=$(1) FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/$(2).log eco/flight_clean.tcl || \
+  { test -f $(FLIGHT)/5_flight_restart.odb && ECO_CLEAN_INPUT=$(1) ECO_CLEAN_START=$(FLIGHT)/5_flight_restart.odb \
+    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/$(2)_restart.log eco/flight_clean.tcl; }; } && \
+grep -h '^eco:' $(FLIGHT_LOGS)/$(2).log $$(ls $(FLIGHT_LOGS)/$(2)_restart.log 2>/dev/null)
+endef
+
 $(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
-	rm -f $(FLIGHT)/5_flight_restart.odb $(FLIGHT_LOGS)/2_flight_clean_restart.log
-	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean.log eco/flight_clean.tcl || \
-	    { test -f $(FLIGHT)/5_flight_restart.odb && ECO_CLEAN_START=$(FLIGHT)/5_flight_restart.odb \
-	      FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean_restart.log eco/flight_clean.tcl; }
-	@grep -h '^eco:' $(FLIGHT_LOGS)/2_flight_clean*.log
-
-$(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight_final
-	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/3_flight_final.log eco/flight_final.tcl
-	@cat $(FLIGHT)/reports/flight_figures.txt
-
-$(FLIGHT)/6_flight.gds: $(STAMPS)/flight_gds
-	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLIGHT)/6_flight.def --top cdm \
-	    --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
-	    $(addprefix --gds ,$(KIT_GDS)) --out $@ | tee $(FLIGHT_LOGS)/6_gds.log
+	rm -f $(FLIGHT)/5_flight_clean1.odb $(FLIGHT)/5_flight_post2.odb $(FLIGHT_LOGS)/2_flight_post2.log
+	$(call flight_clean_session,$(FLIGHT)/5_flight_post.odb,2_flight_clean)
+	@if grep -q '^post_route: the route stopped with' $(FLIGHT_LOGS)/1_flight_post.log; then \
+	    echo "flight: the post-route stage's route stopped, so it runs again on the clean-up session's route"; \
+	else \
+	    echo "flight: the post-route stage's route ended, so no second round"; \
+	fi
+	if grep -q '^post_route: the route stopped with' $(FLIGHT_LOGS)/1_flight_post.log; then \
+	    cp $(FLIGHT)/5_flight_clean.odb $(FLIGHT)/5_flight_clean1.odb && \
+	    EXTRACT_DB=$(FLIGHT)/5_flight_clean1.odb EXTRACT_SPEF='$(FLIGHT)/clean1_{corner}.spef' \
+	        FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_clean1_extract.log eco/extract.tcl && \
+	    $(FLIGHT_POST) POST_START=$(FLIGHT)/5_flight_clean1.odb POST_SPEF='$(FLIGHT)/clean1_{corner}.spef' \
+	        POST_OUT=5_flight_post2 FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/2_flight_post2.log \
+	        flow/post_route.tcl && \
+	    grep '^post_route: ' $(FLIGHT_LOGS)/2_flight_post2.log | tail -30 && \
+	    grep -q '^post_route: clock tree frozen, no clock skew trim' $(FLIGHT_LOGS)/2_flight_post2.log && \
+	    grep -q '^post_route: clock tree unchanged at the end' $(FLIGHT_LOGS)/2_flight_post2.log && \
+	    $(call flight_clean_session,$(FLIGHT)/5_flight_post2.odb,2_flight_post2_clean); \
+	fi
 
 # ------------------------------------------------------------------------------
 # Hold buffers, transition and moved cells

@@ -24,7 +24,11 @@ set step_start  $stage_start
 
 read_physical
 read_timing $flow_corners
-set start_db [expr {[info exists ::env(ECO_CLEAN_START)] ? $::env(ECO_CLEAN_START) : "$build/5_flight_post.odb"}]
+# ECO_CLEAN_INPUT names the post-route stage's database (5_flight_post.odb, or 5_flight_post2.odb in the
+# second round, eco/flight.mk), whose extraction the antenna buffers read; ECO_CLEAN_START names a
+# restart database of this stage.
+set post_db  [expr {[info exists ::env(ECO_CLEAN_INPUT)] ? $::env(ECO_CLEAN_INPUT) : "$build/5_flight_post.odb"}]
+set start_db [expr {[info exists ::env(ECO_CLEAN_START)] ? $::env(ECO_CLEAN_START) : $post_db}]
 read_db $start_db
 source [file join [file dirname [info script]] .. flow trunk_spacing.tcl]
 widen_trunk_spacing
@@ -42,7 +46,7 @@ proc router_violations {report} {
 }
 
 set block [ord::get_db_block]
-set route_iters [expr {[info exists ::env(ECO_CLEAN_ITERS)] ? $::env(ECO_CLEAN_ITERS) : 12}]
+set route_iters [expr {[info exists ::env(ECO_CLEAN_ITERS)] ? $::env(ECO_CLEAN_ITERS) : 40}]
 set route_args [list \
     -droute_end_iter $route_iters \
     -output_drc      $reports/flight_clean_drc.rpt \
@@ -111,13 +115,13 @@ proc unwire {names} {
 
 # Each pass checks the database, unwires the marked nets and routes them; ECO_CLEAN_PASSES bounds the
 # passes and ECO_CLEAN_ITERS each route's iterations, and the stage goes on with what the last pass left.
-# In the trial on run 036's final database the first route left 433 violations, 324 of them shorts with
-# the strip macros of banks 1 and 5 on nets whose global-route guides cross those macros on met1 and met2
-# (net8643 up to 90 um inside). The 21 nets that the checker marked, routed again inside the same guides,
-# went 531, 519, 506, 497, 444, 426 and 415 in iterations 6 to 12; disconnecting and connecting a pin of
-# each between the incremental global route's start and end gave the same sequence, so the router kept
-# their guides. One pass of 12 iterations is therefore the default, and a flight database with router
-# violations is written as such and fails sign-off's routing check.
+# The first pass also routes every net that the post-route stage left without a wire when its route
+# stopped (DRT-1231 or DRT-0206), several hundred nets at a time, so its route has the bound of the base
+# flow's clean-up stage (40). In run 045a the post-route stage left 426 nets so, and a bound of 12 ended
+# with 68 violations, still falling (115, 88, 70 and 68 in the last iterations). A second pass routes the
+# marked nets again inside the same guides, which in the trial on run 036's final database gave the same
+# sequence of violations, so one pass is the default, and a flight database with router violations is
+# written as such and fails sign-off's routing check.
 set clean_passes [expr {[info exists ::env(ECO_CLEAN_PASSES)] ? $::env(ECO_CLEAN_PASSES) : 1}]
 set figures {}
 set route_violations -1
@@ -216,8 +220,8 @@ while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
         set ::clock_tree_built 1
         set_wire_estimates
         read_constraints [file join $root constraints cdm_flight_func.sdc]
-        read_spef -corner $slow_corner $build/5_flight_post_max.spef
-        read_spef -corner $fast_corner $build/5_flight_post_min.spef
+        read_spef -corner $slow_corner [file rootname $post_db]_max.spef
+        read_spef -corner $fast_corner [file rootname $post_db]_min.spef
     }
     lassign [antenna_buffer_step $buffer_report 0.6 \
         $reports/flight_antenna_buffers_$buffer_pass.txt $route_args $reports/flight_clean_droute_b$buffer_pass.log \
