@@ -92,6 +92,15 @@ $(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
 	    $(call flight_clean_session,$(FLIGHT)/5_flight_post2.odb,2_flight_post2_clean); \
 	fi
 
+$(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight_final
+	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/3_flight_final.log eco/flight_final.tcl
+	@cat $(FLIGHT)/reports/flight_figures.txt
+
+$(FLIGHT)/6_flight.gds: $(STAMPS)/flight_gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLIGHT)/6_flight.def --top cdm \
+	    --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+	    $(addprefix --gds ,$(KIT_GDS)) --out $@ | tee $(FLIGHT_LOGS)/6_gds.log
+
 # ------------------------------------------------------------------------------
 # Hold buffers, transition and moved cells
 # ------------------------------------------------------------------------------
