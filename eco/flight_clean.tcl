@@ -174,6 +174,10 @@ file copy -force $reports/flight_antenna.rpt $reports/flight_antenna_0.rpt
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 set antenna_round 0
 set antenna_kept 0
+# A round whose route stops or leaves violations is not written, but its diodes and route stay in the
+# session, so no later step of this session may route or write (run 046a: a buffer step after a round
+# that stopped with DRT-0206 kept 246 violations through all 40 iterations).
+set antenna_abandoned 0
 if {$route_violations != 0} {
     puts "flight_clean: $route_violations router violations, so no antenna round follows"
 }
@@ -186,11 +190,13 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
                     [list detailed_route {*}$route_args -output_drc $reports/flight_clean_drc_a$antenna_round.rpt]} message]} {
         restart_on_access_error $reports/flight_clean_droute_a$antenna_round.log $message
         puts "flight_clean: antenna round $antenna_round stopped ($message); the database before it stands"
+        set antenna_abandoned 1
         break
     }
     set round_violations [router_violations $reports/flight_clean_drc_a$antenna_round.rpt]
     if {$round_violations > 0} {
         puts "flight_clean: antenna round $antenna_round left $round_violations router violations; the database before it stands"
+        set antenna_abandoned 1
         break
     }
     set antenna_count [check_antennas -report_file $reports/flight_antenna.rpt]
@@ -212,7 +218,10 @@ if {$antenna_kept < $antenna_round} {
 set antenna_buffered 0
 set buffer_pass 0
 set buffer_report $reports/flight_antenna_$antenna_kept.rpt
-while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
+if {$antenna_abandoned} {
+    puts "flight_clean: antenna round $antenna_round was not kept, so no antenna buffer step follows in this session"
+}
+while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2 && !$antenna_abandoned} {
     incr buffer_pass
     if {$buffer_pass == 1} {
         source [file join [file dirname [info script]] .. flow antenna_buffers.tcl]
