@@ -294,6 +294,49 @@ lappend figures [format "eco: first route %d router violations after at most %d 
 puts [lindex $figures end]
 
 # ------------------------------------------------------------------------------
+# Antenna rounds
+# ------------------------------------------------------------------------------
+
+# The whole reroute changes every signal net's wires, so the base's diodes no longer serve: run 046a's
+# flight route had 653 nets over the rule. Diodes go in here, in the session of the route, as in the
+# route stage (flow/route.tcl, which put 3,451 diodes on 813 nets in run 045 and routed clean), and
+# ahead of the post-route stage, so that its repairs time the nets with their diodes. The clean-up
+# session of run 046a put 2,183 diodes on 652 nets into a database that it had read, and that route
+# stopped with DRT-0206 in its 3rd iteration. The clock tree is frozen, so clock pins take no diodes.
+# A round follows only a route without violations; ECO_ANTENNA_ROUNDS bounds them (2).
+source [file join [file dirname [info script]] .. flow antenna.tcl]
+set antenna_clock_diodes 0
+set antenna_count [check_antennas -report_file $reports/flight_route_antenna.rpt]
+file copy -force $reports/flight_route_antenna.rpt $reports/flight_route_antenna_0.rpt
+lappend figures [format "eco: first route %d nets over the antenna rule" $antenna_count]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_round 0
+while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $drc_count == 0} {
+    incr antenna_round
+    set diode_nets [insert_antenna_diodes $reports/flight_route_antenna.rpt adiode_e$antenna_round 0.1 16]
+    check_placement -verbose
+    set unwired 0
+    foreach net_name [dict keys $diode_nets] {
+        set wire [[$block findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "eco: antenna round $antenna_round, wires taken off $unwired nets"
+    detailed_route {*}$route_args
+    set channel [open $reports/flight_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    set antenna_count [check_antennas -report_file $reports/flight_route_antenna.rpt]
+    file copy -force $reports/flight_route_antenna.rpt $reports/flight_route_antenna_$antenna_round.rpt
+    lappend figures [format "eco: antenna round %d, %d nets with diodes, %d router violations, %d nets over the rule" \
+        $antenna_round [dict size $diode_nets] $drc_count $antenna_count]
+    puts [lindex $figures end]
+    log_time antenna$antenna_round
+}
+
+# ------------------------------------------------------------------------------
 # Routed ECO database
 # ------------------------------------------------------------------------------
 
