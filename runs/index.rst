@@ -153,6 +153,8 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 045a   7367b6c         flight ECO   +0.655     +0.000    +0.039       -         68       -           -
 046    7367b6c         post-route   +0.625     +0.000    +0.072       -         0        158,190     3,739,375
 046    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
+046a   7367b6c         flight ECO   +0.590     +0.000    +0.052       -         0        -           -
+046a   7367b6c         sign-off     +0.581     +0.000    +0.046       -         5 opens  -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -264,3 +266,6 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
 - 045-frozen-flight-clock-tree.rst: a whole pass with the lane assertion mended and the flight ECO's
   post-route stage keeping the frozen clock tree (run 045, flight run 045a), and the post-route
   stage's 95% slew guard on run 045's route (run 046).
+- 046a-flight-eco-on-046.rst: run 046's sign-off in the checkout, the flight ECO on its final database
+  with a second post-route round after the first one's route stopped (run 046a), its flight sign-off
+  (five open clock nets), and a trial of diode rounds in the ECO's own session (run 046b).

@@ -67,9 +67,9 @@ esac
 # ------------------------------------------------------------------------------
 
 # The ECO's routes are bounded (eco/flight.tcl, eco/flight_clean.tcl), and the flight build as a whole
-# is bounded too. Run 040a's took about 90 minutes at 6 threads.
+# is bounded too. Run 046a's took 3 h 19 min at 8 threads, with the second post-route round.
 start=$(date +%s)
-if timeout 150m make flight-gds > "$LOG/flight.log" 2>&1; then
+if timeout 240m make flight-gds > "$LOG/flight.log" 2>&1; then
     record flight PASS "ECO and GDS in $(( ($(date +%s) - start) / 60 )) min"
     start=$(date +%s)
     signoff run signoff/cdm_flight.toml --record 2>&1 | tee "$LOG/signoff_flight.log"
@@ -87,7 +87,7 @@ if timeout 150m make flight-gds > "$LOG/flight.log" 2>&1; then
         fi
     done
 else
-    record flight FAIL "the ECO stopped or passed 150 min (see $LOG/flight.log)"; failed=1
+    record flight FAIL "the ECO stopped or passed 240 min (see $LOG/flight.log)"; failed=1
     if make views-base > "$LOG/views-base.log" 2>&1; then
         record views-base PASS "base revision only"
     else
