@@ -71,8 +71,10 @@ What is open:
   Five clock nets are open, each cut off from its buffer's output (`clk_match_share0_s1_net`,
   `clk_corr_tap38_net`, `clk_corr_tap45_r0_net`, `clk_match_tap4_net`, `clk_proj_tap17_net`), which fails
   routing, LVS and parasitics and leaves `clk_match_tap4_net` over the antenna rule. Three of them lost
-  a pin in the post-route stage whose route stopped: that stage writes its session's database after a
-  stopped route, with the wires that the route had ripped up. 23 pins in each mode stay over the
+  a pin in the first post-route stage, whose route stopped, and that stage writes its session's
+  database after a stopped route; where the other two opened was not traced. Writing the database from
+  before a stopped route is the next change, not yet made, since the base's post-route stage is the
+  same file. 23 pins in each mode stay over the
   flight's 1.0 ns transition limit (worst 1.321 ns), on diodes and buffers added after the last
   repair. `clocks` failed only on a pending row with nothing left to cover. Timing (setup +0.581 ns,
   hold +0.046 ns), DRC, `rtl`, `frozen` and the rest passed. The flight checks passed except
