@@ -133,8 +133,9 @@ the rule already after the whole reroute. The ECO took 90.4 min. Its post-route 
 the slew limit on 97 nets after ``repair_design``, 104 drivers upsized and 254 cells added, rerouted 500
 nets, and that route went 10,120, 2,177 and 1,772 violations and stopped with DRT-0206 in its fourth
 iteration, as run 046a's did. The diode rounds in the ECO's session therefore do not keep the
-post-route stage's route from stopping. The clean-up session was running when these records were
-written, and run 046b has no sign-off.
+post-route stage's route from stopping. Its clean-up session routed the 178 marked and unwired nets
+clean, and was in its first diode round when the run was stopped to end the session; run 046b has no
+flight database and no sign-off.
 
 5 Not run, and open
 ===================
