@@ -76,12 +76,14 @@ The rules below decide where frames and rows end.
 - A frame ends after the last beat of its 512th row, at its first bad row, or at a beat with ``pix_tuser``
   (which becomes the first beat of the next frame).
 - After a bad row, beats are taken and dropped up to the next beat with ``pix_tuser``.
-- Outside a frame, beats without ``pix_tuser`` are taken and dropped, one a cycle.
-- A beat with ``pix_tuser`` is taken into the port's two-beat input buffer and waits there, with at most one
-  beat after it, while a frame is being finished, a command is still arriving (section 2.2), or the previous
-  frame's records are being sent.
+- Outside a frame, beats without ``pix_tuser`` are taken and dropped, one a cycle; the first of them after a
+  frame that ends with a row's 128th beat can wait one cycle.
+- A beat with ``pix_tuser`` is taken into the port's two-beat input buffer, except where the last rule holds
+  it at the port, and waits there, with at most one beat after it, while a frame is being finished, a command
+  is still arriving (section 2.2), or the previous frame's records are being sent.
 - Within a frame, a beat waits at the port (``pix_tready`` low) while the strip slot of its row is still
-  needed by a window. ``pix_tready`` rises in the second cycle after the last window that needs the slot
+  needed by a window. A beat with ``pix_tuser`` that comes where a row would start waits in the same way, for
+  the slot of that row. ``pix_tready`` rises in the second cycle after the last window that needs the slot
   finishes (*cdm specification*, section 5.2).
 
 A frame is *short* when any of its rows is missing or bad. Row *r* counts as received only if every row
@@ -136,11 +138,14 @@ at most 128. The rules below cover every other case.
   (phase B) to the first cycle after it, and for one cycle when a header discards an open command. A word
   taken in the first cycle of B waits in the input buffer until B ends.
 
-A frame starts, and uses the stored command, at the first rising edge, after the one that takes its first
-beat, at which the block is idle and no command is open. A header taken at an earlier edge counts as an open
-command, so the frame waits until that command completes or is discarded. A header taken at the frame's
-start edge or later waits in the input buffer until B ends. A frame that finds no valid command is *stale*:
-its pixels are taken and dropped, and it produces only the end-of-frame record.
+A frame starts, and uses the stored command, at the first rising edge that comes after the one that takes
+its first beat, two or more edges after the one that takes the previous end-of-frame record, and at which no
+command is open. A command is open from the edge after the one that takes its header to the edge after the
+one that takes the word that completes or discards it, and one edge longer when a later header discards it.
+A header taken before the frame's start edge therefore counts as an open command, and the frame waits until
+that command completes or is discarded. A header taken at the frame's start edge or later waits in the input
+buffer until B ends. A frame that finds no valid command is *stale*: its pixels are taken and dropped, and it
+produces only the end-of-frame record.
 
 2.3 Match stream
 ----------------
@@ -226,8 +231,8 @@ Bits     Field               Reset      Meaning
 The status copy in Table 7 is refreshed continuously from the core. When ``ring_capture`` loads it, every
 field is at most 12 ``ring_clk`` cycles older than the core's value, except in the first five ``ring_clk``
 cycles after ``ring_rst_n`` rises, when a capture reads 0, and from the assertion of ``rst_n`` until 12
-``ring_clk`` cycles after it rises, when the copy keeps its last value. Counters saturate at their largest
-value and are cleared by a core reset.
+``ring_clk`` cycles after it rises, when it can still hold its values from before the reset. Counters
+saturate at their largest value and are cleared by a core reset.
 
 =======  ===================  =================================================
 Bits     Field                Meaning
