@@ -51,8 +51,8 @@ $(STAMPS)/place:     $(FLOW)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/r
 $(STAMPS)/cts:       $(FLOW)/3_place.odb flow/cts.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/groute:    $(FLOW)/4_cts.odb flow/global_route.tcl flow/report.tcl $(SETUP) $(SDC_FILES) $(VIEWS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW)/5_1_grt.odb flow/route.tcl flow/antenna.tcl flow/report.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
-$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl flow/trunk_spacing.tcl \
-                     eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
+$(STAMPS)/post:      $(FLOW)/5_route.odb flow/post_route.tcl flow/antenna.tcl flow/antenna_buffers.tcl flow/report.tcl \
+                     flow/trunk_spacing.tcl eco/extract.tcl $(SETUP) $(SDC_FILES) FORCE ; $(stamp)
 $(STAMPS)/clean:     $(FLOW)/5_3_post.odb flow/post_clean.tcl flow/post_verify.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
                      flow/trunk_spacing.tcl $(SETUP) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW)/5_route.odb $(FLOW)/5_4_clean.odb flow/finish.tcl flow/net_names.tcl $(SETUP) FORCE ; $(stamp)

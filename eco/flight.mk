@@ -15,8 +15,8 @@ flight-gds: $(FLIGHT)/6_flight.gds
 
 $(STAMPS)/flight:     $(FLOW)/6_final.odb eco/flight.tcl eco/extract.tcl flow/trunk_spacing.tcl $(SETUP) $(SDC_FILES) $(FLIGHT_SDC) \
                       $(VIEWS) FORCE ; $(stamp)
-$(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/antenna.tcl flow/report.tcl flow/trunk_spacing.tcl \
-                      eco/extract.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
+$(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
+                      flow/report.tcl flow/trunk_spacing.tcl eco/extract.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
 $(STAMPS)/flight_clean: $(FLIGHT)/5_flight_post.odb eco/flight_clean.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
                       flow/trunk_spacing.tcl flow/post_route.tcl flow/report.tcl eco/extract.tcl $(SETUP) $(FLIGHT_SDC) \
                       FORCE ; $(stamp)
@@ -32,7 +32,8 @@ $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORC
 # patches from the session that runs it. The ECO ends with a bounded route of the nets that it
 # touched (5_flight_route.odb). The base flow's post-route stage (flow/post_route.tcl) then repairs
 # transition, setup and hold on that route's own extraction under the flight constraints and routes
-# what it changed (5_flight_post.odb): the ECO repairs on Steiner estimates before its whole reroute,
+# what it changed, with the nets on which the router's checker puts a marker above li1
+# (POST_CHECK_MARKED, flow/post_route.tcl), into 5_flight_post.odb: the ECO repairs on Steiner estimates before its whole reroute,
 # which left 424 pins over 1.0 ns in run 041a. A new session checks that database and routes its
 # marked nets again, with the antenna rounds and buffers (5_flight_clean.odb); the last session adds
 # filler, writes the flight database and extracts it.
@@ -50,7 +51,7 @@ $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@grep '^eco:' $(FLIGHT_LOGS)/1_flight.log
 
 FLIGHT_POST := POST_START=$(FLIGHT)/5_flight_route.odb POST_SPEF='$(FLIGHT)/route_{corner}.spef' \
-               POST_SDC=constraints/cdm_flight_func.sdc POST_SLEW_LIMIT=1.0 POST_CLOCK_FROZEN=1
+               POST_SDC=constraints/cdm_flight_func.sdc POST_SLEW_LIMIT=1.0 POST_CLOCK_FROZEN=1 POST_CHECK_MARKED=1
 
 $(FLIGHT)/5_flight_post.odb: $(STAMPS)/flight_post
 	EXTRACT_DB=$(FLIGHT)/5_flight_route.odb EXTRACT_SPEF='$(FLIGHT)/route_{corner}.spef' \

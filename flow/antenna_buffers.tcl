@@ -239,6 +239,10 @@ proc antenna_buffer_step {report min_slack listing route_args log drc_report res
     if {!$buffered} {
         return [list clean 0]
     }
+    # A stage may name a procedure that saves the database as the route finds it (post_route.tcl).
+    if {[info exists ::antenna_before_route] && $::antenna_before_route ne ""} {
+        $::antenna_before_route
+    }
     if {[catch {tee -file $log [list detailed_route {*}$route_args -output_drc $drc_report]} message]} {
         $restart_proc $log $message
         puts "antenna: the buffers' route stopped ($message)"

@@ -118,6 +118,10 @@ set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW
 set antenna_max [expr {[info exists ::env(FLOW_ANTENNA_DIODES)] ? $::env(FLOW_ANTENNA_DIODES) : 16}]
 set antenna_round 0
 set antenna_kept 0
+# A round whose route stops or leaves violations is not written, but its diodes and route stay in the
+# session (a route that stops with DRT-0206 writes its own state into it), so no later step of this
+# session may route or write.
+set antenna_abandoned 0
 if {$route_violations > 0} {
     puts "post_clean: $route_violations router violations, so no antenna round follows"
 }
@@ -138,11 +142,13 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
         # stop at a second DRT-1231, and the database before that round stands.
         restart_on_access_error $reports/post_clean_droute_a$antenna_round.log $message
         puts "post_clean: antenna round $antenna_round stopped ($message); the database before it stands"
+        set antenna_abandoned 1
         break
     }
     set round_violations [router_violations $reports/post_clean_drc_a$antenna_round.rpt]
     if {$round_violations > 0} {
         puts "post_clean: antenna round $antenna_round left $round_violations router violations; the database before it stands"
+        set antenna_abandoned 1
         break
     }
     set antenna_count [check_antennas -report_file $reports/post_clean_antenna.rpt]
@@ -170,7 +176,10 @@ set antenna_buffer_slack 0.6
 set antenna_buffered 0
 set buffer_pass 0
 set buffer_report $reports/post_clean_antenna_$antenna_kept.rpt
-while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2} {
+if {$antenna_abandoned} {
+    puts "post_clean: antenna round $antenna_round was not kept, so no antenna buffer step follows in this session"
+}
+while {$antenna_count > 0 && $route_violations == 0 && $buffer_pass < 2 && !$antenna_abandoned} {
     incr buffer_pass
     if {$buffer_pass == 1} {
         source [file join [file dirname [info script]] antenna_buffers.tcl]

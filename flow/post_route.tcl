@@ -22,11 +22,14 @@ set step_start  $stage_start
 # POST_SPEF its parasitics with {corner} for each corner's name, POST_SDC the constraints and POST_OUT
 # the name of the database and parasitics written. Without them the stage reads the route stage's.
 # POST_CLOCK_FROZEN=1 keeps the clock tree exactly as it arrives: no skew trim, no diode on a clock
-# pin, and the stage stops if any clock cell or clock net has changed.
+# pin, and the stage stops if any clock cell or clock net has changed. POST_CHECK_MARKED=1 checks the
+# database with the router's checker before the route and routes the nets with markers above li1 again
+# (see the detailed route below).
 set post_start [expr {[info exists ::env(POST_START)] ? $::env(POST_START) : "$build/5_route.odb"}]
 set post_sdc   [expr {[info exists ::env(POST_SDC)] ? [file normalize $::env(POST_SDC)] : $func_sdc}]
 set post_out   [expr {[info exists ::env(POST_OUT)] ? $::env(POST_OUT) : "5_3_post"}]
 set post_clock_frozen [expr {[info exists ::env(POST_CLOCK_FROZEN)] && $::env(POST_CLOCK_FROZEN) eq "1"}]
+set post_check_marked [expr {[info exists ::env(POST_CHECK_MARKED)] && $::env(POST_CHECK_MARKED) eq "1"}]
 if {[info exists ::env(POST_SPEF)]} {
     set post_spefs [dict create]
     foreach corner $corners {
@@ -840,6 +843,40 @@ foreach net $reroute_nets {
     }
 }
 
+# A router that reads a routed database takes the clock legs' met4 segments at the layer's width
+# (trunk_spacing.tcl), and where the flight ECO's route has redrawn a leg, its checker then puts a
+# met4 minimum-area marker on it: 8 clock nets on run 046b's flight route, none on run 046's route
+# database, whose markers all lie on li1 inside cells. A route that keeps those wires rips the legs up
+# in its repair iterations and leaves them in two pieces, which its connectivity check reports with
+# DRT-0206 (the same 8 nets in run 046b). With POST_CHECK_MARKED=1 the nets with markers above li1
+# lose their wires here and are routed from their guides, as in the clean-up stages.
+set marked_unwired 0
+if {$post_check_marked} {
+    drt::check_drc -output_file $reports/post_route_check.rpt
+    set channel [open $reports/post_route_check.rpt]
+    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} [read $channel]]
+    close $channel
+    set marked [dict create]
+    foreach {match sources layer} $markers {
+        if {$layer eq "li1"} continue
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source all name]} {
+                dict set marked $name 1
+            }
+        }
+    }
+    foreach name [dict keys $marked] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr marked_unwired
+            puts "post_route: wire of $name taken off (checker marker above li1)"
+        }
+    }
+    puts "post_route: [expr {[llength $markers] / 3}] checker markers, $marked_unwired nets with markers above li1 unwired"
+    log_time check
+}
+
 # Every net without a wire must have guides before the detailed route.
 set unguided {}
 foreach net [$block getNets] {
@@ -863,14 +900,26 @@ set route_args [list \
     -verbose         1]
 
 # The router can stop with DRT-1231 on a pin of a net that the repair never touched, once a new cell
-# stands beside it, and that net's wire is taken off. It can also stop with DRT-0206 (checkConnectivity)
-# in an early iteration, as on the flight route of run 042a. Either way the route is left to the clean-up
-# stage's new session, which checks the database and routes every net without a wire first. A route again in this session keeps the
-# stopped attempt's state: on run 041's route it kept 517 violations from the 6th to the 40th
-# iteration, on wires that the database did not hold, and on the flight ECO's route of run 041 it kept
-# 2,342 at the 5th, where a new session's route ended clean.
+# stands beside it; it has then written nothing, and that net's wire is taken off. It can also stop
+# with DRT-0206, when its connectivity check finds a net that it has left in pieces, and it writes its
+# state into the database before it stops: in run 046a five clock nets were so cut off from their
+# drivers. Every route of this stage is therefore preceded by a copy of the database as the route
+# finds it, and when the route stops with DRT-0206 that copy is the stage's database: the nets that the
+# route was to route are without wires, and every other net is as it came in. Either way the route is
+# left to the clean-up stage's new session, which checks the database and routes every net without a
+# wire first. A route again in this session keeps the stopped attempt's state: on run 041's route it
+# kept 517 violations from the 6th to the 40th iteration, on wires that the database did not hold,
+# and on the flight ECO's route of run 041 it kept 2,342 at the 5th, where a new session's route ended
+# clean.
+set route_copy $build/${post_out}_before_route.odb
+proc post_route_copy {} {
+    global route_copy
+    write_db $route_copy
+}
 set route_attempt 0
 set route_deferred 0
+set route_stopped ""
+post_route_copy
 if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$route_args]} message]} {
     incr route_attempt
     set channel [open $reports/post_route_droute.log]
@@ -891,6 +940,9 @@ if {[catch {tee -file $reports/post_route_droute.log [list detailed_route {*}$ro
         }
     }
     set route_deferred 1
+    if {$connectivity} {
+        set route_stopped "the route"
+    }
     puts "post_route: the route stopped with [expr {$connectivity ? "DRT-0206" : "DRT-1231"}]; the clean-up stage routes what is left"
 }
 log_time droute
@@ -904,6 +956,7 @@ log_time droute
 # step's route that stops with DRT-1231 leaves the pin's net to the clean-up stage, as above.
 source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] antenna_buffers.tcl]
+set ::antenna_before_route post_route_copy
 if {$post_clock_frozen} {
     set antenna_clock_diodes 0
     set antenna_buffer_clock_diodes 0
@@ -938,6 +991,11 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
         $reports/post_route_drc.rpt post_route_access_error] status changed
     if {$status eq "stopped"} {
         set route_violations -1
+        set channel [open $reports/post_route_droute_a$antenna_round.log]
+        if {[regexp {DRT-0206} [read $channel]]} {
+            set route_stopped "antenna step $antenna_round"
+        }
+        close $channel
     } else {
         set route_violations [router_violations $reports/post_route_drc.rpt]
     }
@@ -947,22 +1005,41 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
 }
 
 check_clock_frozen "at the end"
-connect_supplies
 log_stage post_route
-write_db $build/$post_out.odb
+if {$route_stopped eq ""} {
+    connect_supplies
+    write_db $build/$post_out.odb
+    file delete $route_copy
+} else {
+    # The session holds the stopped route's wires, so the copy from before that route is written, and
+    # it is extracted in a new session. Its netlist is the session's, so the timing below is its own.
+    file rename -force $route_copy $build/$post_out.odb
+    puts "post_route: $route_stopped stopped with DRT-0206; $post_out.odb is the database from before it"
+}
 
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
 
 # Extraction drops the router's patches from the session, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build/${post_out}_max.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.nom.calibre
-write_spef $build/${post_out}_nom.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build/${post_out}_min.spef
+if {$route_stopped eq ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+    write_spef $build/${post_out}_max.spef
+    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.nom.calibre
+    write_spef $build/${post_out}_nom.spef
+    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
+    write_spef $build/${post_out}_min.spef
+} else {
+    set ::env(EXTRACT_DB) $build/$post_out.odb
+    set ::env(EXTRACT_SPEF) "$build/${post_out}_{corner}.spef"
+    set ::env(EXTRACT_CORNERS) [list $slow_corner tt_025C_1v80 $fast_corner]
+    exec -ignorestderr -- openroad -no_init -no_splash -exit -threads $threads \
+        -log $reports/${post_out}_extract.log [file join $root eco extract.tcl] > /dev/null
+    foreach {corner rule} [list $slow_corner max tt_025C_1v80 nom $fast_corner min] {
+        file rename -force $build/${post_out}_$corner.spef $build/${post_out}_$rule.spef
+    }
+}
 read_spef -corner $slow_corner $build/${post_out}_max.spef
 read_spef -corner tt_025C_1v80 $build/${post_out}_nom.spef
 read_spef -corner $fast_corner $build/${post_out}_min.spef
@@ -1000,6 +1077,8 @@ lappend lines "" \
     [format "%-28s %14d" "antenna nets" $antenna_count] \
     [format "%-28s %14d" "antenna steps" $antenna_round] \
     [format "%-28s %14d" "route restarts (DRT-1231)" $route_attempt] \
+    [format "%-28s %14d" "nets unwired (checker)" $marked_unwired] \
+    [format "%-28s %14s" "route stopped (DRT-0206)" [expr {$route_stopped eq "" ? "no" : [string map {" " _} $route_stopped]}]] \
     [format "%-28s %14.1f" "run time min" [expr {([clock seconds] - $stage_start) / 60.0}]]
 
 set channel [open $reports/post_route_summary.txt w]
