@@ -155,6 +155,10 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 046    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
 046a   7367b6c         flight ECO   +0.590     +0.000    +0.052       -         0        -           -
 046a   7367b6c         sign-off     +0.581     +0.000    +0.046       -         5 opens  -           -
+047    7367b6c         post-route   +0.625     +0.000    +0.072       -         0        158,190     3,739,375
+047    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
+047a   7367b6c         flight ECO   +0.477     +0.000    +0.056       -         0        -           -
+047a   7367b6c         sign-off     +0.465     +0.000    +0.056       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -269,3 +273,7 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
 - 046a-flight-eco-on-046.rst: run 046's sign-off in the checkout, the flight ECO on its final database
   with a second post-route round after the first one's route stopped (run 046a), its flight sign-off
   (five open clock nets), and a trial of diode rounds in the ECO's own session (run 046b).
+- 047-post-route-stop.rst: the cause of run 046a's five open clock nets (a route that stopped with
+  DRT-0206 in a new session, on clock legs that its checker marked), the post-route stage's database
+  after such a stop, the base rebuilt from the post-route stage byte for byte (run 047), and the flight
+  ECO with the marked nets routed again in its post-route stage, to both sign-offs (run 047a).

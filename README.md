@@ -21,9 +21,10 @@ by the wire they hold.
 
 ## Status
 
-The base revision is signed off: run 046's final database gave `SIGNOFF PASS cdm: 29 passed` in the
-checkout, and every project check passed on it. The flight revision is not signed off: run 046a's flight
-sign-off failed on five open clock nets (see below).
+The base revision is signed off: run 046's final database, which the flow at commit 17f4e0c rebuilds
+byte for byte (run 047), gave `SIGNOFF PASS cdm: 29 passed` in the checkout, and every project check
+passed on it. The flight revision is not signed off: run 047a's flight sign-off passes every check but
+one, and is open on transition (see below).
 
 The RTL froze at commit 9f628a8 (specification, section 1), and four changes have followed, each with
 its reason from a report or a failing test: the timing changes of run 028 (830319a), the seventh clock
@@ -37,16 +38,19 @@ Run 045 ran every stage from synthesis at 8 threads on commit 96b046b
 (`runs/045-frozen-flight-clock-tree.rst`). Its sign-off left three pins 8 ps over the slew limit on a
 reset net that runs 1,800 um from its buffer. Run 046 took its route and ran the post-route stage
 again with a 95% slew guard, which gave that net a repeater halfway along, then the clean-up and final
-stages and GDS. Commit f6b26f1's files rebuild run 046, and no file of the base flow has changed since.
-Its database, copied into the checkout's build folder where every stage's stamp matched, was signed off
-there (`signoff run signoff/cdm.toml --record -j 6`, 49 min, beside the flight ECO;
-`runs/046a-flight-eco-on-046.rst`):
+stages and GDS. Commit 17f4e0c changed the post-route stage's handling of a route that stops, and the
+clean-up stage's after a diode round that is not kept; run 047 ran both stages again at that commit, at
+8 threads on run 046's route, and both databases came out byte-identical to run 046's, so the final
+stage's stamp matched and run 046's final database and GDS stand (`runs/047-post-route-stop.rst`). That
+database was signed off again in the checkout at commit 17f4e0c (`signoff run signoff/cdm.toml --record
+-j 6`, 49 min, beside the flight sign-off):
 
     SIGNOFF PASS cdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-An earlier sign-off of the same database in a clone outside the project's folder gave the same figures
-with `lock` not applicable. `runs/signoff.csv` holds run 046's figures for the base level and run
-046a's for the flight level.
+The same database gave the same verdict and figures in an earlier sign-off in the checkout
+(`runs/046a-flight-eco-on-046.rst`) and in a clone outside the project's folder, there with `lock` not
+applicable. `runs/signoff.csv` holds run 046's figures for the base level and run 047a's for the flight
+level.
 
 What is closed in run 046: setup at ss in both modes and hold at ss, tt and ff, slew, capacitance and
 fanout, the detailed route, DRC and LVS, parasitics, antennas, sign-off's `clocks` check (clock slew at
@@ -58,30 +62,25 @@ breakdown, and the base hand-off views (`check_views: build/handoff/base, 12 vie
 
 What is open:
 
-- The flight revision. The flight ECO on run 046's final database (run 046a, the files of commit
-  8d2d189) kept the clock tree as the base built it: its post-route stage skipped the trim and found the
-  tree unchanged after each step, and the flight sign-off's `frozen` check passed. Its whole reroute
-  ended clean with 653 nets over the antenna rule. The post-route stage's route stopped with DRT-0206,
-  so the clean-up session routed what it left (clean), and the post-route stage and the clean-up
-  session ran a second time on that route; the flight database has no router violation. Its sign-off
-  (`signoff run signoff/cdm_flight.toml --record -j 6`, 48 min) gave
+- The flight revision. The flight ECO on run 046's final database (run 047a, the files of commit
+  17f4e0c) kept the clock tree as the base built it: its post-route stage skipped the trim and found the
+  tree unchanged after each step, and the flight sign-off's `frozen` check passed. The ECO stage's
+  database is run 046b's, whose files it shares: the whole reroute and two diode rounds in its session,
+  each routed clean. The post-route stage took the wires off the 29 nets on which the router's checker
+  put a marker above li1, among them eight clock nets that a new session's router had taken apart in
+  run 046b (five of them in run 046a), and its route of 529 nets ended clean, as did its two antenna steps; the clean-up
+  session found nothing to route. The flight database has no router violation and no net over the
+  antenna rule. Its sign-off (`signoff run signoff/cdm_flight.toml --record -j 6`, 44 min, alone) gave
 
-      SIGNOFF FAIL cdm_flight (not signed off): 24 passed; failed: routing, lvs, parasitics, clocks; open: antenna, electrical
+      SIGNOFF OPEN cdm_flight (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
 
-  Five clock nets are open, each cut off from its buffer's output (`clk_match_share0_s1_net`,
-  `clk_corr_tap38_net`, `clk_corr_tap45_r0_net`, `clk_match_tap4_net`, `clk_proj_tap17_net`), which fails
-  routing, LVS and parasitics and leaves `clk_match_tap4_net` over the antenna rule. Three of them lost
-  a pin in the first post-route stage, whose route stopped, and that stage writes its session's
-  database after a stopped route; where the other two opened was not traced. Writing the database from
-  before a stopped route is the next change, not yet made, since the base's post-route stage is the
-  same file. 23 pins in each mode stay over the
-  flight's 1.0 ns transition limit (worst 1.321 ns), on diodes and buffers added after the last
-  repair. `clocks` failed only on a pending row with nothing left to cover. Timing (setup +0.581 ns,
-  hold +0.046 ns), DRC, `rtl`, `frozen` and the rest passed. The flight checks passed except
-  `flight-transition` (1.319 ns, 21 pins), and the flight hand-off views fail on the three SPEF files
-  (the open nets). Commit 6d40e92 puts diode rounds into the ECO's own session; its trial (run 046b)
-  routed them clean, but its post-route route stopped with DRT-0206 as well, and it has no sign-off.
-  At the last commit, `make flight` runs that ECO, not run 046a's.
+  routing, LVS, parasitics and antennas pass, where run 046a's flight database failed them on five
+  clock nets cut off from their drivers (`runs/047-post-route-stop.rst`). Transition stays open: 43
+  pins at ss and one at tt over the flight's 1.0 ns limit in each mode (worst `slew_load10199/A`, 1.429
+  ns), which the post-route stage's repair left. Timing (setup +0.465 ns, hold +0.056 ns), DRC,
+  `rtl`, `frozen` and the rest passed. The flight checks passed except `flight-transition` (1.423 ns,
+  29 pins, on the flow's own extraction), and the flight hand-off views passed (`check_views:
+  build/handoff/flight, 12 views, PASS`).
 - Closure items C2 (no placement region) and C6 (wire estimates not calibrated in the flow) of the
   design review.
 
@@ -110,7 +109,7 @@ view, so paths through the SRAMs are estimates.
 | Antennas | no violation | 0 nets: diodes after the route, and buffers beside the pins that diodes do not serve in the post-route and clean-up stages | 046 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs passes, every cell and net matched | 046 |
 | Final netlist against the RTL | match | passes (9,942 of 10,021 registers' next states proved, the rest equal in 64 random runs of 20,000 cycles) | 046 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO (run 046's database): worst transition 1.476 ns (3,957 pins over 1.0 ns); flight sign-off of run 046a: hold +0.046 ns, 23 pins over 1.0 ns in each mode (worst 1.321 ns), and five open clock nets; hold buffers 0.28% of cell area, 0.29% of the standard cells moved and no macro | 046a |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO (run 046's database): worst transition 1.476 ns (3,957 pins over 1.0 ns); flight sign-off of run 047a: hold +0.056 ns, setup +0.465 ns, 43 pins over 1.0 ns at ss and 1 at tt in each mode (worst 1.429 ns), routing, LVS, parasitics and antennas passing; hold buffers 0.31% of cell area, 0.29% of the standard cells moved and no macro | 047a |
 
 ## Documents
 
@@ -136,9 +135,9 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 |---|---|
 | `bash scripts/ci.sh` | The test command: model unit tests, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its bad input, the random-start bench runs and their bad input, the flow through placement, the floorplan check and its bad input, the antenna report reader on a sample and a damaged copy, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `post`, `post-clean`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
-| `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_4 ahead of the registers of a leaf net, within 40 um of each other, whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with a buf_8 halfway along a net whose loads over the slew limit form one cluster more than 800 um from its driver, buffers beside such loads where the driver is a buffer at its largest size, and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 or DRT-0206 is left to the next stage. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
+| `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_4 ahead of the registers of a leaf net, within 40 um of each other, whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with a buf_8 halfway along a net whose loads over the slew limit form one cluster more than 800 um from its driver, buffers beside such loads where the driver is a buffer at its largest size, and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 or DRT-0206 is left to the next stage, and after DRT-0206 the stage's database is its copy from before that route, extracted in a new session. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
 | `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record` and beside it every project check below, then the flight revision (`make flight-gds`, bounded at 240 min), `signoff run signoff/cdm_flight.toml --record`, its checks and both revisions' hand-off views. `GROUTE_SETUP_FLOOR`, `FLOW_DROUTE_ITERS` and `FLOW_ANTENNA_ROUNDS` in the environment change the global-route stage's setup floor and bound the detailed router's iterations and the antenna rounds for one pass |
-| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight): the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations and up to two diode rounds in the same session, no clock pin taking a diode (5_flight_route.odb); the base's post-route stage on that route's extraction under the flight constraints with the clock tree frozen (`POST_CLOCK_FROZEN=1`: no skew trim and no diode on a clock pin, and the stage stops if a clock net's pins or a clock driver change; 5_flight_post.odb); a clean-up session: the checker, a route of the marked nets and of nets without a wire bounded at 40 iterations, the antenna rounds and steps, restarted in a new session after DRT-1231, no clock pin taking a diode, and no step after a round that is not kept (5_flight_clean.odb); when the post-route stage's route stopped, the post-route stage and a clean-up session once more on that route and its own extraction; then filler, the flight database and its extraction (6_flight.odb); its GDS; its hold-buffer area, core transition and moved-cell checks with their bad inputs; and `flight-clock-bad`, the post-route stage on the flight route with a clock buffer added (tests/cases/clock_trim_bad.tcl), which must stop on the clock tree |
+| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight): the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations and up to two diode rounds in the same session, no clock pin taking a diode (5_flight_route.odb); the base's post-route stage on that route's extraction under the flight constraints with the clock tree frozen (`POST_CLOCK_FROZEN=1`: no skew trim and no diode on a clock pin, and the stage stops if a clock net's pins or a clock driver change) and the nets on which the router's checker puts a marker above li1 routed with the changed ones (`POST_CHECK_MARKED=1`; 5_flight_post.odb); a clean-up session: the checker, a route of the marked nets and of nets without a wire bounded at 40 iterations, the antenna rounds and steps, restarted in a new session after DRT-1231, no clock pin taking a diode, and no step after a round that is not kept (5_flight_clean.odb); when the post-route stage's route stopped, the post-route stage and a clean-up session once more on that route and its own extraction; then filler, the flight database and its extraction (6_flight.odb); its GDS; its hold-buffer area, core transition and moved-cell checks with their bad inputs; and `flight-clock-bad`, the post-route stage on the flight route with a clock buffer added (tests/cases/clock_trim_bad.tcl), which must stop on the clock tree |
 | `make views`, `views-base`, `views-flight`, `views-bad` | Hand-off views of each revision (GDS, LEF abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) under build/handoff, each read back by the tool that consumes it; the bad target damages a copy |
 | `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
 | `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
@@ -156,8 +155,10 @@ CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 15 minutes for commit 1
 Run 045 took 2 h 34 min from synthesis to GDS at 8 threads: 80 min for the route stage (49 of them the
 detailed route and 30 the two antenna rounds), 23 for the post-route stage and 14 for the clean-up
 stage. Run 046 took 41 min from the post-route stage to GDS, and each sign-off 45 to 47 min at `-j 6`
-or `-j 8`, beside the project checks and the flight ECO. The flight ECO of run 046a took 3 h 19 min from
-the copy of the base to the flight database: 67 min for the ECO and its whole reroute, 14 and 23 for the
-two post-route stages and 50 and 39 for the two clean-up sessions; its sign-off took 48 min.
+or `-j 8`, beside the project checks and the flight ECO. The flight ECO with its diode rounds took 90
+min (run 046b), and from there run 047a took 51 min to the flight GDS: 42 min for the post-route stage
+(22 of them its route), one for the clean-up session and 8 for the final session and GDS. The flight
+sign-off takes about 48 min and 14 GB: with the base sign-off and the flight views beside it, it was
+stopped for memory.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
