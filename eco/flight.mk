@@ -20,7 +20,11 @@ $(STAMPS)/flight_post: $(FLIGHT)/5_flight_route.odb flow/post_route.tcl flow/ant
 $(STAMPS)/flight_clean: $(FLIGHT)/5_flight_post.odb eco/flight_clean.tcl flow/antenna.tcl flow/antenna_buffers.tcl \
                       flow/trunk_spacing.tcl flow/post_route.tcl flow/report.tcl eco/extract.tcl $(SETUP) $(FLIGHT_SDC) \
                       FORCE ; $(stamp)
-$(STAMPS)/flight_final: $(FLIGHT)/5_flight_clean.odb eco/flight_final.tcl flow/net_names.tcl $(SETUP) $(FLIGHT_SDC) FORCE ; $(stamp)
+$(STAMPS)/flight_transition: $(FLIGHT)/5_flight_clean.odb eco/flight_transition.tcl flow/post_route.tcl flow/antenna.tcl \
+                      flow/antenna_buffers.tcl flow/report.tcl flow/trunk_spacing.tcl eco/extract.tcl $(SETUP) \
+                      $(FLIGHT_SDC) FORCE ; $(stamp)
+$(STAMPS)/flight_final: $(FLIGHT)/5_flight_transition.odb eco/flight_final.tcl flow/net_names.tcl $(SETUP) $(FLIGHT_SDC) \
+                      FORCE ; $(stamp)
 $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORCE ; $(stamp)
 
 # ------------------------------------------------------------------------------
@@ -30,18 +34,18 @@ $(STAMPS)/flight_gds: $(FLIGHT)/6_flight.def scripts/stream_gds.py $(VIEWS) FORC
 # The base database is copied before anything reads it, so that the base stages never see the ECO.
 # Its parasitics are extracted in a session of their own, because extraction drops the router's
 # patches from the session that runs it. The ECO ends with a bounded route of the nets that it
-# touched (5_flight_route.odb). The base flow's post-route stage (flow/post_route.tcl) then repairs
-# transition, setup and hold on that route's own extraction under the flight constraints and routes
-# what it changed, with the nets on which the router's checker puts a marker above li1
-# (POST_CHECK_MARKED, flow/post_route.tcl), into 5_flight_post.odb: the ECO repairs on Steiner estimates before its whole reroute,
-# which left 424 pins over 1.0 ns in run 041a. A new session checks that database and routes its
-# marked nets again, with the antenna rounds and buffers (5_flight_clean.odb); the last session adds
-# filler, writes the flight database and extracts it.
+# touched (5_flight_route.odb); it repairs on Steiner estimates, before its whole reroute. The base
+# flow's post-route stage (flow/post_route.tcl) then repairs transition, setup and hold on that
+# route's own extraction under the flight constraints and routes what it changed, with the nets on
+# which the router's checker puts a marker above li1 (POST_CHECK_MARKED), into 5_flight_post.odb. A
+# new session checks that database and routes its marked nets again, with the antenna rounds and
+# buffers (5_flight_clean.odb). Transition rounds then repair transition on the extraction of that
+# last routing (5_flight_transition.odb), and the last session adds filler, writes the flight database
+# and extracts it.
 # When the post-route stage's route stops (DRT-1231 or DRT-0206), the clean-up session routes the nets
-# that it left without wires, and the stage's repairs were timed with those nets unwired: in run 045a
-# it ended with no pin over the limit, and the flight database had 64. The post-route stage and the
-# clean-up session then run once more, on the clean-up session's route and its own extraction
-# (5_flight_post2.odb, then 5_flight_clean.odb again).
+# that it left without wires, and the stage's repairs were timed with those nets unwired. The
+# post-route stage and the clean-up session then run once more, on the clean-up session's route and
+# its own extraction (5_flight_post2.odb, then 5_flight_clean.odb again).
 $(FLIGHT)/5_flight_route.odb: $(STAMPS)/flight
 	@mkdir -p $(FLIGHT_LOGS)
 	ln -sfn ../flow/views $(FLIGHT)/views
@@ -92,6 +96,47 @@ $(FLIGHT)/5_flight_clean.odb: $(STAMPS)/flight_clean
 	    grep -q '^post_route: clock tree unchanged at the end' $(FLIGHT_LOGS)/2_flight_post2.log && \
 	    $(call flight_clean_session,$(FLIGHT)/5_flight_post2.odb,2_flight_post2_clean); \
 	fi
+
+# Transition rounds (eco/flight_transition.tcl) on the clean-up session's database and its own
+# extraction: each round repairs every pin over 0.9 ns at any corner, routes what it changed, runs the
+# antenna steps and extracts its database; the next round reads that. The rounds end when a round's
+# extraction has no pin over 0.9 ns, when a round finds nothing to repair (its input stands), or after
+# FLIGHT_ROUNDS rounds. A round whose route or antenna steps do not end clean fails the target.
+FLIGHT_ROUNDS := 3
+FLIGHT_ROUND  := $(FLIGHT_POST) POST_SLEW_GUARD=0.9 POST_REPAIR_DESIGN=0 POST_ROUND=1
+
+$(FLIGHT)/5_flight_transition.odb: $(STAMPS)/flight_transition
+	rm -f $(FLIGHT)/5_flight_round*.odb $(FLIGHT)/5_flight_round*.spef $(FLIGHT)/round0_*.spef \
+	    $(FLIGHT_LOGS)/4_flight_round*.log $(FLIGHT)/reports/flight_transition_figures.txt
+	EXTRACT_DB=$(FLIGHT)/5_flight_clean.odb EXTRACT_SPEF='$(FLIGHT)/round0_{corner}.spef' \
+	    FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/4_flight_round0_extract.log eco/extract.tcl
+	@db=$(FLIGHT)/5_flight_clean.odb; spef='$(FLIGHT)/round0_{corner}.spef'; rounds=0; \
+	for round in $$(seq 1 $(FLIGHT_ROUNDS)); do \
+	    log=$(FLIGHT_LOGS)/4_flight_round$$round.log; \
+	    echo "flight: transition round $$round on $$(basename $$db)"; \
+	    $(FLIGHT_ROUND) POST_START=$$db POST_SPEF="$$spef" POST_OUT=5_flight_round$$round \
+	        POST_REPORTS=$(FLIGHT)/reports/round$$round FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $$log \
+	        eco/flight_transition.tcl > $(FLIGHT_LOGS)/4_flight_round$$round.out 2>&1 || \
+	        { tail -20 $(FLIGHT_LOGS)/4_flight_round$$round.out; exit 1; }; \
+	    grep '^post_route: ' $$log | tail -34; \
+	    if [ ! -f $(FLIGHT)/5_flight_round$$round.odb ]; then \
+	        echo "eco: transition round $$round repaired nothing; $$(basename $$db) stands" \
+	            >> $(FLIGHT)/reports/flight_transition_figures.txt; break; fi; \
+	    grep -q '^post_route: clock tree unchanged at the end' $$log || \
+	        { echo "flight: transition round $$round: no clock tree check"; exit 1; }; \
+	    rounds=$$round; db=$(FLIGHT)/5_flight_round$$round.odb; \
+	    for pair in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	        ln -sfn 5_flight_round$${round}_$${pair#*:}.spef $(FLIGHT)/5_flight_round$${round}_$${pair%:*}.spef; done; \
+	    spef="$(FLIGHT)/5_flight_round$${round}_{corner}.spef"; \
+	    over=$$(sed -n 's/^post_route: \([0-9]*\) pins over .* on the stage.s extraction$$/\1/p' $$log); \
+	    test -n "$$over" || { echo "flight: transition round $$round: no count of pins over the guard"; exit 1; }; \
+	    echo "eco: transition round $$round: $$over pins over 0.9 ns on its own extraction" \
+	        >> $(FLIGHT)/reports/flight_transition_figures.txt; \
+	    test "$$over" -gt 0 || break; \
+	done; \
+	echo "eco: transition rounds written $$rounds, database $$(basename $$db)" >> $(FLIGHT)/reports/flight_transition_figures.txt; \
+	cat $(FLIGHT)/reports/flight_transition_figures.txt; \
+	cp $$db $@
 
 $(FLIGHT)/6_flight.odb $(FLIGHT)/6_flight.def $(FLIGHT)/6_flight.v &: $(STAMPS)/flight_final
 	FLOW_DIR=$(FLIGHT) $(OPENROAD) -log $(FLIGHT_LOGS)/3_flight_final.log eco/flight_final.tcl

@@ -9,7 +9,8 @@
 # from their guides, as the base flow's clean-up stage does (flow/post_clean.tcl). Antenna rounds follow
 # a clean route, and a round is kept only when its own route ends clean; buffers beside the pins that
 # they leave follow (flow/antenna_buffers.tcl). The stage writes
-# 5_flight_clean.odb; filler, the flight database and its timing follow in eco/flight_final.tcl.
+# 5_flight_clean.odb; the transition rounds (eco/flight_transition.tcl) follow, then filler, the
+# flight database and its timing in eco/flight_final.tcl.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set_thread_count $threads
@@ -72,9 +73,8 @@ proc marked_nets {report} {
     return [list [expr {[llength $markers] / 3}] [dict keys $marked]]
 }
 
-# A route of a routed database can stop with DRT-1231 on a pin whose net is routed (u_ring.config_q[56]
-# RESET_B in the base's post-route and clean-up stages of run 041, and the first antenna round of the
-# flight ECO 041a). A route again in the same session keeps the failed attempt's state (post_clean.tcl),
+# A route of a routed database can stop with DRT-1231 on a pin whose net is routed. A route again in
+# the same session keeps the failed attempt's state (post_clean.tcl),
 # so the pin's net loses its wire, the database is written as 5_flight_restart.odb, and make runs this
 # stage once more from it (ECO_CLEAN_START) in a new session, whose first pass routes every net left
 # without a wire. A second stop in that session leaves the database before it.
@@ -117,11 +117,10 @@ proc unwire {names} {
 # passes and ECO_CLEAN_ITERS each route's iterations, and the stage goes on with what the last pass left.
 # The first pass also routes every net that the post-route stage left without a wire when its route
 # stopped (DRT-1231 or DRT-0206), several hundred nets at a time, so its route has the bound of the base
-# flow's clean-up stage (40). In run 045a the post-route stage left 426 nets so, and a bound of 12 ended
-# with 68 violations, still falling (115, 88, 70 and 68 in the last iterations). A second pass routes the
-# marked nets again inside the same guides, which in the trial on run 036's final database gave the same
-# sequence of violations, so one pass is the default, and a flight database with router violations is
-# written as such and fails sign-off's routing check.
+# flow's clean-up stage (40); a tighter bound ends with violations still falling. A second pass routes
+# the marked nets again inside the same guides, where the router takes the same steps again, so one
+# pass is the default, and a flight database with router violations is written as such and fails
+# sign-off's routing check.
 set clean_passes [expr {[info exists ::env(ECO_CLEAN_PASSES)] ? $::env(ECO_CLEAN_PASSES) : 1}]
 set figures {}
 set route_violations -1
@@ -175,8 +174,8 @@ set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_A
 set antenna_round 0
 set antenna_kept 0
 # A round whose route stops or leaves violations is not written, but its diodes and route stay in the
-# session, so no later step of this session may route or write (run 046a: a buffer step after a round
-# that stopped with DRT-0206 kept 246 violations through all 40 iterations).
+# session, so no later step of this session may route or write: a later route would keep the stopped
+# round's violations through all its iterations.
 set antenna_abandoned 0
 if {$route_violations != 0} {
     puts "flight_clean: $route_violations router violations, so no antenna round follows"

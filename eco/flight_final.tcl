@@ -2,9 +2,9 @@
 # flight_final.tcl     Filler, the flight database and its timing after the ECO
 # ------------------------------------------------------------------------------
 
-# Reads the clean-up stage's database (eco/flight_clean.tcl), as the base flow's final stage reads its
-# clean-up stage's, adds filler and writes the flight database, DEF and netlist, then extracts the three
-# corners and writes the figures after the ECO.
+# Reads the database of the transition rounds (eco/flight_transition.tcl, run by eco/flight.mk after
+# the clean-up session), adds filler and writes the flight database, DEF and netlist, then extracts the
+# three corners and writes the figures after the ECO.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set_thread_count $threads
@@ -21,7 +21,7 @@ set flight_sdc [file join $root constraints cdm_flight_func.sdc]
 
 read_physical
 read_timing $corners
-read_db $build/5_flight_clean.odb
+read_db $build/5_flight_transition.odb
 set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $flight_sdc
@@ -98,9 +98,9 @@ report_checks -path_delay min -group_path_count 10 -fields {slew capacitance} > 
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance} > $reports/flight_setup.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/flight_drv.txt
 
-# The ECO's figures, the clean-up stage's, then these.
+# The ECO's figures, the clean-up stage's, the transition rounds', then these.
 set lines {}
-foreach file {flight_eco_figures.txt flight_clean_figures.txt} {
+foreach file {flight_eco_figures.txt flight_clean_figures.txt flight_transition_figures.txt} {
     set channel [open $reports/$file]
     lappend lines {*}[split [string trimright [read $channel]] \n]
     close $channel

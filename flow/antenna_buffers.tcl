@@ -9,31 +9,28 @@
 
 # Pins that diodes leave over the rule get a buffer beside them, which takes the pin off the long
 # wire: the wire then ends at the buffer's input, whose gate (buf_8, 0.74 um2) is 4.7 times a flop's
-# D or SCD input (0.159 um2), and the pin keeps only the stub from the buffer's diffusion. In run 041,
-# 20 of the 21 nets left over the rule after the clean-up stage's diode round had been over it after
-# each of the three rounds before: the router joined their diodes to the net through met2, so that the
-# met1 island at the pin still had no diffusion (net4688: three diodes beside u_matcher.d2_first_q/D,
-# met1 ratio 526 after the first round and 797 after the third, against 400). A pin is buffered only
+# D or SCD input (0.159 um2), and the pin keeps only the stub from the buffer's diffusion. Most nets
+# left over the rule after the diode rounds stay over it round after round: the router joins their
+# diodes to the net through met2, so that the met1 island at the pin still has no diffusion. A pin is
+# buffered only
 # where its setup slack at the slow corner is at least min_slack, since the buffer adds its delay to
 # that path; clock nets are left to the tree. Returns the names of the nets whose pins changed.
 #
 # A buffer serves a pin over the rule on met1 or met2, which a diode reaches only through the router's
 # choice of layer. On met3 and above a diode joins the island through the layers below it, and a buffer
-# there can make it worse: in the trial on run 041's clean-up database, a buffer on _097015_/A2 (met3,
-# 438 against 400) took that gate off net777's met3 island, whose ratio at the next gate, _096464_/A2,
-# rose to 581. Nets whose pins break the rule on met3 and above only, where the rule asks for at most
+# there can make it worse: taking one gate off a met3 island leaves the island's area on fewer gates,
+# and the ratio at the next gate rises. Nets whose pins break the rule on met3 and above only, where
+# the rule asks for at most
 # antenna_buffer_diodes more diodes, therefore get diodes in the same step (antenna.tcl), and are
 # returned in ::antenna_diode_report, a copy of the report with their entries only. A pin that needs
-# more takes a buffer: the SRAM inputs and scan inputs left over the rule after three rounds carried
-# 16 to 32 diodes each (u_strip.g_bank[1] csb0, met4 ratio 25,224 against 12,372).
+# more takes a buffer: SRAM inputs and scan inputs can ask for 16 to 32 diodes each.
 set antenna_buffer_cell   sky130_fd_sc_hd__buf_8
 set antenna_buffer_diodes 4
 
 # A clock net takes no buffer, since the tree is built and balanced. The diode rounds give a clock pin
-# at most two diodes (antenna.tcl), after run 036 put up to 48 on one leg. In runs 041 and 042 the one
-# net left after the buffer steps was the clock leg clk_intake_tap14_r0_net, whose met3 island at the
-# clkbuf_16 receiver's input (0.852 um2) asks for 5 (ratio 3,018 against 400): this step gives a clock
-# pin up to antenna_buffer_clock_diodes, about 1 fF each on a leg that a clkbuf_16 drives.
+# at most two diodes (antenna.tcl), so that no leg takes dozens. A clock leg's met3 island at a
+# clkbuf_16 receiver's input can ask for 5: this step gives a clock pin up to
+# antenna_buffer_clock_diodes, about 1 fF each on a leg that a clkbuf_16 drives.
 set antenna_buffer_clock_diodes 6
 
 # The layer at which each pin of a check_antennas report breaks a partial rule (its worst ratio)

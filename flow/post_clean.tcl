@@ -2,14 +2,12 @@
 # post_clean.tcl       The post-route database checked and routed again in a session of its own
 # ------------------------------------------------------------------------------
 
-# A detailed route of a routed database in a new session stops with DRT-1231 on a pin whose net is
-# routed (u_ring.status_copy_q[33] RESET_B, runs 033 to 036). The post-route stage then takes that net's
-# wire off and routes again in the same session, but the router keeps the first attempt's state: in run
-# 036 it reported 3,050 violations, unchanged from the 6th to the 40th iteration, on wires that the
-# database it wrote does not hold. In a new session the router's checker found on that database only the
-# cell-internal li1 markers that the route stage's database has too, and three met4 minimum-area markers
-# on the clock net clk_intake_tap37_r0_net, which a route that kept the wire could not mend and stopped
-# on with DRT-0206 in its 3rd iteration. This stage therefore checks the database, takes the wires off
+# A detailed route of a routed database in a new session can stop with DRT-1231 on a pin whose net is
+# routed. The post-route stage then takes that net's wire off, and a route again in the same session
+# would keep the first attempt's state, with violations on wires that the database does not hold. In
+# a new session the router's checker finds the cell-internal li1 markers that the route stage's
+# database has too, and can find met4 minimum-area markers on redrawn clock legs, which a route that
+# keeps the wire cannot mend. This stage therefore checks the database, takes the wires off
 # the nets with markers above li1, routes them again, and then runs antenna rounds as the route stage
 # does (antenna.tcl). A round whose route stops or ends with violations is not kept.
 
@@ -77,8 +75,8 @@ foreach name [dict keys $marked] {
 puts "post_clean: [expr {[llength $markers] / 3}] checker markers, $unwired nets with markers above li1 unwired"
 log_time check
 
-# DRT-1231 stops this route too (u_ring.config_q[56] RESET_B in run 041, whose net the post-route
-# stage had routed again after the same stop). A route again in this session would keep the failed
+# DRT-1231 can stop this route too, on a net that the post-route stage routed again after the same
+# stop. A route again in this session would keep the failed
 # attempt's state, so the pin's net loses its wire, the database is written as 5_4_restart.odb, and
 # make runs the stage once more from it (CLEAN_START) in a new session.
 proc restart_on_access_error {log message} {
@@ -170,8 +168,7 @@ if {$antenna_kept < $antenna_round} {
 # post-route stage's extraction gives their path at least antenna_buffer_slack of setup at ss. An
 # incremental global route gives the buffers' new nets guides; the nets whose load moved to a buffer
 # keep their own, which still hold every pin. A step is kept only when its route ends clean, and a
-# second follows for pins that the first one's route left over the rule (one new net in the trial on
-# run 041's clean-up database, where the first step took 21 nets to 2).
+# second follows for pins that the first one's route left over the rule.
 set antenna_buffer_slack 0.6
 set antenna_buffered 0
 set buffer_pass 0

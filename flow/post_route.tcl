@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set_thread_count $threads
+if {[info exists ::env(POST_REPORTS)] && $::env(POST_REPORTS) ne ""} {
+    set reports [file normalize $::env(POST_REPORTS)]
+}
+set post_repair_design [expr {![info exists ::env(POST_REPAIR_DESIGN)] || $::env(POST_REPAIR_DESIGN) ne "0"}]
+set post_round [expr {[info exists ::env(POST_ROUND)] && $::env(POST_ROUND) eq "1"}]
 
 proc log_time {step} {
     set now [clock seconds]
@@ -14,17 +19,22 @@ proc log_time {step} {
 set stage_start [clock seconds]
 set step_start  $stage_start
 
-# Hold is repaired at tt as well: at run 036's sign-off it missed by 79 ps at tt and 1 ps at ff, on
-# the scheduler's scan path, since the clock's skew at tt (0.882 ns) exceeds that at ff (0.511 ns) and
-# the flow had loaded ss and ff only. The tt parasitics come from a session of their own (the stage's
-# recipe runs eco/extract.tcl on the route stage's database first).
-# The flight ECO runs this stage on its own route (eco/flight.mk): POST_START names the database,
+# Hold is repaired at tt as well as at ss and ff, since the clock's skew at tt exceeds that at ff and
+# a scan path can miss hold at tt alone. The tt parasitics come from a session of their own (the
+# stage's recipe runs eco/extract.tcl on the route stage's database first).
+# The flight revision runs this stage on its own routes (eco/flight.mk): POST_START names the database,
 # POST_SPEF its parasitics with {corner} for each corner's name, POST_SDC the constraints and POST_OUT
 # the name of the database and parasitics written. Without them the stage reads the route stage's.
 # POST_CLOCK_FROZEN=1 keeps the clock tree exactly as it arrives: no skew trim, no diode on a clock
 # pin, and the stage stops if any clock cell or clock net has changed. POST_CHECK_MARKED=1 checks the
 # database with the router's checker before the route and routes the nets with markers above li1 again
 # (see the detailed route below).
+# The flight's transition rounds (eco/flight_transition.tcl) set four more: POST_REPORTS names the
+# folder of the stage's reports, POST_REPAIR_DESIGN=0 leaves out repair_design, POST_SLEW_GUARD sets
+# the share of the limit from which a pin counts (0.95 without it), and POST_ROUND=1 makes the stage
+# write nothing when it repairs nothing, and fail when its route or antenna steps do not end clean.
+# A procedure ::post_slew_net_hook, where one is defined, is offered each net over the limit first
+# (upsize_extracted_slew).
 set post_start [expr {[info exists ::env(POST_START)] ? $::env(POST_START) : "$build/5_route.odb"}]
 set post_sdc   [expr {[info exists ::env(POST_SDC)] ? [file normalize $::env(POST_SDC)] : $func_sdc}]
 set post_out   [expr {[info exists ::env(POST_OUT)] ? $::env(POST_OUT) : "5_3_post"}]
@@ -118,11 +128,10 @@ proc slew_violators {report} {
 }
 
 # A net whose loads over the slew limit form one cluster far from its driver gets a buf_8 halfway
-# along, which takes that cluster. Run 043 left net1565 at 1.531 ns on the two clock gates' GATE pins,
-# 1,327 um from their buf_16, where the wire's own delay sets the slew and no driver size helps. A
-# buffer beside the loads (commit de2f426, run 044) left the whole wire on the driver. The cluster must
-# lie within repeater_span of its centre and more than repeater_distance from the driver, and every
-# load in it must keep far_load_slack of setup slack.
+# along, which takes that cluster: there the wire's own delay sets the slew, no driver size helps, and
+# a buffer beside the loads would leave the whole wire on the driver. The cluster must lie within
+# repeater_span of its centre and more than repeater_distance from the driver, and every load in it
+# must keep far_load_slack of setup slack.
 set repeater_span     250.0
 set repeater_distance 800.0
 proc midway_repeater {driver_pin pins} {
@@ -172,11 +181,9 @@ proc midway_repeater {driver_pin pins} {
 # buf_16 beside it, which takes the net's loads.
 # The loads over the slew limit of a net whose driver is a buffer at its largest size get buffers
 # of their own beside them, one for each group of such loads within far_load_span of the group's first,
-# where each load's setup slack at ss is at least far_load_slack. In run 041 the nets left so ran from
-# one buf_16 over 1,000 um or more: the reset of u_template and u_cmd_rx (net7551, 1.81 ns at three
-# u_template.count_q RESET_B pins 1,600 um from the buffer) and the SRAM write data of banks 2 to 7.
-# One buffer halfway along such a net, for all its loads, was tried in run 037 and taken out again
-# (see the repair section); these buffers take only a cluster of far loads. Returns the buffers added.
+# where each load's setup slack at ss is at least far_load_slack. These buffers take the far loads'
+# pin capacitance off the net, not its wire: the slew at their own inputs is the wire's. Returns the
+# buffers added.
 set far_load_span  100.0
 set far_load_slack 0.5
 proc far_load_buffers {net_name pins} {
@@ -225,6 +232,7 @@ proc upsize_extracted_slew {violators margin listing} {
     set block [ord::get_db_block]
     set worst [dict create]
     set load_pins [dict create]
+    set net_pin [dict create]
     foreach {pin ratio} $violators {
         set net NULL
         set sta_pin [get_pins -quiet $pin]
@@ -239,6 +247,7 @@ proc upsize_extracted_slew {violators margin listing} {
         set name [$net getName]
         if {![dict exists $worst $name] || [dict get $worst $name] < $ratio} {
             dict set worst $name $ratio
+            dict set net_pin $name $pin
         }
         if {[llength $sta_pin] == 1 && [get_property $sta_pin direction] eq "input"} {
             dict lappend load_pins $name $pin
@@ -270,6 +279,14 @@ proc upsize_extracted_slew {violators margin listing} {
         if {$reason ne ""} {
             lappend lines [format "%-48s %6.3f  left: %s" $name $ratio $reason]
             continue
+        }
+        if {[info commands ::post_slew_net_hook] ne ""} {
+            set hooked [::post_slew_net_hook [dict get $net_pin $name] $driver_pin]
+            if {$hooked ne ""} {
+                incr resized
+                lappend lines [format "%-48s %6.3f  %s: %s" $name $ratio [$driver getName] $hooked]
+                continue
+            }
         }
         set far_pins [expr {[dict exists $load_pins $name] ? [dict get $load_pins $name] : {}}]
         if {[midway_repeater $driver_pin $far_pins]} {
@@ -433,13 +450,9 @@ puts "post_route: [llength $held] clock nets and drivers held"
 
 # Slew and capacitance, setup, then hold, in the recipe of the flight ECO
 # (eco/flight.tcl): an incremental global route gives the new and changed nets their guides, and only
-# the nets of new, resized or moved cells are routed again. Before run 036 every route after the route
-# stage stopped short of convergence, because a new session's router read spacing markers on the wide
-# met3 clock legs (runs 033 and 035), which the clock tree no longer draws. The resizer times the nets
-# that it changes with no wire, so slew and capacitance take a 10% margin and setup 0.1 ns. Setup may
-# buffer: upsizing alone left 54 endpoints at -0.194 ns against the margin on run 030's route (trial in
-# run 036's record). Hold, which sign-off missed by up to 62 ps at tt and 59 ps at ff (run 030), takes
-# 0.05 ns at ss, tt and ff.
+# the nets of new, resized or moved cells are routed again. The resizer times the nets that it changes
+# with no wire, so slew and capacitance take a 10% margin and setup 0.1 ns. Setup may buffer, since
+# upsizing alone leaves endpoints short of the margin. Hold takes 0.05 ns at ss, tt and ff.
 set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
@@ -451,23 +464,18 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 
 # The tree's balancing works on estimated wires (cts.tcl), and the enable taps lead the rest by 0.4 ns
-# by design. On run 042's final database the clock report read clk skew 0.727 ns at ss against 0.7 ns:
-# the latest sink 3.453 ns (u_projector.a8_q[3]), and only four sinks before 2.753 ns, all on enable
-# taps: u_sched.rows_free_below_q[9] at 2.726 and three u_cmd_rx status registers at 2.743, whose
-# paths had at least 2.58 ns of setup slack from them and 0.41 ns of hold slack into them at ff. Each
+# by design, so a few registers on enable taps can set the skew against the 0.7 ns limit. Each
 # register whose clock arrives more than trim_skew before the latest sink of its clock, on the route's
 # extraction at ss, gets a clkbuf_4 ahead of its clock pin, one for the registers of a leaf net within
 # trim_span of each other, where its outputs keep trim_setup of setup slack and its inputs trim_hold of
-# hold slack. A clkbuf_2 for all trimmed registers of a leaf net (run 043) drove u_frame_ctrl.phase_q[0]
-# and two more clock pins at 203.7 ps at tt, against the 150 ps limit of sign-off's clocks check.
+# hold slack. A clkbuf_4 serves a few registers each within the 150 ps clock transition limit of
+# sign-off's clocks check, where a clkbuf_2 for a whole leaf net does not.
 # Only flip-flops, latches and SRAMs count as sinks (antenna diodes sit on clock legs too), and the
 # SRAMs' clock pins count for the latest sink but are not trimmed. Arrivals carry the late
-# derate of 1.05, so the limit is scaled by it. ring_clk takes 0.55 ns: in run 043, with this step at
-# 0.65 ns for both clocks, the stage's later reroute slowed ring_clk's long legs (ring_clk_tap8_r0 and
-# its tap, 0.128 ns at ss, same wires, more coupling), and its skew reached 0.735 ns against 0.7 ns.
-# Its earliest sink, u_rst_ring.stage_q[0], has 0.153 ns of removal slack at its RESET_B, so an input
-# below trim_hold takes the same cell ahead of it where its setup or recovery slack is at least
-# trim_matched_setup (5.97 ns of recovery there).
+# derate of 1.05, so the limit is scaled by it. ring_clk takes 0.55 ns, since the stage's later
+# reroute adds coupling to its long legs. Its earliest sink, u_rst_ring.stage_q[0], has little removal
+# slack at its RESET_B, so an input below trim_hold takes the same cell ahead of it where its setup or
+# recovery slack is at least trim_matched_setup.
 set trim_skew  {clk 0.65 ring_clk 0.55}
 set trim_setup 0.5
 set trim_hold  0.25
@@ -615,9 +623,7 @@ log_time trim
 # Each dout1 pin drives at most its Liberty limit of 27.56 fF at the slow corner with the max
 # extraction (specification; R11), which the constraints do not carry, so the repairs below do not see
 # it. A dout1 net over dout1_share of the limit on the route's extraction gets a buf_4 beside the
-# macro's halo, which takes all its loads. Run 042's route put u_strip.g_bank[5] dout1[29] at 27.64 fF,
-# and the post-route stage left it so, 0.08 fF over at sign-off; the read paths had 4.08 ns of setup
-# slack at the global-route stage.
+# macro's halo, which takes all its loads; the read paths have nanoseconds of setup slack to spare.
 set dout1_limit 27.56
 set dout1_share 0.9
 proc dout1_buffers {} {
@@ -656,30 +662,28 @@ proc dout1_buffers {} {
 }
 set dout1_added [dout1_buffers]
 
-# A buffer halfway from the driver for each net's loads over the slew limit on the extracted wires,
-# and a buffer beside each SRAM input over the antenna rule, were tried here in run 037 (commits
-# 6412f13 and bcf3f5b) and taken out again: the violating loads of the scheduler's nets lie spread over
-# up to 500 um, so one buffer drove up to 0.6 pF and added a nanosecond to paths that were near their
-# limit, and setup on the stage's own extraction fell from -0.781 to -3.146 ns with 306 slew misses
-# in place of 120 (run 037's record).
-repair_design -slew_margin 10 -cap_margin 10
+# The violating loads of the scheduler's nets lie spread over up to 500 um, so one buffer halfway from
+# the driver for all of a net's loads over the limit would drive up to 0.6 pF and add a nanosecond to
+# paths near their limit; repair_design buffers such nets from their Steiner trees instead.
+if {$post_repair_design} {
+    repair_design -slew_margin 10 -cap_margin 10
+} else {
+    puts "post_route: repair_design left out (POST_REPAIR_DESIGN=0)"
+}
 log_time repair_design
 
 # repair_design sizes and buffers each net from its Steiner tree, which reads far better than the routed
-# wire on nets that detour or spread over hundreds of microns: on run 037's route it found 93 of the
-# extraction's 120 slew misses at ss, changed 82 nets, and left 74 pins over the limit (the scan enables
-# of the lanes, the template and bank 4's capture registers, bank 3's din0 pins). The nets that it left
-# still carry their extracted parasitics, so the timer's report names them, and each such net's driver
-# is upsized within its function by the ratio of the slew to the limit with a 20% margin. On run 040's
-# route 15 of the 16 nets left had their driver at its largest size, 6 of them logic gates such as the
-# o21ai_4 on u_windows.p0_addr[6], so such a gate gets a buf_16 beside it that takes the net. Clock nets stay as built. The extraction at the end
-# of the stage shows what this gained.
+# wire on nets that detour or spread over hundreds of microns, so it leaves some of the extraction's
+# slew misses. The nets that it left still carry their extracted parasitics, so the timer's report
+# names them, and each such net's driver is upsized within its function by the ratio of the slew to
+# the limit with a 20% margin. Most such nets have their driver at its largest size already, many of
+# them logic gates, so such a gate gets a buf_16 beside it that takes the net. Clock nets stay as
+# built. The extraction at the end of the stage shows what this gained.
 #
-# Pins within slew_guard of the limit count as well. Run 045's sign-off read u_template.count_q[2], [5]
-# and [6] RESET_B at 1.508 ns, which the stage's own extraction had put at 1.476 ns: net7969 runs
-# 1,800 um from its buf_16 to them. The limit is the constraints' (POST_SLEW_LIMIT, 1.5 ns unless the
-# flight ECO gives 1.0) and is set back after the report.
-set slew_guard 0.95
+# Pins within slew_guard of the limit count as well, since sign-off's extraction can read a few
+# percent above the stage's own on long nets. The limit is the constraints' (POST_SLEW_LIMIT, 1.5 ns
+# unless the flight gives 1.0) and is set back after the report.
+set slew_guard [expr {[info exists ::env(POST_SLEW_GUARD)] ? $::env(POST_SLEW_GUARD) : 0.95}]
 set slew_limit [expr {[info exists ::env(POST_SLEW_LIMIT)] ? $::env(POST_SLEW_LIMIT) : 1.5}]
 set_max_transition [expr {$slew_guard * $slew_limit}] [current_design]
 set slew_left [slew_violators $reports/post_route_slew_left.rpt]
@@ -687,6 +691,12 @@ set_max_transition $slew_limit [current_design]
 set slew_upsized [upsize_extracted_slew $slew_left 0.2 $reports/post_route_slew_upsized.txt]
 set area_design [expr {[rsz::design_area] * 1e12}]
 log_time slew_upsize
+# A transition round that finds nothing to repair writes nothing: its input stands.
+if {$post_round && $dout1_added == 0 && $slew_upsized == 0} {
+    puts [format "post_route: round: %d pins over %.3f ns on the extraction, none repaired; nothing written" \
+        [dict size $slew_left] [expr {$slew_guard * $slew_limit}]]
+    exit 0
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 set area_setup [expr {[rsz::design_area] * 1e12}]
 log_time repair_setup
@@ -808,11 +818,10 @@ foreach net $reroute_nets {
 global_route -end_incremental -allow_congestion -congestion_iterations 2
 log_time groute
 
-# On run 038's route the incremental global route gave the sched select net _061634_, which one
-# resized load had put back to route, guides 2.2 times as long as the route stage's (5,996 against
-# 2,760 um), and its wire grew from 0.37 to 0.61 pF, so setup fell from -0.800 to -1.869 ns. A net
-# whose cells only changed size or moved inside its old guides keeps them, and only new nets and
-# nets with a pin outside them take the new ones.
+# The incremental global route can give a net that only a resized load put back to route guides far
+# longer than the route stage's, and its wire and delay grow with them. A net whose cells only changed
+# size or moved inside its old guides keeps them, and only new nets and nets with a pin outside them
+# take the new ones.
 set guides_before 0
 set guides_after 0
 dict for {name saved} $kept_guides {
@@ -834,9 +843,8 @@ puts [format "post_route: %d of %d rerouted nets keep the route stage's guides (
     [dict size $kept_guides] $rerouted [expr {$guides_before / 1000.0}] [expr {$guides_after / 1000.0}]]
 
 # The incremental global route frees a wire's tracks only where it takes the wire off itself, and a
-# wire destroyed before it ends stays in its grid as a blockage to the same net's new guides (the
-# flight ECO's guides through the strip macros, run 038's trial). The changed nets' wires therefore
-# come off only now.
+# wire destroyed before it ends stays in its grid as a blockage to the same net's new guides. The
+# changed nets' wires therefore come off only now.
 foreach net $reroute_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -844,12 +852,11 @@ foreach net $reroute_nets {
 }
 
 # A router that reads a routed database takes the clock legs' met4 segments at the layer's width
-# (trunk_spacing.tcl), and where the flight ECO's route has redrawn a leg, its checker then puts a
-# met4 minimum-area marker on it: 8 clock nets on run 046b's flight route, none on run 046's route
-# database, whose markers all lie on li1 inside cells. A route that keeps those wires rips the legs up
-# in its repair iterations and leaves them in two pieces, which its connectivity check reports with
-# DRT-0206 (the same 8 nets in run 046b). With POST_CHECK_MARKED=1 the nets with markers above li1
-# lose their wires here and are routed from their guides, as in the clean-up stages.
+# (trunk_spacing.tcl), and where a route after the clock tree has redrawn a leg, its checker puts a
+# met4 minimum-area marker on it. A route that keeps such a wire rips the leg up in its repair
+# iterations and can leave it in two pieces, which its connectivity check reports with DRT-0206. With
+# POST_CHECK_MARKED=1 the nets with markers above li1 lose their wires here and are routed from their
+# guides, as in the clean-up stages; the markers on li1 lie inside cells.
 set marked_unwired 0
 if {$post_check_marked} {
     drt::check_drc -output_file $reports/post_route_check.rpt
@@ -901,16 +908,13 @@ set route_args [list \
 
 # The router can stop with DRT-1231 on a pin of a net that the repair never touched, once a new cell
 # stands beside it; it has then written nothing, and that net's wire is taken off. It can also stop
-# with DRT-0206, when its connectivity check finds a net that it has left in pieces, and it writes its
-# state into the database before it stops: in run 046a five clock nets were so cut off from their
-# drivers. Every route of this stage is therefore preceded by a copy of the database as the route
-# finds it, and when the route stops with DRT-0206 that copy is the stage's database: the nets that the
-# route was to route are without wires, and every other net is as it came in. Either way the route is
-# left to the clean-up stage's new session, which checks the database and routes every net without a
-# wire first. A route again in this session keeps the stopped attempt's state: on run 041's route it
-# kept 517 violations from the 6th to the 40th iteration, on wires that the database did not hold,
-# and on the flight ECO's route of run 041 it kept 2,342 at the 5th, where a new session's route ended
-# clean.
+# with DRT-0206, when its connectivity check finds a net that it has left in pieces, and it has then
+# written its state, those pieces included, into the database. Every route of this stage is therefore
+# preceded by a copy of the database as the route finds it, and when the route stops with DRT-0206
+# that copy is the stage's database: the nets that the route was to route are without wires, and every
+# other net is as it came in. Either way the route is left to the clean-up stage's new session, which
+# checks the database and routes every net without a wire first. A route again in this session would
+# keep the stopped attempt's state, violations on wires that the database does not hold among them.
 set route_copy $build/${post_out}_before_route.odb
 proc post_route_copy {} {
     global route_copy
@@ -949,11 +953,11 @@ log_time droute
 
 # Antenna steps as in the clean-up stage (antenna_buffers.tcl), and for the same reason as the route
 # stage's rounds only after a route without violations: a buffer beside each pin over the rule on met1
-# or met2 or that asks for more than 4 diodes, diodes for the rest. Plain diode rounds were run here
-# up to run 042, whose first round put 9 diodes on net9667 beside an SRAM input buffer 2,200 um from
-# the net's buf_16, and that net's slew rose to 1.598 ns at sign-off (limit 1.5 ns), after the stage's
-# repair. FLOW_ANTENNA_ROUNDS bounds the steps, so that a pass run without them stays without them. A
-# step's route that stops with DRT-1231 leaves the pin's net to the clean-up stage, as above.
+# or met2 or that asks for more than 4 diodes, diodes for the rest, since many diodes far out on a long
+# net raise its slew after the stage's repair. FLOW_ANTENNA_ROUNDS bounds the steps, so that a pass
+# run without them stays without them. A step's route that stops with DRT-1231 leaves the pin's net to
+# the clean-up stage, as above. These steps come after the repair, so the flight's transition rounds
+# (eco/flight.mk) check the extraction of the last routing.
 source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] antenna_buffers.tcl]
 set ::antenna_before_route post_route_copy
@@ -1005,6 +1009,10 @@ while {$antenna_count > 0 && $antenna_round < $antenna_rounds && $route_violatio
 }
 
 check_clock_frozen "at the end"
+if {$post_round && ($route_stopped ne "" || $route_violations != 0 || $antenna_count != 0)} {
+    error [format "post_route: round: route or antenna steps did not end clean (router violations %d, antenna nets %d, stopped '%s'); nothing written" \
+        $route_violations $antenna_count $route_stopped]
+}
 log_stage post_route
 if {$route_stopped eq ""} {
     connect_supplies
@@ -1047,6 +1055,12 @@ log_time extract
 
 set after [timing_figures]
 report_stage post_route
+
+# Pins over the guarded limit on the stage's own extraction, for the flight's transition rounds
+set_max_transition [expr {$slew_guard * $slew_limit}] [current_design]
+set slew_end [slew_violators $reports/post_route_slew_end.rpt]
+set_max_transition $slew_limit [current_design]
+puts [format "post_route: %d pins over %.3f ns on the stage's extraction" [dict size $slew_end] [expr {$slew_guard * $slew_limit}]]
 
 # ------------------------------------------------------------------------------
 # Before and after
