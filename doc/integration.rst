@@ -260,8 +260,8 @@ The hand-off flow last ran on run 046's final database (commit f6b26f1), which i
 views-base`` took about 10 min, every view passed the check (``check_views: build/handoff/base, 12 views,
 PASS``), and ``make views-bad`` failed as it should. ``make views-base`` gave the same result on the final
 databases of runs 037, 038c, 040, 041, 043 and 045, and again on run 046's in the checkout. ``make
-views-flight`` ran on run 047a's flight database, which is not signed off (its transition is open):
-every view passed the check (``check_views: build/handoff/flight, 12 views, PASS``). Table 11 gives the
+views-flight`` ran on run 048a's flight database, which is signed off: every view passed the check
+(``check_views: build/handoff/flight, 12 views, PASS``). Table 11 gives the
 views' sizes on run 036's database and the session that writes each, with the session times of the
 first trial on run 017's.
 

@@ -159,6 +159,10 @@ Run    RTL commit      Stage        WNS (ns)   TNS (ns)  Hold (ns)    Overflow  
 047    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
 047a   7367b6c         flight ECO   +0.477     +0.000    +0.056       -         0        -           -
 047a   7367b6c         sign-off     +0.465     +0.000    +0.056       -         0        -           -
+048    7367b6c         post-route   +0.625     +0.000    +0.072       -         0        158,190     3,739,375
+048    7367b6c         sign-off     +0.612     +0.000    +0.073       -         0        -           -
+048a   7367b6c         flight ECO   +0.490     +0.000    +0.058       -         0        -           -
+048a   7367b6c         sign-off     +0.478     +0.000    +0.057       -         0        -           -
 =====  ==============  ===========  =========  ========  ===========  ========  =======  ==========  ===============
 
 Bench and sign-off function runs are recorded in the same way in Table 2.
@@ -277,3 +281,6 @@ B07    a26a19e         signoff run --only lock,design,bench,coverage,    all fiv
   DRT-0206 in a new session, on clock legs that its checker marked), the post-route stage's database
   after such a stop, the base rebuilt from the post-route stage byte for byte (run 047), and the flight
   ECO with the marked nets routed again in its post-route stage, to both sign-offs (run 047a).
+- 048-flight-transition-rounds.rst: transition rounds on the flight database's last routing, with long
+  nets split halfway; the base rebuilt from the post-route stage byte for byte and signed off again
+  (run 048), and the flight revision built again with the rounds, to its sign-off (run 048a).

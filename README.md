@@ -21,10 +21,26 @@ by the wire they hold.
 
 ## Status
 
-The base revision is signed off: run 046's final database, which the flow at commit 17f4e0c rebuilds
-byte for byte (run 047), gave `SIGNOFF PASS cdm: 29 passed` in the checkout, and every project check
-passed on it. The flight revision is not signed off: run 047a's flight sign-off passes every check but
-one, and is open on transition (see below).
+Both revisions are signed off. Both sign-offs ran in the checkout at commit abbced2:
+
+    SIGNOFF PASS cdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cdm_flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base revision is run 046's final database. Run 045 ran every stage from synthesis at 8 threads on
+commit 96b046b (`runs/045-frozen-flight-clock-tree.rst`), and run 046 ran the post-route, clean-up and
+final stages and GDS on its route. The flow at commit abbced2 rebuilds that database byte for byte
+from the route (run 048: the post-route and clean-up stages ran again, both databases came out
+identical, and the final stage's stamp matched; `runs/048-flight-transition-rounds.rst`). Its
+sign-off above is run 048's (`signoff run signoff/cdm.toml --record -j 6`, 46 min, beside the flight
+run).
+
+The flight revision is run 048a's flight database (`make flight-gds` at commit abbced2 on run 046's
+final database, 8 threads): the flight ECO, the post-route stage on its route, the clean-up session,
+then transition rounds that repair every pin over 0.9 ns on the extraction of the last routing and
+route what they change, until a round's extraction has none (`eco/flight_transition.tcl`). Its
+sign-off above is run 048a's (`signoff run signoff/cdm_flight.toml --record -j 6`, 50 min, beside the
+flight checks, the flight views and a CI run; `runs/048a-flight-signoff.txt`). `runs/signoff.csv`
+holds run 048's figures for the base level and run 048a's for the flight level.
 
 The RTL froze at commit 9f628a8 (specification, section 1), and four changes have followed, each with
 its reason from a report or a failing test: the timing changes of run 028 (830319a), the seventh clock
@@ -34,53 +50,33 @@ setup misses at the sign-offs of runs 039 and 040, and the lane copy assertion o
 only: the synthesized netlist is byte-identical to that of b456e29's RTL. A later change needs a reason
 from a report, a review finding or a failing test.
 
-Run 045 ran every stage from synthesis at 8 threads on commit 96b046b
-(`runs/045-frozen-flight-clock-tree.rst`). Its sign-off left three pins 8 ps over the slew limit on a
-reset net that runs 1,800 um from its buffer. Run 046 took its route and ran the post-route stage
-again with a 95% slew guard, which gave that net a repeater halfway along, then the clean-up and final
-stages and GDS. Commit 17f4e0c changed the post-route stage's handling of a route that stops, and the
-clean-up stage's after a diode round that is not kept; run 047 ran both stages again at that commit, at
-8 threads on run 046's route, and both databases came out byte-identical to run 046's, so the final
-stage's stamp matched and run 046's final database and GDS stand (`runs/047-post-route-stop.rst`). That
-database was signed off again in the checkout at commit 17f4e0c (`signoff run signoff/cdm.toml --record
--j 6`, 49 min, beside the flight sign-off):
+What is closed in the base revision: setup at ss in both modes and hold at ss, tt and ff, slew,
+capacitance and fanout, the detailed route, DRC and LVS, parasitics, antennas, sign-off's `clocks`
+check (clock slew at registers and the port registers' clock arrival), equivalence, `rtl`, crossings,
+the testbench on the final netlist, IR drop, power, mutants, coverage and goals. The project's checks
+passed on the same database (run 046), each bad input failing as it should: the clock report
+(insertion and skew of both clocks at ss, tt and ff), scan shift, the reset checks, the random-start
+runs, utilization, idle power and its breakdown, and the base hand-off views (`check_views:
+build/handoff/base, 12 views, PASS`).
 
-    SIGNOFF PASS cdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-The same database gave the same verdict and figures in an earlier sign-off in the checkout
-(`runs/046a-flight-eco-on-046.rst`) and in a clone outside the project's folder, there with `lock` not
-applicable. `runs/signoff.csv` holds run 046's figures for the base level and run 047a's for the flight
-level.
-
-What is closed in run 046: setup at ss in both modes and hold at ss, tt and ff, slew, capacitance and
-fanout, the detailed route, DRC and LVS, parasitics, antennas, sign-off's `clocks` check (clock slew at
-registers and the port registers' clock arrival), equivalence, `rtl`, crossings, the testbench on the
-final netlist, IR drop, power, mutants, coverage and goals. The project's checks passed on the same
-database, each bad input failing as it should: the clock report (insertion and skew of both clocks at
-ss, tt and ff), scan shift, the reset checks, the random-start runs, utilization, idle power and its
-breakdown, and the base hand-off views (`check_views: build/handoff/base, 12 views, PASS`).
+What is closed in the flight revision (run 048a): every sign-off check, `frozen` (4 of 4: logic, clock
+tree, pins and outline unchanged from the base) and `electrical` among them: no pin over the
+1.0 ns transition limit at any corner in either mode, setup +0.478 ns and hold +0.057 ns. On the flow's
+own extraction the worst transition is 0.904 ns (`flight-transition`: `core_transition: flight worst
+0.904 ns (limit 1.000 ns), 0 pins over the SDC limit PASS`). The flight checks passed, each bad input
+failing as it should: hold-buffer area 0.31% of cell area against 8%, 0.29% of the standard cells moved
+(296 of 100,575) against 2% and no macro, transition, and `flight-clock-bad`; the flight hand-off views
+passed (`check_views: build/handoff/flight, 12 views, PASS`).
 
 What is open:
 
-- The flight revision. The flight ECO on run 046's final database (run 047a, the files of commit
-  17f4e0c) kept the clock tree as the base built it: its post-route stage skipped the trim and found the
-  tree unchanged after each step, and the flight sign-off's `frozen` check passed. The ECO stage's
-  database is run 046b's, whose files it shares: the whole reroute and two diode rounds in its session,
-  each routed clean. The post-route stage took the wires off the 29 nets on which the router's checker
-  put a marker above li1, among them eight clock nets that a new session's router had taken apart in
-  run 046b (five of them in run 046a), and its route of 529 nets ended clean, as did its two antenna steps; the clean-up
-  session found nothing to route. The flight database has no router violation and no net over the
-  antenna rule. Its sign-off (`signoff run signoff/cdm_flight.toml --record -j 6`, 44 min, alone) gave
-
-      SIGNOFF OPEN cdm_flight (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
-
-  routing, LVS, parasitics and antennas pass, where run 046a's flight database failed them on five
-  clock nets cut off from their drivers (`runs/047-post-route-stop.rst`). Transition stays open: 43
-  pins at ss and one at tt over the flight's 1.0 ns limit in each mode (worst `slew_load10199/A`, 1.429
-  ns), which the post-route stage's repair left. Timing (setup +0.465 ns, hold +0.056 ns), DRC,
-  `rtl`, `frozen` and the rest passed. The flight checks passed except `flight-transition` (1.423 ns,
-  29 pins, on the flow's own extraction), and the flight hand-off views passed (`check_views:
-  build/handoff/flight, 12 views, PASS`).
+- Setup on the flight database is +0.478 ns at sign-off against the base's +0.612 ns; the fall came in
+  the flight post-route stage (+0.620 ns on the ECO's route, +0.489 ns after the stage) and was not
+  traced.
+- The post-route stage's path for a route that stops with DRT-0206 (its database from before the route,
+  extracted in a new session) has not run in a build: no route stopped in runs 047 to 048a.
+- Comments of `eco/flight.tcl` still name the runs that found their reasons; editing them would run the
+  flight ECO again.
 - Closure items C2 (no placement region) and C6 (wire estimates not calibrated in the flow) of the
   design review.
 
@@ -109,7 +105,7 @@ view, so paths through the SRAMs are estimates.
 | Antennas | no violation | 0 nets: diodes after the route, and buffers beside the pins that diodes do not serve in the post-route and clean-up stages | 046 |
 | DRC and LVS of the GDS | clean | drc passes (density not checked by the command); lvs passes, every cell and net matched | 046 |
 | Final netlist against the RTL | match | passes (9,942 of 10,021 registers' next states proved, the rest equal in 64 random runs of 20,000 cycles) | 046 |
-| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO (run 046's database): worst transition 1.476 ns (3,957 pins over 1.0 ns); flight sign-off of run 047a: hold +0.056 ns, setup +0.465 ns, 43 pins over 1.0 ns at ss and 1 at tt in each mode (worst 1.429 ns), routing, LVS, parasitics and antennas passing; hold buffers 0.31% of cell area, 0.29% of the standard cells moved and no macro | 047a |
+| Hold and transition after the ECO | 0.06 ns, 1.0 ns, hold buffers < 8% of cell area | before the ECO (run 046's database): worst transition 1.476 ns (3,957 pins over 1.0 ns); flight sign-off of run 048a: hold +0.057 ns, setup +0.478 ns, no pin over 1.0 ns at any corner in either mode (electrical passes); own extraction: worst 0.904 ns, no pin over 1.0 ns (`flight-transition` PASS); hold buffers 0.31% of cell area, 0.29% of the standard cells moved (296 of 100,575) and no macro | 048a |
 
 ## Documents
 
@@ -137,7 +133,7 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `post`, `post-clean`, `final`, `gds` | Flow stages; each saves its database under build/flow and is redone only when an input's content changes |
 | `make post`, `post-clean` | Post-route stage on the route's extracted parasitics (5_3_post.odb): a clock skew trim (a clkbuf_4 ahead of the registers of a leaf net, within 40 um of each other, whose clock arrives more than 0.65 ns, 0.55 ns for ring_clk, before their clock's latest sink, where slack allows), a buf_4 on each SRAM `dout1` net over 90% of its 27.56 fF limit, repair of slew, capacitance, setup and hold at ss, tt and ff, with a buf_8 halfway along a net whose loads over the slew limit form one cluster more than 800 um from its driver, buffers beside such loads where the driver is a buffer at its largest size, and drivers upsized otherwise, an incremental route of the changed nets, which keep the route stage's guides where their pins still lie inside them, and antenna steps (a buf_8 beside each pin over the rule on met1 or met2 or that needs more than 4 diodes, diodes for the rest); a route that stops with DRT-1231 or DRT-0206 is left to the next stage, and after DRT-0206 the stage's database is its copy from before that route, extracted in a new session. Then, in new sessions, the router's checker, a route of the marked nets and of nets without a wire, a diode round and two antenna steps (5_4_clean.odb; a route that stops with DRT-1231 is run again in a new session from 5_4_restart.odb), and two more checks that route again any net with a marker above li1; the final stage reads 5_4_clean.odb when its route ends clean and renames nets that share a cell's name |
 | `make signoff` | The flow to GDS, `signoff run signoff/cdm.toml --record` and beside it every project check below, then the flight revision (`make flight-gds`, bounded at 240 min), `signoff run signoff/cdm_flight.toml --record`, its checks and both revisions' hand-off views. `GROUTE_SETUP_FLOOR`, `FLOW_DROUTE_ITERS` and `FLOW_ANTENNA_ROUNDS` in the environment change the global-route stage's setup floor and bound the detailed router's iterations and the antenna rounds for one pass |
-| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight): the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations and up to two diode rounds in the same session, no clock pin taking a diode (5_flight_route.odb); the base's post-route stage on that route's extraction under the flight constraints with the clock tree frozen (`POST_CLOCK_FROZEN=1`: no skew trim and no diode on a clock pin, and the stage stops if a clock net's pins or a clock driver change) and the nets on which the router's checker puts a marker above li1 routed with the changed ones (`POST_CHECK_MARKED=1`; 5_flight_post.odb); a clean-up session: the checker, a route of the marked nets and of nets without a wire bounded at 40 iterations, the antenna rounds and steps, restarted in a new session after DRT-1231, no clock pin taking a diode, and no step after a round that is not kept (5_flight_clean.odb); when the post-route stage's route stopped, the post-route stage and a clean-up session once more on that route and its own extraction; then filler, the flight database and its extraction (6_flight.odb); its GDS; its hold-buffer area, core transition and moved-cell checks with their bad inputs; and `flight-clock-bad`, the post-route stage on the flight route with a clock buffer added (tests/cases/clock_trim_bad.tcl), which must stop on the clock tree |
+| `make flight`, `flight-gds`, `flight-checks` | The flight-revision ECO on a copy of the base's final database (build/flight): the ECO, which routes every signal net again with the clock legs kept, with a first route bounded at 40 iterations and up to two diode rounds in the same session, no clock pin taking a diode (5_flight_route.odb); the base's post-route stage on that route's extraction under the flight constraints with the clock tree frozen (`POST_CLOCK_FROZEN=1`: no skew trim and no diode on a clock pin, and the stage stops if a clock net's pins or a clock driver change) and the nets on which the router's checker puts a marker above li1 routed with the changed ones (`POST_CHECK_MARKED=1`; 5_flight_post.odb); a clean-up session: the checker, a route of the marked nets and of nets without a wire bounded at 40 iterations, the antenna rounds and steps, restarted in a new session after DRT-1231, no clock pin taking a diode, and no step after a round that is not kept (5_flight_clean.odb); when the post-route stage's route stopped, the post-route stage and a clean-up session once more on that route and its own extraction; transition rounds (`eco/flight_transition.tcl`, up to three), each on the last routing and its own extraction: every pin over 0.9 ns at any corner has its net split by a buf_16 halfway to its far loads where the farthest lies over 600 um from the driver, a buf_16 beside a logic gate at its largest size, or its driver upsized, then setup and hold repair, a route of the changed and marked nets and the antenna steps, until a round's extraction has no pin over 0.9 ns or a round repairs nothing (5_flight_transition.odb); then filler, the flight database and its extraction (6_flight.odb); its GDS; its hold-buffer area, core transition and moved-cell checks with their bad inputs; and `flight-clock-bad`, the post-route stage on the flight route with a clock buffer added (tests/cases/clock_trim_bad.tcl), which must stop on the clock tree |
 | `make views`, `views-base`, `views-flight`, `views-bad` | Hand-off views of each revision (GDS, LEF abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) under build/handoff, each read back by the tool that consumes it; the bad target damages a copy |
 | `make scan-shift`, `scan-shift-bad` | Traces the eight scan chains in the final netlist and shifts a pattern through all of them; the bad target damages a copy |
 | `make reset-xcheck`, `reset-xcheck-bad`, `reset-xcheck-synth` | Four-state Icarus simulation: no control output unknown after both resets (RTL, damaged RTL, synthesized netlist) |
@@ -150,15 +146,15 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 15 minutes for commit 18ea04e on a clean clone
-(11 passed), beside other runs, most of it the placement and the mutants.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 23.5 minutes for commit abbced2 on a clean clone with an empty HOME
+(13 passed), beside the flight sign-off, most of it the placement and the mutants.
 Run 045 took 2 h 34 min from synthesis to GDS at 8 threads: 80 min for the route stage (49 of them the
 detailed route and 30 the two antenna rounds), 23 for the post-route stage and 14 for the clean-up
-stage. Run 046 took 41 min from the post-route stage to GDS, and each sign-off 45 to 47 min at `-j 6`
-or `-j 8`, beside the project checks and the flight ECO. The flight ECO with its diode rounds took 90
-min (run 046b), and from there run 047a took 51 min to the flight GDS: 42 min for the post-route stage
-(22 of them its route), one for the clean-up session and 8 for the final session and GDS. The flight
-sign-off takes about 48 min and 14 GB: with the base sign-off and the flight views beside it, it was
-stopped for memory.
+stage. Run 048 took 44 min for the base post-route and clean-up stages, beside other runs, and each
+sign-off takes 45 to 49 min at `-j 6`. The flight ECO with its diode rounds took 90 min (run 046b), and
+from there run 048a took 107 min to the flight GDS beside other runs: 47 min for the post-route stage,
+one for the clean-up session, 55 for the three transition rounds and 4 for the final session and GDS.
+The flight sign-off takes about 45 min and 14 GB: with the base sign-off and the flight views beside
+it, it was stopped for memory.
 
 `build/` is a scratch folder: make it a link to a folder outside the checkout if space is short.
