@@ -146,8 +146,8 @@ and pytest (which `.ci/run` installs). The kits are sky130A's sky130_fd_sc_hd an
 | `make check-floorplan`, `check-floorplan-bad` | Holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates the bench cases from the reference model |
 
-CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 23.5 minutes for commit abbced2 on a clean clone with an empty HOME
-(13 passed), beside the flight sign-off, most of it the placement and the mutants.
+CI (`.ci/run`) installs pytest and runs `scripts/ci.sh`: 20 minutes for commit ffa4cd8 on a clean clone with an empty HOME (13
+passed), most of it the placement and the mutants.
 Run 045 took 2 h 34 min from synthesis to GDS at 8 threads: 80 min for the route stage (49 of them the
 detailed route and 30 the two antenna rounds), 23 for the post-route stage and 14 for the clean-up
 stage. Run 048 took 44 min for the base post-route and clean-up stages, beside other runs, and each
